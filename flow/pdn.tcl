@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 # Cover the core with TopMetal straps
 # TopMetal2 straps are 10 um wide and 40 um apart (pitch 100), well over the 5 um that
 # TM2.bR asks of lines wider than 5 um. No Metal5 straps run over the cell rows, so
-# Metal5 stays free for the capture bus.
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 -offset 20.0 \
+# Metal5 stays free for the capture bus. The TopMetal1 offset keeps every strap at least
+# 2.6 um clear of a memory's west or east edge: a strap across an edge stacks its row vias
+# down to Metal1 beside the memory grid's Metal5 vias, closer than TV1.b and M5.b allow.
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 -offset 10.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 40.0 -pitch 100.0 -offset 20.0 \
   -extend_to_core_ring
@@ -34,8 +36,9 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Cross each memory's Metal4 supply pins with Metal5 straps joined to TopMetal1
 # VDD! covers only the bottom 38.8 um of a macro (the top in MX), so a 16 um pitch puts
-# at least two VDD straps over it in either orientation.
-define_pdn_grid -name memory -macro -grid_over_boundary -voltage_domains CORE \
+# at least two VDD straps over it in either orientation. The straps stay over the
+# memory's supply pins, so none reaches the row vias beside it.
+define_pdn_grid -name memory -macro -voltage_domains CORE \
   -cells {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 add_pdn_stripe -grid memory -layer Metal5 -width 2.4 -spacing 5.6 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}

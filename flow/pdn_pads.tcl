@@ -39,16 +39,85 @@ proc touches {rect boxes spacing} {
   return 0
 }
 
+# Tell whether a rectangle comes within a spacing of a box without overlapping it
+# Overlapping shapes of one net merge into one; a gap narrower than the spacing breaks the rule.
+proc leaves_gap {rect boxes spacing} {
+  lassign $rect x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box a0 b0 a1 b1
+    set dx [expr {max($a0 - $x1, $x0 - $a1, 0)}]
+    set dy [expr {max($b0 - $y1, $y0 - $b1, 0)}]
+    if {($dx > 0 || $dy > 0) && $dx < $spacing && $dy < $spacing} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Index the TopVia2 cuts that pdngen placed, in 5 um buckets
+# The ring's corners and its crossings with the straps already hold TopVia2 arrays, and a stub's
+# array must keep TV2.b's 1.06 um from them.
+set ::cut_bucket 5000
+set ::cuts [dict create]
+proc add_cut {x0 y0 x1 y1} {
+  set key "[expr {$x0 / $::cut_bucket}],[expr {$y0 / $::cut_bucket}]"
+  dict lappend ::cuts $key [list $x0 $y0 $x1 $y1]
+}
+proc near_cut {x0 y0 x1 y1 spacing} {
+  set bx [expr {$x0 / $::cut_bucket}]
+  set by [expr {$y0 / $::cut_bucket}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+      if {![dict exists $::cuts $key]} continue
+      foreach cut [dict get $::cuts $key] {
+        lassign $cut a0 b0 a1 b1
+        if {$x0 < $a1 + $spacing && $x1 > $a0 - $spacing && $y0 < $b1 + $spacing && $y1 > $b0 - $spacing} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      lassign [$box getViaXY] vx vy
+      foreach cut [$via getBoxes] {
+        set layer [$cut getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "TopVia2"} continue
+        add_cut [expr {$vx + [$cut xMin]}] [expr {$vy + [$cut yMin]}] [expr {$vx + [$cut xMax]}] [expr {$vy + [$cut yMax]}]
+      }
+    }
+  }
+}
+puts "TopVia2 cuts from pdngen: [llength [concat {*}[dict values $::cuts]]]"
+
 # Fill the overlap of two rectangles with TopVia2 cuts
+# A cut is 0.9 um and TV2.b asks 1.06 um between cuts; a cut that would come closer to one
+# already there is left out.
 proc add_via_array {swire via rect} {
   lassign $rect x0 y0 x1 y1
   set pitch 1960
   set margin 1000
+  set half 450
+  set skipped 0
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+      set cut [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      if {[near_cut {*}$cut 1060]} {
+        incr skipped
+        continue
+      }
       odb::dbSBox_create $swire $via $x $y STRIPE
+      add_cut {*}$cut
     }
   }
+  return $skipped
 }
 
 # Find each net's ring rails on the north and south edges
@@ -66,6 +135,11 @@ foreach name {VDD VSS} {
 # Connect every pad cell on the two edges
 set stub_width [expr {14 * $dbu}]
 set stubs 0
+set skipped_cuts 0
+
+# Offsets tried after the preferred ones, every 2 um along the pad
+set ::fallback_offsets {}
+for {set offset 2} {$offset <= 62} {incr offset 2} { lappend ::fallback_offsets $offset }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match sg13g2_IOPad* [$master getName]]} continue
@@ -105,11 +179,20 @@ foreach inst [$block getInsts] {
     }
     set outer [expr {abs([lindex $rail 1] - [$box yMin]) < abs([lindex [dict get $rails [$other getName] $edge] 1] - [$box yMin])}]
     set layer [expr {$outer ? $top_metal_2 : $top_metal_1}]
+    # The stub keeps 5 um from the other net's shapes. It overlaps its own net's straps or keeps
+    # 5 um from them, since TM1.b and TM2.bR would otherwise catch a narrow gap inside one net.
+    set own_straps {}
+    foreach shape [supply_boxes $net $layer] {
+      lassign $shape a0 b0 a1 b1
+      if {$a1 - $a0 < 1000 * $dbu} { lappend own_straps $shape }
+    }
     set stub {}
-    foreach offset $offsets {
+    foreach offset [concat $offsets $::fallback_offsets] {
       set x0 [expr {[$box xMin] + $offset * $dbu}]
+      if {$x0 + $stub_width > [$box xMax] - 4 * $dbu} continue
       set candidate [list $x0 $y0 [expr {$x0 + $stub_width}] $y1]
-      if {![touches $candidate [supply_boxes $other $layer] [expr {5 * $dbu}]]} {
+      if {![touches $candidate [supply_boxes $other $layer] [expr {5 * $dbu}]] &&
+          ![leaves_gap $candidate $own_straps [expr {5 * $dbu}]]} {
         set stub $candidate
         break
       }
@@ -122,11 +205,11 @@ foreach inst [$block getInsts] {
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $layer {*}$stub STRIPE
     if {$outer} {
-      add_via_array $swire $top_via [list $x0 $pad_low $x1 $pad_high]
+      incr skipped_cuts [add_via_array $swire $top_via [list $x0 $pad_low $x1 $pad_high]]
     } else {
-      add_via_array $swire $top_via [list $x0 [lindex $rail 1] $x1 [lindex $rail 3]]
+      incr skipped_cuts [add_via_array $swire $top_via [list $x0 [lindex $rail 1] $x1 [lindex $rail 3]]]
     }
     incr stubs
   }
 }
-puts "pad stubs on the north and south edges: $stubs"
+puts "pad stubs on the north and south edges: $stubs, TopVia2 cuts left out beside pdngen's: $skipped_cuts"

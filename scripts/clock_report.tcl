@@ -27,6 +27,15 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 }
 puts "corner $corner, [file tail $::env(CLOCK_DB)]"
 
+# Delay one register's clock for the negative test
+if {[info exists ::env(CLOCK_BREAK)]} {
+  set victim [lindex [all_registers -clock adc_clk -clock_pins -edge_triggered] 0]
+  for {set k 0} {$k < 4} {incr k} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $victim -buffer_name clock_break_$k
+  }
+  puts "four delay cells put ahead of [get_full_name $victim]"
+}
+
 # Return the late rising arrival at each clock pin
 proc arrivals {pins} {
   set result {}

@@ -1,0 +1,194 @@
+// Four-state reset bench
+
+`timescale 1ns / 1ps
+
+module four_state_tb;
+  parameter int RING_RESET_NS = 400;
+  parameter int CORE_RESET_NS = 500;
+  parameter int SETTLE_NS = 1000;
+  parameter int CHECK_CYCLES = 200;
+  parameter int REPORT_LIMIT = 5;
+
+  localparam logic [31:0] ADC_IDLE = 32'h0808_0808;
+  localparam int OUTPUTS = 9;
+
+  logic adc_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [1:0] test_mode = 2'b00;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = 4'h0;
+  logic [31:0] adc_data = ADC_IDLE;
+  logic ring_din = 1'b0;
+  logic ring_frame = 1'b0;
+  logic shot_t0 = 1'b0;
+  wire out_clk;
+  wire [15:0] out_data;
+  wire out_valid;
+  wire out_last;
+  wire ring_dout;
+  wire st_busy;
+  wire st_link_fault;
+  wire st_bist_done;
+  wire st_bist_fail;
+
+  anafi_lar dut (
+    .adc_clk(adc_clk),
+    .adc_data(adc_data),
+    .ring_clk(ring_clk),
+    .ring_din(ring_din),
+    .ring_frame(ring_frame),
+    .ring_rst_n(ring_rst_n),
+    .rst_n(rst_n),
+    .shot_t0(shot_t0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .out_clk(out_clk),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_last(out_last),
+    .ring_dout(ring_dout),
+    .st_busy(st_busy),
+    .st_link_fault(st_link_fault),
+    .st_bist_done(st_bist_done),
+    .st_bist_fail(st_bist_fail)
+  );
+
+  // Register probes of this netlist
+  `include "four_state_probes.svh"
+
+  // Clocks
+  // The ring clock starts 3.7 ns late so that its edges never meet an adc_clk edge.
+  always #5.0 adc_clk = ~adc_clk;
+
+  initial begin
+    #3.7;
+    forever #25.0 ring_clk = ~ring_clk;
+  end
+
+  // Outputs under check
+  string names [OUTPUTS] = '{"ring_dout", "out_clk", "out_valid", "out_last", "out_data[15:0]", "st_busy",
+                             "st_link_fault", "st_bist_done", "st_bist_fail"};
+
+  wire [23:0] watched = {ring_dout, out_clk, out_valid, out_last, out_data, st_busy, st_link_fault, st_bist_done,
+                         st_bist_fail};
+  int lowest [OUTPUTS] = '{23, 22, 21, 20, 4, 3, 2, 1, 0};
+  int width [OUTPUTS] = '{1, 1, 1, 1, 16, 1, 1, 1, 1};
+
+  // Keep these functions static, since Icarus returned wrong values from their automatic form
+  function bit is_unknown(input int index);
+    is_unknown = 1'b0;
+    for (int bit_index = lowest[index]; bit_index < lowest[index] + width[index]; bit_index++)
+      if (watched[bit_index] !== 1'b0 && watched[bit_index] !== 1'b1) is_unknown = 1'b1;
+  endfunction
+
+  function string value_text(input int index);
+    value_text = "";
+    for (int bit_index = lowest[index] + width[index] - 1; bit_index >= lowest[index]; bit_index--)
+      value_text = {value_text, $sformatf("%b", watched[bit_index])};
+    if (width[index] > 1) value_text = {$sformatf("%0d'b", width[index]), value_text};
+  endfunction
+
+  // Track when each output last became known
+  real known_since [OUTPUTS];
+  bit checking = 1'b0;
+  int samples = 0;
+  int unknown_samples [OUTPUTS];
+
+  initial for (int index = 0; index < OUTPUTS; index++) known_since[index] = -1.0;
+
+  always @(watched) begin
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (is_unknown(index)) known_since[index] = -1.0;
+      else if (known_since[index] < 0.0) known_since[index] = $realtime;
+    end
+    if (checking) check_outputs("change");
+  end
+
+  // Report every output that is X or Z
+  task automatic check_outputs(input string event_name);
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (is_unknown(index)) begin
+        unknown_samples[index]++;
+        if (unknown_samples[index] <= REPORT_LIMIT)
+          $display("  UNKNOWN %s = %s at %0.1f ns (%s)", names[index], value_text(index), $realtime, event_name);
+      end
+    end
+  endtask
+
+  initial begin
+    int unknown;
+    real check_start;
+
+    // Hold both resets with the clocks running
+    $display("functional mode, adc_data %h, ring and shot inputs low, scan_en low", ADC_IDLE);
+    $display("both resets low at 0 ns, %0d registers in the netlist", REGISTERS);
+    #1.0;
+    $display("at 1 ns: %0d of %0d registers unknown", unknown_registers(0), REGISTERS);
+
+    // Release the ring reset and then the core reset
+    #(RING_RESET_NS - 1.0);
+    ring_rst_n = 1'b1;
+    $display("ring_rst_n released at %0.1f ns", $realtime);
+    #(CORE_RESET_NS - RING_RESET_NS);
+    rst_n = 1'b1;
+    $display("rst_n released at %0.1f ns", $realtime);
+
+    // Run idle after the release
+    #SETTLE_NS;
+    $display("at %0.1f ns:", $realtime);
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (known_since[index] < 0.0) $display("  %-15s %s, unknown", names[index], value_text(index));
+      else $display("  %-15s %s, known since %0.1f ns", names[index], value_text(index), known_since[index]);
+    end
+    unknown = unknown_registers(10);
+    $display("  %0d of %0d registers unknown", unknown, REGISTERS);
+
+    // Check every output on both edges of both clocks
+    check_start = $realtime;
+    $display("CHECK START at %0.1f ns, %0d adc_clk cycles", check_start, CHECK_CYCLES);
+    checking = 1'b1;
+    check_outputs("check start");
+    fork
+      begin
+        repeat (CHECK_CYCLES) begin
+          @(negedge adc_clk);
+          samples++;
+          check_outputs("adc_clk fall");
+          @(posedge adc_clk);
+          samples++;
+          check_outputs("adc_clk rise");
+        end
+      end
+      forever begin
+        @(ring_clk);
+        samples++;
+        check_outputs("ring_clk edge");
+      end
+    join_any
+    disable fork;
+    checking = 1'b0;
+
+    // Summarize
+    unknown = 0;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      unknown += unknown_samples[index];
+      if (unknown_samples[index] > 0)
+        $display("  %s unknown in %0d checks", names[index], unknown_samples[index]);
+    end
+    $display("CHECK DONE at %0.1f ns, %0d samples over %0.1f ns, %0d unknown", $realtime, samples,
+             $realtime - check_start, unknown);
+    if (unknown == 0) $display("RESULT PASS");
+    else $display("RESULT FAIL");
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(2 * (CORE_RESET_NS + SETTLE_NS + 10 * CHECK_CYCLES));
+    $display("RESULT FAIL timeout at %0.1f ns", $realtime);
+    $finish;
+  end
+endmodule
