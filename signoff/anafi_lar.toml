@@ -5,9 +5,13 @@ design = "design.json"
 patience = 6
 
 # A trial on an earlier stage or a saved copy: -D layout_stage=3_place, -D results=FOLDER
+# Power on the sustained workload: -D power_run=test=workload -D power_from=workload_window_start_ns -D power_to=workload_window_end_ns
 [vars]
 layout_stage = "7_eco"
 results = "build/pd/results/ihp-sg13g2/anafi_lar/base"
+power_run = "test=power_virus"
+power_from = "pv_window_start_ns"
+power_to = "pv_window_end_ns"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -86,9 +90,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Power window
 [power]
 mode = "func"
-workload = "test=power_virus"
-from_ns = "pv_window_start_ns"
-to_ns = "pv_window_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Crossings
 [[crossing]]

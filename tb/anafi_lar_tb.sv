@@ -720,6 +720,8 @@ module anafi_lar_tb;
     localparam int FIRST_RANGE = 34400;
     localparam int RANGE_STEP = 61;
     localparam int ENTRY_START = 8580;
+    localparam int STEADY_FIRST = 1;
+    localparam int STEADY_LAST = 11;
     int thresholds[N_FILTERS] = '{15, 21, 30, 42, 60, 85};
     logic [63:0] commands[$];
     longint start;
@@ -729,6 +731,8 @@ module anafi_lar_tb;
     longint span_first;
     longint span_last;
     longint span_words;
+    longint steady_first;
+    longint steady_last;
     real rate;
 
     begin_run("workload");
@@ -749,6 +753,8 @@ module anafi_lar_tb;
       echo_range = FIRST_RANGE + RANGE_STEP * shot;
       launch_shot(start);
       add_echo(start, echo_range, 140);
+      if (shot == STEADY_FIRST) steady_first = start;
+      if (shot == STEADY_LAST) steady_last = start;
       wait_shot(start, "workload");
       gate_last = primary().gate_last_edge();
 
@@ -798,6 +804,10 @@ module anafi_lar_tb;
              4 * span_words);
     $display("FIGURE sample_rate_msps %0.1f", rate);
     $display("FIGURE shot_period_min_cycles %0d", period_min);
+
+    // Power window: whole shot periods after the threshold writes and before capture stops
+    $display("FIGURE workload_window_start_ns %0.1f", edge_time(steady_first));
+    $display("FIGURE workload_window_end_ns %0.1f", edge_time(steady_last));
   endtask
 
   // Power virus
