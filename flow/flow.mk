@@ -49,7 +49,6 @@ route: stages
 
 final: stages
 	$(PD_FLOW) finish
-	flow/finish.sh anafi_lar $(PD_RESULTS)
 
 # Hold the placed design to the floorplan
 check-floorplan:

@@ -1,0 +1,144 @@
+# Timing round on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+read_spef $::env(ECO_SPEF)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Keep repair off the stream ports
+# With both corners loaded, out_clk takes the slow corner's latency at the fast one, and repair then chases
+# hold misses that sign-off, one corner at a time, does not have. The exception lives in this session only.
+set_false_path -hold -to [get_ports {out_data* out_valid out_last}]
+
+# Start an incremental global route
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Record every instance as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Set a mode by its test_mode code
+# The four modes differ in test_mode and scan_en for hold. In scan mode the clock muxes hand the ring
+# registers to adc_clk, so the capture paths between the two domains are timed as one clock.
+proc set_mode {mode} {
+  set codes {func {0 0} link {0 1} bist {1 0} scan {1 1}}
+  lassign [dict get $codes $mode] high low
+  foreach port {test_mode[0] test_mode[1] scan_en} {
+    unset_case_analysis [get_ports $port]
+  }
+  set_case_analysis $low [get_ports {test_mode[0]}]
+  set_case_analysis $high [get_ports {test_mode[1]}]
+  if {$mode ne "scan"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  puts "eco: mode $mode"
+}
+
+# Repair hold in every mode
+foreach mode {func link bist scan} {
+  set_mode $mode
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.1 -verbose
+  report_worst_slack -min
+}
+
+# Repair slew and capacitance in functional mode
+# The resizer cannot buffer a net from the incremental global route, whose routed nets have no guides,
+# so it estimates wires from placement here.
+set_mode func
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# Legalize only the new and resized cells
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] ||
+      [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [dict size $changed] new or resized cells"
+
+# Unroute every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
+}
+if {![design_is_routed]} {
+  utl::error ECO 2 "the design has unrouted nets after the round"
+}
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+
+# Tie every supply pin to its net
+# The delay cells that the clock-tree hook adds are dont_touch, which global_connect passes over, so their
+# supply pins were on no net although the cells abut the rails. The mark is lifted for the connection only.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  utl::error ECO 1 "$floating supply pins are still on no net"
+}
+puts "eco: every supply pin is connected"
+
+# Write the database for the final report and the layout
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
