@@ -3,8 +3,8 @@
 SIGNOFF_CONFIG = signoff/anafi_lar.toml
 PLACED_DB = build/pd/results/ihp-sg13g2/anafi_lar/base/3_place.odb
 
-.PHONY: ci bench early signoff scan-sim scan-sim-fails views eco clock-report clock-report-fails \
-        four-state-sim four-state-sim-fails
+.PHONY: ci bench early signoff scan-sim scan-sim-fails views eco layout clock-report clock-report-fails \
+        four-state-sim four-state-sim-fails scan-sim-final
 
 include flow/flow.mk
 
@@ -24,17 +24,17 @@ ci: bench place early check-floorplan check-floorplan-fails
 
 # Repair hold, slew and capacitance on the routed database
 # The round works on a copy of the routed database in the flow variant eco, whose final report and layout
-# sign-off reads. It reruns when its script, the constraints or the routed database change.
+# sign-off reads. Each step reruns when the content of its inputs changes.
 ECO_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/eco
 ECO_INPUTS = flow/eco.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
+LAYOUT_INPUTS = flow/finish.sh flow/fill.py flow/flatten_extras.py $(ECO_RESULTS)/6_1_merged.gds
 eco: final
 	@mkdir -p $(ECO_RESULTS) $(PD_WORK)/stamps
 	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/eco 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/eco 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_1_merged.gds ]; then \
 	  echo "eco round is up to date"; \
 	else \
-	  rm -f $(PD_WORK)/stamps/eco && \
-	  rm -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  rm -f $(PD_WORK)/stamps/eco $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  (echo "set anafi_mode func"; cat constraints/anafi_lar.sdc) > $(ECO_RESULTS)/6_0_routed.sdc && \
 	  $(PD_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
@@ -43,16 +43,32 @@ eco: final
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(PD_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
-	  flow/finish.sh anafi_lar $(ECO_RESULTS) && \
 	  echo $$sum > $(PD_WORK)/stamps/eco; \
 	fi
 
+# Seal and fill the layout
+layout: eco
+	@sum=$$(cat $(LAYOUT_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/layout 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "layout is up to date"; \
+	else \
+	  rm -f $(PD_WORK)/stamps/layout && \
+	  flow/finish.sh anafi_lar $(ECO_RESULTS) && \
+	  echo $$sum > $(PD_WORK)/stamps/layout; \
+	fi
+
 # Build everything and run the whole sign-off and the project's own checks
-signoff: eco
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) check-floorplan
+# The project's own checks run even when the sign-off command fails, and the target fails if either did.
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k check-floorplan scan-sim-final four-state-sim four-state-sim-fails clock-report \
+	  clock-report-fails || status=1; \
+	exit $$status
+
+# Shift through every chain of the final netlist and leave scan mode
+scan-sim-final:
 	python3 scripts/scan_shift_sim.py $(ECO_RESULTS)/6_final.odb --work build/scan_sim_final
-	$(MAKE) four-state-sim four-state-sim-fails clock-report clock-report-fails
 
 # Check that no output is unknown after reset, in four states
 four-state-sim:
@@ -84,7 +100,7 @@ scan-sim-fails: $(PLACED_DB)
 
 # Write the hand-off views, one corner a session
 FINAL_DB = $(ECO_RESULTS)/6_final.odb
-views: $(FINAL_DB)
+views: layout
 	mkdir -p build/views
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=build/views VIEW_DB=$(FINAL_DB) \

@@ -71,11 +71,15 @@ foreach pad [$block getInsts] {
 }
 set stream_ports [lsort -dictionary $stream_ports]
 set stream_registers {}
+set stream_buffers [dict create]
 foreach pad $stream_ports {
   set driver [[pad_net $pad c2p] getFirstOutput]
 
   # Look through placement repair buffers between the register and the pad
+  # They are kept, and moved beside the register below: left where placement put them, they
+  # stretched a register's output over several hundred um and cost up to 2 ns at slow.
   while {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend stream_buffers $pad [$driver getInst]
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
   if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
@@ -140,9 +144,40 @@ foreach pad $stream_ports register $stream_registers {
   set port [string range $pad 6 end]
   set y [expr {$mouth_y - 34.0 + 3.78 * $bit}]
   insert_chain $stream_delay ${port}_hold [expr {$mouth_x + 12.0}] $y [get_pins $pad/c2p]
+  set k 0
+  foreach buffer [lreverse [expr {[dict exists $stream_buffers $pad] ? [dict get $stream_buffers $pad] : {}}]] {
+    place_at [$buffer getName] [expr {$mouth_x - 2.0 + 6.0 * $k}] $y
+    incr k
+  }
   for {set k 0} {$k < [llength $stream_delay]} {incr k} {
     set_dont_touch [get_cells ${port}_hold_$k]
     set_dont_touch [get_nets ${port}_hold_${k}_out]
+  }
+
+  # Move the register's other loads behind a buffer of their own
+  # The scan chain was stitched before the registers moved to the mouth, so the next scan cell and any other
+  # reader lie far off. Left on the register's output they cost up to 1.4 ns at slow ahead of the pad.
+  set buffers [expr {[dict exists $stream_buffers $pad] ? [dict get $stream_buffers $pad] : {}}]
+  set path_load [expr {[llength $buffers] ? [lindex $buffers end] : [$block findInst ${port}_hold_0]}]
+  set register_inst [$block findInst $register]
+  set output [[$register_inst findITerm Q] getNet]
+  set others {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $path_load} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] > 0} {
+    set fanout [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${port}_fanout]
+    set fanout_net [odb::dbNet_create $block ${port}_fanout_out]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $fanout_net
+    }
+    [$fanout findITerm A] connect $output
+    [$fanout findITerm X] connect $fanout_net
+    lassign [$register_inst getLocation] register_x register_y
+    place_at ${port}_fanout [expr {double($register_x) / $dbu}] [expr {double($register_y) / $dbu + 3.78}]
   }
   incr bit
 }

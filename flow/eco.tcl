@@ -25,7 +25,9 @@ foreach inst [$block getInsts] {
 
 # Set a mode by its test_mode code
 # The four modes differ in test_mode and scan_en for hold. In scan mode the clock muxes hand the ring
-# registers to adc_clk, so the capture paths between the two domains are timed as one clock.
+# registers to adc_clk, so the capture paths between the two domains are timed as one clock, and the ring
+# pins are timed against adc_clk too. The session keeps the 10 ns period, so the ring pins get a quarter of
+# it, as they get 10 of the 40 ns in scan.
 proc set_mode {mode} {
   set codes {func {0 0} link {0 1} bist {1 0} scan {1 1}}
   lassign [dict get $codes $mode] high low
@@ -36,6 +38,11 @@ proc set_mode {mode} {
   set_case_analysis $high [get_ports {test_mode[1]}]
   if {$mode ne "scan"} {
     set_case_analysis 0 [get_ports scan_en]
+  } else {
+    set_input_delay -clock adc_clk -max 2.5 [get_ports {ring_din ring_frame}]
+    set_input_delay -clock adc_clk -min 0.0 [get_ports {ring_din ring_frame}]
+    set_output_delay -clock adc_clk -max 2.5 [get_ports ring_dout]
+    set_output_delay -clock adc_clk -min 0.0 [get_ports ring_dout]
   }
   puts "eco: mode $mode"
 }
@@ -48,12 +55,60 @@ foreach mode {func link bist scan} {
   report_worst_slack -min
 }
 
+# Upsize the drivers of pins over their slew or capacitance limit
+# The resizer below sees placement estimates only, which fell short on a few routed nets, so the drivers
+# of the pins that the extracted parasitics put over a limit are upsized first. The pads' board side is
+# left alone.
+proc limit_violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_*/pad $name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc upsize_driver {pin_name} {
+  set block [ord::get_db_block]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {$driver eq "NULL" || [$driver isDoNotTouch] ||
+      ![regexp {^(sg13g2_\w+)_(\d+)$} [[$driver getMaster] getName] -> family drive]} {
+    return 0
+  }
+  foreach stronger {2 4 8 16} {
+    set master [[ord::get_db] findMaster ${family}_$stronger]
+    if {$stronger > $drive && $master ne "NULL"} {
+      puts "eco: [$driver getName] [[$driver getMaster] getName] -> ${family}_$stronger for $pin_name"
+      $driver swapMaster $master
+      return 1
+    }
+  }
+  return 0
+}
+set_mode func
+set upsized 0
+foreach check {-max_slew -max_capacitance} {
+  foreach pin [limit_violators $check] {
+    incr upsized [upsize_driver $pin]
+  }
+}
+puts "eco: $upsized drivers upsized"
+
 # Repair slew and capacitance in functional mode
 # The resizer cannot buffer a net from the incremental global route, whose routed nets have no guides,
-# so it estimates wires from placement here.
+# so it estimates wires from placement here. Routed nets came out up to a quarter over that estimate, so
+# the margins are wide.
 set_mode func
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 
 # Legalize only the new and resized cells
 set changed [dict create]
@@ -139,6 +194,16 @@ if {$floating > 0} {
   utl::error ECO 1 "$floating supply pins are still on no net"
 }
 puts "eco: every supply pin is connected"
+
+# Drop the routing keep-outs beside the TopMetal2 supply shapes
+set dropped 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal2"} {
+    odb::dbObstruction_destroy $obstruction
+    incr dropped
+  }
+}
+puts "eco: $dropped TopMetal2 keep-outs dropped"
 
 # Write the database for the final report and the layout
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

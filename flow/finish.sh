@@ -1,5 +1,5 @@
 #!/bin/bash
-# Seal ring and metal fill
+# Seal ring and density fill
 
 set -euo pipefail
 design=$1
@@ -20,13 +20,13 @@ echo "seal ring around ${die_width} x ${die_height} um"
 klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$die_height" -rd height="$die_width" \
   -rd input="$results/6_1_merged.gds" -rd output="$results/6_2_sealed.gds"
 
-# Fill the metals inside the seal ring
-# The kit's active and poly fill runs for hours on a die this size, so it is left out here.
-echo "metal fill"
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$results/6_3_filled.gds" -rd no_activ \
-  "$results/6_2_sealed.gds"
+# Fill every layer up to the density rules
+# The kit's filler leaves the metals under 25% over the core and needs hours for active and poly fill on this die.
+echo "density fill"
+klayout -b -r "$flow/fill.py" -rd design="$design" -rd input="$results/6_2_sealed.gds" \
+  -rd output="$results/6_3_filled.gds"
 
-# Move the seal ring and fill shapes into the top cell
+# Move the seal ring into the top cell
 # The layout may add shapes to the design's top cell but no cell that the database lacks.
 klayout -zz -r "$flow/flatten_extras.py" -rd design="$design" -rd input="$results/6_3_filled.gds" \
   -rd output="$results/6_final.gds"
