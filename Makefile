@@ -25,36 +25,37 @@ ci: bench place early check-floorplan check-floorplan-fails
 # Repair hold, slew and capacitance on the routed database
 # The round works on a copy of the routed database in the flow variant eco, whose final report and layout
 # sign-off reads. Each step reruns when the content of its inputs changes.
-ECO_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/$(ECO_VARIANT)
 ECO_INPUTS = flow/eco.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
 LAYOUT_INPUTS = flow/finish.sh flow/fill.py flow/flatten_extras.py $(ECO_RESULTS)/6_1_merged.gds
 eco: final
 	@mkdir -p $(ECO_RESULTS) $(PD_WORK)/stamps
 	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/eco 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_1_merged.gds ]; then \
+	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/$(ECO_VARIANT) 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_1_merged.gds ]; then \
 	  echo "eco round is up to date"; \
 	else \
-	  rm -f $(PD_WORK)/stamps/eco $(ECO_RESULTS)/6_1_fill.odb && \
+	  rm -f $(PD_WORK)/stamps/$(ECO_VARIANT) $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  (echo "set anafi_mode func"; cat constraints/anafi_lar.sdc) > $(ECO_RESULTS)/6_0_routed.sdc && \
-	  $(PD_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  $(PD_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    ECO_SPEF=$(PD_RESULTS)/6_final.spef ECO_HOLD_MARGIN=0.1 && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
-	  $(PD_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
-	  echo $$sum > $(PD_WORK)/stamps/eco; \
+	  $(PD_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+	  echo $$sum > $(PD_WORK)/stamps/$(ECO_VARIANT); \
 	fi
 
 # Seal and fill the layout
 layout: eco
 	@sum=$$(cat $(LAYOUT_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/layout 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/layout_$(ECO_VARIANT) 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "layout is up to date"; \
 	else \
-	  rm -f $(PD_WORK)/stamps/layout && \
+	  rm -f $(PD_WORK)/stamps/layout_$(ECO_VARIANT) && \
 	  flow/finish.sh anafi_lar $(ECO_RESULTS) && \
-	  echo $$sum > $(PD_WORK)/stamps/layout; \
+	  echo $$sum > $(PD_WORK)/stamps/layout_$(ECO_VARIANT); \
 	fi
 
 # Build everything and run the whole sign-off and the project's own checks

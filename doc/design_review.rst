@@ -101,8 +101,9 @@ says, and the last column names the test or run that shows the fix. A later revi
      - The stream outputs miss hold against their own forwarded clock, by about 0.8 ns at slow and 0.6 ns at fast
        with 10 pF pads, and the macros leave no room for the output registers next to the pads.
      - serious
-     - About 1.7 ns of delay at slow follows each output register. The output registers and ``clock_forward`` sit
-       together on one clock leaf in the capture channel's east mouth.
+     - Five delay cells and a driver follow each output register (about 2.9 ns at slow). The output registers and
+       ``clock_forward`` sit together on adjacent clock leaves in the capture channel's east mouth, and each
+       register's other loads hang on a buffer of their own.
      - sign-off timing, output hold and setup at slow and fast in func
    * - C1
      - A whole-number background mean offsets the 64-wide sum. With 1 LSB of ADC noise, a background of 20.6 held
@@ -137,6 +138,6 @@ says, and the last column names the test or run that shows the fix. A later revi
        path, and with ``scan_en`` held at 1 in the scan constraints, a capture edge on an unbalanced branch can
        let a ring register's new value reach a core register.
      - serious
-     - ``scan_en`` is left free in the scan-mode constraints, so capture is timed as well as shift, and hold is
-       repaired on the paths between ring and core registers in that mode.
+     - ``scan_en`` is left free in the scan-mode constraints, so capture is timed as well as shift, and the
+       timing round on the routed database repairs hold on the paths between ring and core registers in that mode.
      - sign-off timing, hold in scan at slow and fast

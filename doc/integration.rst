@@ -37,5 +37,6 @@ four status pads carry ``scan_out[3:0]``, and ``scan_en`` may change only with `
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off layout into
-``build/views/``.
+``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout into ``build/views/``. The
+final layout is the flow variant ``eco``: the routed database after the timing round (``flow/eco.tcl``), sealed
+and filled.

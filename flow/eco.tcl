@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 
 # Keep repair off the stream ports
 # With both corners loaded, out_clk takes the slow corner's latency at the fast one, and repair then chases
-# hold misses that sign-off, one corner at a time, does not have. The exception lives in this session only.
-set_false_path -hold -to [get_ports {out_data* out_valid out_last}]
+# misses that sign-off, one corner at a time, does not have. The exception lives in this session only.
+set_false_path -to [get_ports {out_data* out_valid out_last}]
 
 # Start an incremental global route
 remove_fillers
@@ -55,6 +55,13 @@ foreach mode {func link bist scan} {
   report_worst_slack -min
 }
 
+# Upsize cells on paths that miss setup
+# Sizing only, since buffering needs trees that the incremental global route does not give for routed nets.
+# The margin covers the slow corner's 1.12 times the nominal capacitance in sign-off, which put st_busy
+# 0.035 ns short while this session saw more than 0.1 ns to spare.
+set_mode func
+repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
 # Upsize the drivers of pins over their slew or capacitance limit
 # The resizer below sees placement estimates only, which fell short on a few routed nets, so the drivers
 # of the pins that the extracted parasitics put over a limit are upsized first. The pads' board side is
@@ -71,6 +78,9 @@ proc limit_violators {check} {
   return [lsort -unique $pins]
 }
 proc upsize_driver {pin_name} {
+  if {[string match u_pad_* $pin_name]} {
+    return 0
+  }
   set block [ord::get_db_block]
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -78,8 +88,12 @@ proc upsize_driver {pin_name} {
     return 0
   }
   set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  set driver [[[$iterm getNet] getFirstOutput] getInst]
-  if {$driver eq "NULL" || [$driver isDoNotTouch] ||
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[$driver isDoNotTouch] ||
       ![regexp {^(sg13g2_\w+)_(\d+)$} [[$driver getMaster] getName] -> family drive]} {
     return 0
   }
@@ -93,13 +107,17 @@ proc upsize_driver {pin_name} {
   }
   return 0
 }
-set_mode func
+# The extraction here is nominal, while sign-off's slow corner takes 1.12 times its capacitance, so the
+# capacitance check here uses a limit of 265 fF in place of the cells' 300 fF.
 set upsized 0
-foreach check {-max_slew -max_capacitance} {
-  foreach pin [limit_violators $check] {
-    incr upsized [upsize_driver $pin]
-  }
+foreach pin [limit_violators -max_slew] {
+  incr upsized [upsize_driver $pin]
 }
+set_max_capacitance 0.265 [current_design]
+foreach pin [limit_violators -max_capacitance] {
+  incr upsized [upsize_driver $pin]
+}
+set_max_capacitance 1000 [current_design]
 puts "eco: $upsized drivers upsized"
 
 # Repair slew and capacitance in functional mode

@@ -109,4 +109,33 @@ macros.
      - 0 (router)
      - 564,375
      - :doc:`next-1`
-
+   * - route-10
+     - 1efef04 (buffer move of 3ecfd9f)
+     - GDS, timing round, drc
+     - -0.0065 (sign-off, before the round)
+     - -0.0065
+     - -0.23 (scan, slow, before the round)
+     - 0
+     - 2 TM2.bR and density (deck)
+     - 1,854,326 (with macros)
+     - :doc:`route-10`
+   * - route-11
+     - c2fa2ca (fan-out buffers of 3ecfd9f)
+     - GDS, timing round
+     - +0.166 (sign-off, after the round)
+     - 0.00
+     - -0.035 (scan, fast, after the round)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`route-11`
+   * - signoff-2
+     - 3ecfd9f
+     - whole sign-off on the route-12 layout
+     - -0.035 (st_busy)
+     - -0.035
+     - +0.054
+     - 0
+     - 0 (deck)
+     - 565,031
+     - :doc:`route-12`
