@@ -6,7 +6,7 @@ flow's constraints (``make final PD_WORK=build/pd_next``, eight threads). Global
 route no violations and no antenna faults. The design holds 31,081 standard cells (564,375 um2 without fill),
 4,539 flops, 7 lockup latches and 3 clock gates, and utilization is 51.5%.
 
-The supply round (``scripts/eco_supplies.tcl``) connected the supply pins of 108 dont_touch delay cells, which
+The supply round (a script since folded into the timing round, ``flow/eco.tcl``) connected the supply pins of 108 dont_touch delay cells, which
 global_connect had passed over. The sign-off command then ran every check but the decks, in three parts::
 
     PASS size, structure, equiv, crossings, rtl, gatesim
