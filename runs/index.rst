@@ -139,3 +139,13 @@ macros.
      - 0 (deck)
      - 565,031
      - :doc:`route-12`
+   * - signoff-3
+     - 74dcb6b
+     - whole sign-off, SIGNOFF PASS
+     - +0.116 (sign-off, st_link_fault)
+     - 0.00
+     - +0.029 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 565,385
+     - :doc:`signoff-3`
