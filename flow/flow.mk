@@ -1,6 +1,10 @@
 # Physical design targets
 
 PD_WORK ?= $(CURDIR)/build/pd
+
+# Pin the thread count of the recorded runs
+# Detailed routing differs with the thread count, so every run uses eight.
+PD_ARGS ?= NUM_CORES=8
 PD_CONFIG = $(CURDIR)/flow/config.mk
 PD_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PD_CONFIG) WORK_HOME=$(PD_WORK) \
   $(if $(PD_VERILOG),VERILOG_FILES="$(PD_VERILOG)") $(if $(PD_SDC),SDC_FILE=$(PD_SDC)) $(PD_ARGS)
