@@ -53,7 +53,7 @@ The worst setup path at slow is the status output ``st_link_fault`` (register, s
 the 16 mA pad driving 10 pF, against a budget of the whole period). The worst register path is the configuration
 read mux, +0.913 ns. The worst hold path, at fast, is the servo's shot threshold to the history memory's data
 input, +0.029 ns, which the round repaired with a 0.1 ns margin against the nominal extraction. The stream
-outputs keep +1.3 ns of setup at slow and +0.6 ns of hold at fast.
+outputs keep +1.25 ns of setup at slow and +0.69 ns of hold at fast.
 
 ``adc_clk`` insertion from the pad is 2.197 to 2.508 ns at slow (skew 0.310 ns) and 1.004 to 1.172 ns at fast
 (skew 0.168 ns) by the clock report. The command's own skew figure, 0.929 ns, spans the scan-mode ring registers

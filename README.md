@@ -26,7 +26,7 @@ above 10,000 cells.
 | shortest shot period with readout | | 9,311 cycles | signoff-3 |
 | setup, every mode, slow and fast | 0 ns | +0.116 ns (st_link_fault, slow) | signoff-3 |
 | hold, every mode, slow and fast | 0 ns | +0.029 ns (fast) | signoff-3 |
-| stream outputs, setup slow / hold fast | 0 ns | +1.3 / +0.6 ns | signoff-3 |
+| stream outputs, setup slow / hold fast | 0 ns | +1.25 / +0.69 ns | signoff-3 |
 | adc_clk insertion from the pad | at most 3.5 ns | 2.20 to 2.51 ns slow, 1.00 to 1.17 ns fast | signoff-3 |
 | adc_clk skew at the registers | at most 0.6 ns | 0.310 ns slow, 0.168 ns fast | signoff-3 |
 | static IR drop at the power-virus power | at most 1.6% | VDD 0.299% (3.59 mV), VSS 0.235% (2.82 mV) | signoff-3 |
@@ -61,7 +61,7 @@ connects every supply pin. `flow/finish.sh` adds the kit's seal ring and the pro
   macro pin.
 - The sustained workload draws more power in all than the power virus (93.4 against 87.9 mW), in the pads,
   which the ir check leaves out. The pad ring's own supplies are not analysed.
-- The stream output routes are not length-matched. Their margins are +1.3 ns setup and +0.6 ns hold.
+- The stream output routes are not length-matched. Their margins are +1.25 ns setup and +0.69 ns hold.
 
 ## Layout of the repository
 
