@@ -102,6 +102,14 @@ markers where the kit's bond pad meets its I/O cell are not counted by the comma
 The picture and the routing-use map (``pictures/signoff-3_usage.png``) come from the flow's final report of
 this layout, shrunk by ``scripts/shrink_picture.py``.
 
+Rebuild
+-------
+
+``make signoff`` in a clean clone of commit 3aebeb9, with an empty build folder, rebuilt every stage in
+70 minutes on eight threads and gave the same verdict: SIGNOFF PASS, record 21 of 21 figures within 2% of
+``runs/signoff.csv``, and the project's own checks passed. Global route gave the same wire length
+(2,881,008 um), and the timing round made the same 193 cell changes and rerouted the same 382 nets.
+
 Not run or not judged
 ---------------------
 
