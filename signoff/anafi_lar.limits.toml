@@ -83,3 +83,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 400
+
+# Outline at RTL freeze: the pad ring sets the width, the memory column the height
+[[goal]]
+figure = "die_area_um2"
+max = 7287500
