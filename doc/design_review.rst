@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases through
 it. Each finding below is a case that failed on the plan as it then stood. The plan was changed as the fix column
-says, and the last column names the test or run that shows the fix. A later review of the plan added C1 to C4.
+says, and the last column names the test or run that shows the fix. A later review of the plan added C1 to C4,
+and a review of the floorplan at the planned outline (the core sized for 53%) added C5 to C8, on the floorplan
+database built from the changed settings.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +143,35 @@ says, and the last column names the test or run that shows the fix. A later revi
      - ``scan_en`` is left free in the scan-mode constraints, so capture is timed as well as shift, and the
        timing round on the routed database repairs hold on the paths between ring and core registers in that mode.
      - sign-off timing, hold in scan at slow and fast
+   * - C5
+     - The second set of TopMetal2 straps, at an offset of 70 um, fell exactly on the first set's straps of the
+       other supply (VSS at 470.68 + 100k um over VDD at 470.68 + 100k um). pdngen dropped all of them, so the
+       floorplan still held 170 TopMetal2 supply shapes and each supply's pitch stayed 100 um.
+     - serious
+     - The second set has an offset of 45 um, 15 um clear of its neighbours on both sides, and the floorplan now
+       holds 206 TopMetal2 supply shapes with no TM2.bR pair.
+     - floorplan check (TM2.bR) on the place-4 database, and the IR drop at the signoff-3 hot spots before and after
+   * - C6
+     - Placement padding parts clock buffers only within a row. ``clkbuf_leaf_132`` and ``clkload40`` of run
+       signoff-3 sat in neighbouring rows at x = 985.68 um, both on the rail at y = 1,107.54 um, and the padding
+       would not have parted them.
+     - moderate
+     - After the tree's legalization, the upper buffer of each pair that overlaps across a shared rail moves east
+       and is legalized again, up to three rounds, and the flow log gives the pairs left.
+     - clock tree stage of route-13 (pairs across a rail), and the IR drop at the signoff-3 hot spots before and
+       after
+   * - C7
+     - The utilization target had no check that could fail. The floorplan check accepted 48 to 60% at placement,
+       while 53% is asked of the routed design, and the pending row still gave the die width as the reason.
+     - moderate
+     - The floorplan check holds the routed database to 53% within 0.5 points (547,100 to 582,100 um2 of cells in
+       the new core), and the pending row goes once that passes.
+     - floorplan check on the final database in ``make signoff``, and its negative run with a core of the wrong size
+   * - C8
+     - With the core edge snapped to 455.04 um, an offset of 55 um moved the TopMetal1 straps 0.28 um west of the
+       lattice that the memories' edges had been cleared against, leaving 2.24 um to the west edge of history 1
+       and 2, less than before.
+     - minor
+     - The offset is 55.28 um, which puts the straps back on the earlier lattice (2.52 um to that edge, 2.96 um to
+       the west edges of window 0 and captures 0 and 2).
+     - floorplan database (strap positions read back), and DRC in sign-off

@@ -280,10 +280,10 @@ The RTL is frozen at the commit that registers the configuration read data and t
 change needs a reason from a report, a review or a failing test.
 
 At freeze the routed design holds 31,081 standard cells (564,375 um2, without fill) and 1.291 mm2 of macros.
-At 53% utilization that would ask for a core of 3.50 mm2, which with the 1,848 um that the memory column needs is
-1,894 um wide, and a die of 2,694 x 2,650 um. The south edge's pinout needs a die at least 2,730 um wide, so the
-outline stays at a core of 1,950 x 1,848 um and a die of 2,750 x 2,650 um (aspect 1.04), and utilization is
-51.5%. The 53% of the plan is not met, because the inherited pinout sets the die width.
+At 53% utilization after routing that asks for a core of 3.50 mm2, which with the 1,850 um that the memory
+column needs is 1,895 um wide. The die is set apart from the core: the south edge's pinout needs a die at least
+2,730 um wide, so the die stays at 2,750 x 2,650 um (aspect 1.04), and the core of 1,895 x 1,850 um sits inside
+it with the spare width in the west gap (section Floorplan).
 
 Pinout
 ------
@@ -317,15 +317,24 @@ fit the period. Supply pads never abut another pad, so an I/O filler separates e
 Floorplan
 ---------
 
-The die is 2,750 x 2,650 um (aspect 1.04) and the core 1,950 x 1,848 um. Between them lie 140 um of seal ring and
-bond pad, the 180 um pad cells, and an 80 um margin that holds the core ring (5 um offset, two 30 um rails 5 um
-apart, and 10 um to the pads).
+The die is 2,750 x 2,650 um (aspect 1.04) and the core 1,895 x 1,850 um (3.50 mm2). The die and the core are
+sized apart: the pad ring sets the die, and the cells and memories set the core.
 
-The south edge sets the width. It carries ``adc_clk`` and eleven ADC bits west of its centred supply pair, which
-with 80 um pads needs 960 um of pads and 320 um of corner west of the pair, so the die is at least 2,730 um wide.
-The memory column sets the height at 1,792 um of macros and channels. With 0.56 mm2 of standard cells after
-routing and 1.29 mm2 of macros, utilization is 51.5%, below the 53% that the plan aimed at, because the pinout and
-the memory column fix the outline (section RTL freeze).
+The south edge sets the die's width. It carries ``adc_clk`` and eleven ADC bits west of its centred supply pair,
+which with 80 um pads needs 960 um of pads and 320 um of corner west of the pair, so the die is at least 2,730 um
+wide. The memory column sets the height at 1,792 um of macros and channels, in a core 1,850 um high (489 rows).
+
+The core is sized for 53% utilization after routing: 0.565 mm2 of standard cells after routing (including the
+clock tree, the repair and hold buffers and the antenna diodes, but not fill) and 1.291 mm2 of memories need
+3.50 mm2, so the core is 1,895 um wide. Utilization is held to 53% within 0.5 points on the routed design. At
+placement, before the tree and repair, the cells take about 0.48 mm2, so utilization reads about 50.7% there.
+
+Between the die edge and the rows lie 140 um of seal ring and bond pad and the 180 um pad cells. On the north,
+south and east sides an 80 um margin follows, which holds the core ring (5 um offset, two 30 um rails 5 um apart,
+and 10 um to the pads). The west margin is 135 um: the 55 um that the die has beyond the core go there, between
+the ADC pads and the core ring, where the ADC inputs already carry hold delay chains of about 2.4 ns at slow, so
+longer pad wires cost no margin that is short. The east margin, which the stream outputs cross to their pads
+against the forwarded clock, stays at 80 um. The core spans x = 455 to 2,350 um and y = 400 to 2,250 um.
 
 Data flows from the south-west, where the ADC pads, the pad registers and the clock enter, to the east, where the
 stream pads are. The macros stand in a column about 60 um in from the core's east edge and in a strip along the
@@ -344,11 +353,18 @@ Power grid
 ----------
 
 Twelve core supply pads feed a core ring of 30 um rails on TopMetal1 and TopMetal2. TopMetal1 straps (6 um,
-pitch 100 um) run upright and TopMetal2 straps (10 um, pitch 100 um) across the core. Standard cells take Metal1
-rails. Over each SRAM, Metal5 straps (2.4 um, pitch 16 um) cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and
-``VSS!`` pins and join TopMetal1. No Metal5 strap runs over the cell rows, so Metal5 stays free for the capture
-bus. TopMetal2 lines wider than 5 um keep 5 um from any parallel neighbour that runs beside them for over 50 um
-(the kit's TM2.bR), which the floorplan check measures.
+pitch 100 um) run upright and TopMetal2 straps (10 um) across the core. Every second TopMetal2 strap, at a pitch
+of 100 um, runs into the ring; between them a second set at the same pitch stops at the core edge, so that the
+cell field has TopMetal2 at a pitch of 50 um. The added set halves the resistance across the field, where the
+filter bank's running sums and the clock leaves draw most of the current more than 500 um from the nearest pad,
+and it takes no Metal1 to Metal5 track, since it joins only TopMetal1. Standard cells take Metal1 rails. Over
+each SRAM, Metal5 straps (2.4 um, pitch 16 um) cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pins and join TopMetal1. No Metal5 strap runs over the cell rows, so Metal5 stays free for the capture bus.
+TopMetal2 lines wider than 5 um keep 5 um from any parallel neighbour that runs beside them for over 50 um (the
+kit's TM2.bR), which the floorplan check measures.
+
+The clock tree's buffers are kept apart in placement, with at least 2 um of free row beside each, so that no run
+of clock buffers shares a stretch of Metal1 rail where the grid is weakest.
 
 Scan
 ----

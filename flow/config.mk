@@ -8,19 +8,8 @@ PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 FLOW_DIR := $(PROJECT_ROOT)/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Outline in um
-# The margin between the pad ring and the rows holds the core ring: 5 um offset,
-# two 30 um rails and 5 um between them, and 10 um to the pad edge.
-CORE_WIDTH = 1950
-CORE_HEIGHT = 1850
-RING_MARGIN = 80
-PAD_DEPTH = 180
-BOND_AND_SEAL = 140
-CORE_OFFSET := $(shell echo "$(BOND_AND_SEAL) + $(PAD_DEPTH) + $(RING_MARGIN)" | bc)
-DIE_WIDTH := $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_OFFSET)" | bc)
-DIE_HEIGHT := $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_OFFSET)" | bc)
-export DIE_AREA := 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA := $(CORE_OFFSET) $(CORE_OFFSET) $(shell echo "$(CORE_OFFSET) + $(CORE_WIDTH)" | bc) $(shell echo "$(CORE_OFFSET) + $(CORE_HEIGHT)" | bc)
+# Outline
+include $(FLOW_DIR)/outline.mk
 
 # Sources
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))

@@ -15,7 +15,7 @@ PD_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/base
 # Stage inputs
 # A stage is cleaned when the content of its inputs changes, since a fresh checkout gives every file a new date.
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/anafi_lar.sdc flow/config.mk
-FLOORPLAN_INPUTS = flow/pad.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_pads.tcl flow/scan.tcl \
+FLOORPLAN_INPUTS = flow/outline.mk flow/pad.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_pads.tcl flow/scan.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/place_finish.tcl
 CTS_INPUTS = flow/cts.tcl flow/cts_post.tcl
@@ -54,12 +54,36 @@ route: stages
 final: stages
 	$(PD_FLOW) finish
 
+.PHONY: check-floorplan-fails-utilization check-floorplan-fails-tm2 check-floorplan-final
+
 # Hold the placed design to the floorplan
 check-floorplan:
-	PD_CONFIG=$(PD_CONFIG) CHECK_DB=$(PD_RESULTS)/3_place.odb \
+	PD_CONFIG=$(PD_CONFIG) CHECK_DB=$(PD_RESULTS)/3_place.odb CHECK_STAGE=placed \
 	  openroad -exit -no_init -threads 4 $(CURDIR)/scripts/check_floorplan.tcl
 
-# Move one macro in a scratch copy and expect the check to fail
-check-floorplan-fails:
-	! PD_CONFIG=$(PD_CONFIG) CHECK_DB=$(PD_RESULTS)/3_place.odb CHECK_MOVE_MACRO=1 \
+# Hold the routed design to the floorplan and to the routed utilization
+check-floorplan-final:
+	PD_CONFIG=$(PD_CONFIG) CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_STAGE=routed \
 	  openroad -exit -no_init -threads 4 $(CURDIR)/scripts/check_floorplan.tcl
+
+# Plant one fault in the placed design in memory and expect the check to fail on the named item
+# $(1) is the fault's variable and $(2) the item, and the log goes to build/check_floorplan.
+define floorplan_fails
+	@mkdir -p build/check_floorplan
+	PD_CONFIG=$(PD_CONFIG) CHECK_DB=$(PD_RESULTS)/3_place.odb CHECK_STAGE=placed $(1)=1 \
+	  openroad -exit -no_init -threads 4 $(CURDIR)/scripts/check_floorplan.tcl > build/check_floorplan/$(1).log; \
+	  status=$$?; cat build/check_floorplan/$(1).log; \
+	  test $$status -eq 1 && grep -Eq "^check_floorplan: failed items: (.*, )?$(2)(,|$$)" build/check_floorplan/$(1).log
+endef
+
+# Move one macro
+check-floorplan-fails:
+	$(call floorplan_fails,CHECK_MOVE_MACRO,column u_capture_ram_1)
+
+# Shrink the core
+check-floorplan-fails-utilization:
+	$(call floorplan_fails,CHECK_SHRINK_CORE,utilization)
+
+# Put a TopMetal2 line 2 um from a strap
+check-floorplan-fails-tm2:
+	$(call floorplan_fails,CHECK_CLOSE_STRAP,TM2\.bR)

@@ -27,10 +27,19 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 # Metal5 stays free for the capture bus. The TopMetal1 offset keeps every strap at least
 # 2.6 um clear of a memory's west or east edge: a strap across an edge stacks its row vias
 # down to Metal1 beside the memory grid's Metal5 vias, closer than TV1.b and M5.b allow.
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 -offset 10.0 \
+# The offsets count from the core's snapped west and south edges (455.04 and 400.68 um). TopMetal1 keeps the
+# lattice that the memories' edges were cleared against, with VDD centred at x = 10.32 um modulo 100.
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 -offset 55.28 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 40.0 -pitch 100.0 -offset 20.0 \
   -extend_to_core_ring
+
+# Halve the TopMetal2 pitch over the core
+# Each net's TopMetal2 straps stand 100 um apart, and in run signoff-3 the drop in the filter field came from
+# them, not from the rows. A second set 25 um above the first joins only TopMetal1, so it takes no lower track,
+# and it stops at the core edge, clear of the pad connections in the ring.
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 40.0 -pitch 100.0 -offset 45.0
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
