@@ -109,7 +109,8 @@ Board timing
    * - interface
      - requirement at the pins
    * - ``adc_data`` against ``adc_clk``
-     - valid from 1.0 ns to 4.5 ns after each rising edge is what the ADC guarantees (input delay 1.0 ns min, 4.5 ns max)
+     - the ADC changes the data between 1.0 ns and 4.5 ns after each rising edge at the pins, so it is stable from
+       4.5 ns to 11.0 ns (input delay 1.0 ns min, 4.5 ns max)
    * - stream outputs against ``out_clk``
      - the receiver needs 4.0 ns of setup before the rising edge of ``out_clk`` and no hold
    * - ``ring_din``, ``ring_frame``, ``ring_dout`` against ``ring_clk``

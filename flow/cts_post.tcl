@@ -26,12 +26,19 @@ proc clock_sinks {net {cross_gates 0}} {
   return $sinks
 }
 
+# Average the arrivals that a clock reaches
+# Under case analysis a gate held shut leaves its registers without a clock, at an infinite arrival.
 proc mean_arrival {pins} {
   set total 0.0
+  set count 0
   foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set total [expr {$total + $value}]
+      incr count
+    }
   }
-  return [expr {$total / [llength $pins]}]
+  return [expr {$total / $count}]
 }
 
 proc arrival {pin} {
@@ -48,29 +55,22 @@ set tap_net [[[$block findInst adc_clk_tap] getFirstOutput] getNet]
 set main_mean [mean_arrival [clock_sinks $tap_net]]
 puts [format "ungated registers: mean arrival %.3f ns" $main_mean]
 
-# Hang each clock gate higher in the tree
-# The tree builder gives a gate's branch its own tree below a leaf of the main one, so its registers come
-# late by about the gate and that tree. Each gate moves up to the tree net whose arrival is earlier by that
-# excess, with fanout to spare.
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set clock_pin [$gate findITerm CLK]
-  set gated_mean [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
-  set excess [expr {$gated_mean - $main_mean}]
-  set gate_arrival [arrival [$gate getName]/CLK]
+# Move a clock pin up the tree by the given excess
+# The pin goes to the tree net whose arrival is earlier by that excess, with fanout to spare. The walk may pass
+# the tap into the trunk.
+proc hang_higher {clock_pin excess} {
+  set pin_arrival [arrival "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"]
   set best_net [$clock_pin getNet]
   set best_error [expr {abs($excess)}]
   set net $best_net
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] getName] eq "adc_clk_tap"} {
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]
-    set saving [expr {$gate_arrival - [arrival "[[$input getInst] getName]/A"]}]
+    set saving [expr {$pin_arrival - [arrival "[[$input getInst] getName]/A"]}]
     set fanout [expr {[llength [$net getITerms]] - 1}]
     if {$fanout < 8 && abs($excess - $saving) < $best_error} {
       set best_net $net
@@ -81,10 +81,36 @@ foreach gate [$block getInsts] {
     $clock_pin disconnect
     $clock_pin connect $best_net
   }
-  puts [format "clock gate %s: branch %.3f ns late, moved to %s" [$gate getName] $excess [$best_net getName]]
+  return $best_net
+}
+
+# Hang each clock gate higher in the tree
+# The tree builder gives a gate's branch its own tree below a leaf of the main one, so its registers come
+# late by about the gate and that tree.
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated_mean [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
+  set excess [expr {$gated_mean - $main_mean}]
+  set net [hang_higher [$gate findITerm CLK] $excess]
+  puts [format "clock gate %s: branch %.3f ns late, moved to %s" [$gate getName] $excess [$net getName]]
 }
 estimate_parasitics -placement
 puts [format "after the move: mean arrival %.3f ns" [mean_arrival [clock_sinks $tap_net 1]]]
+
+# Hang the ring clock mux's scan input higher in the tree
+# In scan the ring registers take adc_clk through the mux and the ring tree below it, and in run signoff-3 that
+# put them 0.6 ns behind the other adc_clk registers. The mux's adc_clk input moves up by that excess.
+set_case_analysis 1 $test_pins
+set mux [$block findInst u_core.u_ring_clock_mux.u_cell]
+set ring_sinks [clock_sinks [[$mux findITerm X] getNet]]
+set scan_mean [mean_arrival [clock_sinks $tap_net 1]]
+set excess [expr {[mean_arrival $ring_sinks] - $scan_mean}]
+set net [hang_higher [$mux findITerm A1] $excess]
+estimate_parasitics -placement
+puts [format "ring registers in scan: %d, %.3f ns late, mux input moved to %s, now %+.3f ns" \
+  [llength $ring_sinks] $excess [$net getName] [expr {[mean_arrival $ring_sinks] - [mean_arrival [clock_sinks $tap_net 1]]}]]
 set_case_analysis 0 $test_pins
 
 # Split clock nets over the fanout limit
@@ -128,7 +154,68 @@ estimate_parasitics -placement
 
 # Repair timing at both corners
 repair_timing_helper
+
+# Keep the clock buffers apart
+# In run signoff-3 the worst VDD node was an adc_clk leaf buffer beside another in the filter field, over 1.1 mm
+# from every pad. Five sites (2.4 um) of padding on each side of every clock buffer and dummy load leave each
+# its own stretch of Metal1 rail, and the legalizer moves only what stands in the way.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {[string match clkload* [$inst getName]] ||
+      ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+    lappend clock_buffers [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $clock_buffers] -left 5 -right 5
+puts "clock buffers kept apart: [llength $clock_buffers]"
 detailed_placement
+
+# Part clock buffers stacked across a shared rail
+# Padding acts within a row, while two buffers in neighbouring rows draw on the rail between them. The upper one
+# of each such pair moves east by its own width and the padding, and is legalized again.
+proc rail_pairs {names} {
+  set block [ord::get_db_block]
+  set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+  set gap [expr {round(2.4 * [$block getDbUnitsPerMicron])}]
+  set rows [dict create]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    dict lappend rows [$box yMin] [list $name [$box xMin] [$box xMax]]
+  }
+  set pairs {}
+  dict for {y lower} $rows {
+    set above [expr {$y + $row_height}]
+    if {![dict exists $rows $above]} {
+      continue
+    }
+    foreach low $lower {
+      foreach high [dict get $rows $above] {
+        if {[lindex $high 1] < [lindex $low 2] + $gap && [lindex $high 2] > [lindex $low 1] - $gap} {
+          lappend pairs [list [lindex $low 0] [lindex $high 0]]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+for {set round 0} {$round < 3} {incr round} {
+  set pairs [rail_pairs $clock_buffers]
+  puts "clock buffer pairs across a rail: [llength $pairs]"
+  if {[llength $pairs] == 0} {
+    break
+  }
+  foreach pair $pairs {
+    set inst [$block findInst [lindex $pair 1]]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [[$inst getBBox] getDX] + round(2.4 * [$block getDbUnitsPerMicron])}] $y
+  }
+  detailed_placement
+}
 check_placement -verbose
 
 # Restore the stream ports for the written constraints
