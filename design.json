@@ -70,6 +70,7 @@
       "+test=link",
       "+test=bist",
       "+test=bist_restart",
+      "+test=bist_macros",
       "+test=resets",
       "+test=modes",
       "+test=ring"

@@ -83,11 +83,15 @@ name = "scan"
 sdc = ["constraints/anafi_lar_scan.sdc"]
 
 # Memories
+# The models wrap the kit's behavioural memory and can stick one read bit of one chosen macro, which the bench
+# run test=bist_macros sets for each macro in turn. With no macro chosen they pass the kit's model unchanged.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = ["tb/sram_fault_models.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_fault_models.v"]
 
 # Power window
 [power]

@@ -1219,7 +1219,7 @@ module anafi_lar_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
     drive_delay_ns = (period_ns / 4.0 < 2.0) ? period_ns / 4.0 : 2.0;
     run_known = test_name inside {"workload", "power_virus", "sunlit", "tracker", "shot_collisions", "link", "bist",
-                                  "resets", "modes", "ring", "bist_restart"};
+                                  "resets", "modes", "ring", "bist_restart", "bist_macros"};
     clocks_ready = 1;
     run_started = 1;
     if (!run_known) begin
@@ -1280,6 +1280,14 @@ module anafi_lar_tb;
     wait (run_started);
     if (test_name == "bist") begin
       run_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist_macros") begin
+      run_bist_macros();
       finish_run();
     end
   end

@@ -1,5 +1,25 @@
 // ANAFI-LAR reference model
 
+// Macro faults
+
+package macro_faults;
+
+  string names[9] = '{"u_capture_ram_0", "u_capture_ram_1", "u_capture_ram_2", "u_capture_ram_3", "u_window_ram_0",
+                      "u_window_ram_1", "u_history_ram_0", "u_history_ram_1", "u_history_ram_2"};
+  int stuck_macro = -1;
+  int stuck_bit = 0;
+  bit stuck_level = 1'b0;
+
+  // Find the macro that an instance path names
+  function automatic int index_of(string path);
+    foreach (names[i])
+      for (int start = 0; start + names[i].len() <= path.len(); start++)
+        if (path.substr(start, start + names[i].len() - 1) == names[i]) return i;
+    return -1;
+  endfunction
+
+endpackage
+
 package anafi_model_pkg;
 
   localparam int N_FILTERS = 6;

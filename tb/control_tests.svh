@@ -727,10 +727,55 @@ task automatic run_bist();
   $display("control: %0t BIST run finished", $time);
 endtask
 
+// Fault each macro in turn and read which flag the BIST sets
+task automatic run_bist_macros();
+  logic [63:0] command, reply;
+  logic [31:0] expected;
+  int cycles;
+  realtime started;
+  string names[9] = '{"capture 0", "capture 1", "capture 2", "capture 3", "window 0", "window 1", "history 0",
+                      "history 1", "history 2"};
+  start_helpers();
+  stream_kind = STREAM_NOISE;
+  command = command_word(OP_WRITE, SPACE_CONFIG, ADDRESS_CONTROL, 32'h0000_001F);
+  for (int target = 0; target < 9; target++) begin
+    macro_faults::stuck_macro = target;
+    macro_faults::stuck_bit = 7 * target + 3;
+    macro_faults::stuck_level = target[0];
+    expected = 32'h0001_0000 | (32'h1 << target);
+
+    // Start the run by the mode entry, then by CONTROL bit 4
+    if (target == 0) begin
+      enter_mode(2'b10);
+      started = $realtime;
+    end else begin
+      exchange(command, reply, 0);
+      started = $realtime;
+      repeat (8) ring_posedge();
+      exchange(64'h0, reply);
+      expect_reply("CONTROL write with BIST start", command, reply, REPLY_DONE);
+      while (st_bist_done !== 1'b0 && $realtime - started < 200 * adc_period) @(posedge adc_clk);
+    end
+
+    // Wait for the end and read the flags
+    while (st_bist_done !== 1'b1 && $realtime - started < 30000 * adc_period) @(posedge adc_clk);
+    cycles = int'(($realtime - started) / adc_period);
+    if (st_bist_done !== 1'b1) bench_error($sformatf("%s faulted: st_bist_done not high", names[target]));
+    if (st_bist_fail !== 1'b1) bench_error($sformatf("%s faulted: st_bist_fail low", names[target]));
+    exchange(command_word(OP_READ, SPACE_CONFIG, ADDRESS_BIST, 0), reply);
+    exchange(64'h0, reply);
+    $display("control: %0t %s faulted at bit %0d stuck at %0d: BIST register %h after %0d cycles", $time,
+             names[target], macro_faults::stuck_bit, macro_faults::stuck_level, reply[31:0], cycles);
+    expect_reply($sformatf("BIST register with %s faulted", names[target]),
+                 command_word(OP_READ, SPACE_CONFIG, ADDRESS_BIST, 0), reply, REPLY_DONE, 1, expected);
+  end
+  macro_faults::stuck_macro = -1;
+endtask
+
 // Restart the memory BIST while it runs
 task automatic run_bist_restart();
-  int cycles;
-  realtime released, written;
+  int cycles, cut_cycles;
+  realtime released, written, fallen;
   logic [63:0] command, reply;
 
   start_helpers();
@@ -753,6 +798,31 @@ task automatic run_bist_restart();
   // Expect a whole run after the write
   wait_bist_done(written, 30000, "BIST restarted while running", cycles);
   check_bist_result("BIST restarted while running");
+  cut_cycles = cycles;
+
+  // Restart from idle with the same write
+  fallen = 0;
+  fork
+    begin
+      @(negedge st_bist_done);
+      fallen = $realtime;
+    end
+  join_none
+  exchange(command, reply, 0);
+  written = $realtime;
+  repeat (8) ring_posedge();
+  exchange(64'h0, reply);
+  expect_reply("CONTROL write with BIST start after the run", command, reply, REPLY_DONE);
+  if (fallen == 0) bench_error("st_bist_done still high after the restart write");
+  wait_bist_done(written, 30000, "BIST restarted from idle", cycles);
+  check_bist_result("BIST restarted from idle");
+
+  // Compare the two restarts
+  // A start during a run is held, stops the march and keeps the BIST ports released for two cycles before the
+  // new run, so that run ends four cycles later than one started from idle.
+  $display("control: %0t a restart during a run ends %0d cycles after one from idle", $time, cut_cycles - cycles);
+  if (cut_cycles - cycles != 4)
+    bench_error($sformatf("restart during a run ends %0d cycles after one from idle, expected 4", cut_cycles - cycles));
 endtask
 
 // Register ring run
@@ -1776,6 +1846,62 @@ task automatic traffic_resets();
   traffic_stop = 1;
 endtask
 
+// Release the core reset a set number of adc cycles before the take of an ID read
+// The core leaves reset at the fourth adc_clk edge after rst_n rises, and the ring side sees that through two
+// ring_clk flops, so a command taken at the third ring_clk edge after it is the first to be executed.
+task automatic release_trial(input int lead, output int edges, output bit executed);
+  logic [63:0] command, reply;
+  realtime take, core_released;
+  command = command_word(OP_READ, SPACE_CONFIG, ADDRESS_ID, 0);
+  @(posedge adc_clk);
+  #((adc_period * 0.3) * 1ns);
+  rst_n = 1'b0;
+  @(posedge ring_clk);
+  take = $realtime + 65 * ring_period;
+  core_released = take;
+  fork
+    begin
+      logic [127:0] samples;
+      shift_frame({64'h0, command}, 64, samples);
+    end
+    begin
+      #((take - lead * adc_period - $realtime) * 1ns);
+      @(posedge adc_clk);
+      #((adc_period * 0.3) * 1ns);
+      rst_n = 1'b1;
+      repeat (4) @(posedge adc_clk);
+      core_released = $realtime;
+    end
+  join
+
+  // Count the ring edges from the core's release to the take
+  edges = take > core_released ? int'($floor((take - core_released) / ring_period)) + 1 : 0;
+  repeat (8) ring_posedge();
+  exchange(64'h0, reply);
+  executed = reply[63:62] == REPLY_DONE;
+  if (edges >= 3)
+    expect_reply($sformatf("read taken %0d ring edges after the core release", edges), command, reply, REPLY_DONE, 1,
+                 ID_VALUE);
+  else
+    expect_reply($sformatf("read taken %0d ring edges after the core release", edges), command, reply,
+                 REPLY_REFUSED);
+endtask
+
+task automatic release_sweep();
+  int edges, refused_count, executed_count;
+  bit executed;
+  refused_count = 0;
+  executed_count = 0;
+  for (int lead = 6; lead <= 22; lead++) begin
+    release_trial(lead, edges, executed);
+    if (executed) executed_count++;
+    else refused_count++;
+  end
+  $display("control: %0t core release swept across the take of a read: %0d refused, %0d executed", $time,
+           refused_count, executed_count);
+  if (refused_count == 0 || executed_count == 0) bench_error("core release sweep found no boundary");
+endtask
+
 task automatic run_resets();
   int kinds[3];
   int entry;
@@ -1847,6 +1973,9 @@ task automatic run_resets();
   check_register(SPACE_CONFIG, ADDRESS_ID, ID_VALUE, "ID after the traffic");
   write_register(SPACE_CONFIG, ADDRESS_GATE, 32'h0010_0020);
   check_register(SPACE_CONFIG, ADDRESS_GATE, 32'h0010_0020, "GATE after the traffic");
+
+  // Core release against the take of a command
+  release_sweep();
 endtask
 
 // Mode run
