@@ -327,7 +327,8 @@ wide. The memory column sets the height at 1,792 um of macros and channels, in a
 The core is sized for 53% utilization after routing: 0.565 mm2 of standard cells after routing (including the
 clock tree, the repair and hold buffers and the antenna diodes, but not fill) and 1.291 mm2 of memories need
 3.50 mm2, so the core is 1,895 um wide. Utilization is held to 53% within 0.5 points on the routed design. At
-placement, before the tree and repair, the cells take about 0.48 mm2, so utilization reads about 50.7% there.
+placement, before the tree and repair, the cells take about 0.50 mm2, so utilization reads about 51% there, and
+a placed design is held to 51% within 1 point.
 
 Between the die edge and the rows lie 140 um of seal ring and bond pad and the 180 um pad cells. On the north,
 south and east sides an 80 um margin follows, which holds the core ring (5 um offset, two 30 um rails 5 um apart,

@@ -6,16 +6,25 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
+set failed_items {}
 
 # Report one check
 proc check {name passed detail} {
-  global failures
+  global failures failed_items
   if {$passed} {
     puts "PASS $name: $detail"
   } else {
     puts "FAIL $name: $detail"
     incr failures
+    if {$name ni $failed_items} {
+      lappend failed_items $name
+    }
   }
+}
+
+# Tell whether a negative test is asked for
+proc enabled {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" && $::env($name) ne "0"}]
 }
 
 proc um {value} {
@@ -34,7 +43,7 @@ proc setting {name} {
 }
 
 # Move a memory for the negative test
-if {[info exists ::env(CHECK_MOVE_MACRO)] && $::env(CHECK_MOVE_MACRO)} {
+if {[enabled CHECK_MOVE_MACRO]} {
   foreach inst [$block getInsts] {
     if {[string match *u_capture_ram_1?u_macro [$inst getName]]} {
       set location [$inst getLocation]
@@ -46,7 +55,70 @@ if {[info exists ::env(CHECK_MOVE_MACRO)] && $::env(CHECK_MOVE_MACRO)} {
   }
 }
 
+# Shrink the core for the negative test
+# Only the west edge moves, since the memory column and the north strip are measured from the other edges and
+# the supply ring's via stacks lie just outside the core.
+if {[enabled CHECK_SHRINK_CORE]} {
+  set core [$block getCoreArea]
+  set shrunk [odb::Rect]
+  $shrunk init [expr {[$core xMin] + int(100 * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+  $block setCoreArea $shrunk
+  puts "negative test: core shrunk by 100 um from the west"
+}
+
+# Add a TopMetal2 line beside a strap for the negative test
+# The line is 2 um wide and 100 um long, 2 um from the strap nearest the core centre.
+if {[enabled CHECK_CLOSE_STRAP]} {
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set top_metal_2 [[[ord::get_db] getTech] findLayer TopMetal2]
+  set strap ""
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $top_metal_2 || [$box getDY] <= 5 * $dbu ||
+            [$box xMin] > $middle_x - 100 * $dbu || [$box xMax] < $middle_x + 100 * $dbu} {
+          continue
+        }
+        if {$strap eq "" || abs([$box yMin] - $middle_y) < abs([lindex $strap 1 1] - $middle_y)} {
+          set strap [list $swire [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+      }
+    }
+  }
+  if {$strap eq ""} {
+    puts "negative test: no TopMetal2 strap crosses the core centre"
+    exit 2
+  }
+  lassign $strap swire box
+  set bottom [expr {[lindex $box 3] + int(2 * $dbu)}]
+  odb::dbSBox_create $swire $top_metal_2 [expr {$middle_x - int(50 * $dbu)}] $bottom \
+    [expr {$middle_x + int(50 * $dbu)}] [expr {$bottom + int(2 * $dbu)}] STRIPE
+  puts [format "negative test: TopMetal2 line 2 x 100 um added 2 um above the strap at y %.1f um" \
+    [um [lindex $box 1]]]
+}
+
 puts "checking $database"
+
+# Tell a routed database from a placed one
+# Signal wires mark a routed database. A stage given by the make target must agree with them.
+set routed_nets 0
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  incr signal_nets
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+set stage [expr {$routed_nets > 0 ? "routed" : "placed"}]
+set stage_detail "$stage, $routed_nets of $signal_nets signal nets with wires"
+if {[info exists ::env(CHECK_STAGE)]} {
+  check stage [expr {$::env(CHECK_STAGE) eq $stage}] "$stage_detail (expected $::env(CHECK_STAGE))"
+} else {
+  check stage 1 $stage_detail
+}
 
 # Outline
 set die [$block getDieArea]
@@ -81,9 +153,18 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization of the core by cells and memories
+# The routed design is held to 53% within 0.5 points. Between placement and routing the clock tree, the repair
+# and hold buffers and the antenna diodes add about 2 points (51.0% placed, 53.1% routed in runs place-4 and
+# signoff-4). Placement only predicts the routed figure, so a placed design is held to 51% within 1 point.
+set fill_cells [setting FILL_CELLS]
 set cell_area 0.0
+set fill_count 0
 foreach inst $cells {
-  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [$master getName] in $fill_cells} {
+    incr fill_count
+    continue
+  }
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
@@ -94,9 +175,12 @@ foreach inst $memories {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $memory_area) / $core_area}]
-check utilization [expr {$utilization >= 48.0 && $utilization <= 60.0}] \
-  [format "%.1f%% (cells %.3f mm2, memories %.3f mm2, core %.3f mm2; target 53%%, window 48 to 60%%)" \
-    $utilization [expr {$cell_area / 1e6}] [expr {$memory_area / 1e6}] [expr {$core_area / 1e6}]]
+set low [expr {$stage eq "routed" ? 52.5 : 50.0}]
+set high [expr {$stage eq "routed" ? 53.5 : 52.0}]
+check utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.2f%% (cells %.3f mm2 without %d fill, memories %.3f mm2, core %.3f mm2, %s bar %.1f to %.1f%%)" \
+    $utilization [expr {$cell_area / 1e6}] $fill_count [expr {$memory_area / 1e6}] [expr {$core_area / 1e6}] \
+    $stage $low $high]
 
 # Pad sides and order
 set pinout {
@@ -433,6 +517,7 @@ check "memories fixed" [expr {[llength $loose] == 0}] "[llength $loose] memories
 
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
+  puts "check_floorplan: failed items: [join $failed_items {, }]"
   exit 1
 }
 puts "check_floorplan: all checks passed"

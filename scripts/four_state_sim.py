@@ -1,6 +1,7 @@
 # Four-state reset simulation
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -26,6 +27,7 @@ OUTPUTS = ["ring_dout", "out_clk", "out_valid", "out_last", "out_data[15:0]", "s
            "st_bist_done", "st_bist_fail"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "Z", "GCLK", "L_HI", "L_LO", "p2c", "A_DOUT"}
 PHYSICAL_ONLY = re.compile(r"fill|decap|tap|antenna|corner|bondpad|seal", re.I)
+MODES = {"func": "00", "link": "01", "bist": "10", "scan": "11"}
 
 
 def say(message):
@@ -190,13 +192,13 @@ def write_probes(work, instances):
     return len(registers)
 
 
-# Run the simulation with its output shown as it comes
+# Run one mode with its output shown as it comes
 
-def simulate(command, work, limit):
-    log = work / "run.log"
+def simulate(command, log, limit):
     lines = []
     with open(log, "w") as out:
-        process = subprocess.Popen(command, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        process = subprocess.Popen(command, cwd=log.parent, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   text=True)
         expired = threading.Event()
 
         def expire():
@@ -212,28 +214,95 @@ def simulate(command, work, limit):
         process.wait()
         timer.cancel()
     if expired.is_set():
-        stop(f"simulation timed out after {limit} s, see {log}")
+        return lines, f"vvp timed out after {limit} s, see {log}"
     if process.returncode != 0:
-        stop(f"vvp failed with code {process.returncode}, see {log}")
-    return lines
+        return lines, f"vvp failed with code {process.returncode}, see {log}"
+    return lines, None
+
+
+# Judge one mode from the bench's report
+# Every line must match one of these, so that a message from a model or from vvp cannot pass unread.
+BENCH_LINES = [re.compile(pattern) for pattern in (
+    r"MODE \w+: test_mode [01]{2}, adc_clk [\d.]+ ns, adc_data \w+, ring and shot inputs low, scan_en low",
+    r"MODE ERROR: .*",
+    r"RESET both low at 0 ns, \d+ registers in the netlist",
+    r"RESET (ring_rst_n|rst_n) released at [\d.]+ ns",
+    r"REGISTERS at [\d.]+ ns: \d+ of \d+ unknown",
+    r"OUTPUTS at [\d.]+ ns:",
+    r"  [\w\[\]:]+ +\S+, (unknown|known since [\d.]+ ns)",
+    r"    unknown: \S+",
+    r"CHECK START at [\d.]+ ns, \d+ adc_clk cycles",
+    r"  UNKNOWN [\w\[\]:]+ = \S+ at [\d.]+ ns \([\w ]+\)",
+    r"BIST not done at [\d.]+ ns",
+    r"BIST done at [\d.]+ ns, st_bist_fail [01xz]",
+    r"  [\w\[\]:]+ unknown in \d+ checks",
+    r"CHECK DONE at [\d.]+ ns, \d+ samples over [\d.]+ ns, \d+ unknown",
+    r"RESULT (PASS|FAIL|FAIL timeout at [\d.]+ ns)",
+    r"\S+:\d+: \$finish called at \d+ \(1ps\)",
+)]
+
+
+def matches(pattern, lines):
+    return [match for match in (re.fullmatch(pattern, line) for line in lines) if match]
+
+
+def judge(mode, lines, cycles):
+    unparsed = [line for line in lines if not any(pattern.fullmatch(line) for pattern in BENCH_LINES)]
+    if unparsed:
+        return "ERROR", f"{len(unparsed)} unparsed lines, the first: {unparsed[0]!r}"
+
+    ran = [match.groups() for match in matches(r"MODE (\w+): test_mode (\d+),.*", lines)]
+    if ran != [(mode, MODES[mode])]:
+        return "ERROR", f"the bench ran as {ran} instead of {mode} with test_mode {MODES[mode]}"
+
+    starts = matches(r"CHECK START .*, (\d+) adc_clk cycles", lines)
+    done = matches(r"CHECK DONE .*, (\d+) samples .*, (\d+) unknown", lines)
+    results = matches(r"RESULT .*", lines)
+    if len(starts) != 1 or len(done) != 1 or len(results) != 1:
+        return "ERROR", "the simulation did not reach the end of the check"
+    if int(starts[0].group(1)) != cycles:
+        return "ERROR", f"{starts[0].group(1)} cycles checked instead of {cycles}"
+    samples, unknown = int(done[0].group(1)), int(done[0].group(2))
+    if samples < 2 * cycles:
+        return "ERROR", f"only {samples} samples checked"
+
+    if mode == "bist" and not matches(r"BIST done .*", lines):
+        return "ERROR", f"the memory BIST did not end within {cycles} cycles"
+
+    result = results[0].group(0)
+    if result == "RESULT PASS" and unknown == 0:
+        return "PASS", f"{samples} samples, no output unknown"
+    if result == "RESULT FAIL" and unknown > 0:
+        outputs = [match.group(1) for match in matches(r"  (\S+) unknown in \d+ checks", lines)]
+        return "UNKNOWN", " ".join(outputs)
+    return "ERROR", f"{result} with {unknown} unknown samples"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reset the chip from all-X state and check that no output "
-                                                 "is X or Z afterwards.")
+    parser = argparse.ArgumentParser(description="Reset the chip from all-X state in each mode and check that no "
+                                                 "output is X or Z afterwards.")
     parser.add_argument("netlist", help="final gate-level netlist (.v)")
     parser.add_argument("--work", default=str(ROOT / "build" / "four_state" / "run"), help="work folder")
     parser.add_argument("--unreset", metavar="PORT",
                         help="tie the reset of every register behind output PORT inactive in a copy of the netlist. "
                              "PORT stays unknown only if its register holds its value, as ring_dout's does "
                              "between frames")
+    parser.add_argument("--modes", default=",".join(MODES), help="comma-separated modes to run, all by default")
     parser.add_argument("--check-cycles", type=int, default=200, help="adc_clk cycles checked after the settling")
-    parser.add_argument("--timeout", type=int, default=100, help="seconds allowed for each of compile and run")
+    parser.add_argument("--bist-cycles", type=int, default=10600,
+                        help="adc_clk cycles checked in memory BIST mode, enough for the whole BIST")
+    parser.add_argument("--timeout", type=int, default=100,
+                        help="seconds allowed for the compile and for every 1,000 cycles of a mode")
     args = parser.parse_args()
 
     started = time.monotonic()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    summary = work / "summary.txt"
+    summary.unlink(missing_ok=True)
+    modes = args.modes.split(",")
+    if not modes or any(mode not in MODES for mode in modes):
+        stop(f"modes must be among {', '.join(MODES)}, not {args.modes}")
     netlist = Path(args.netlist).resolve()
     if not netlist.is_file():
         stop(f"no netlist at {netlist}")
@@ -241,6 +310,7 @@ def main():
     say("checked outputs: " + ", ".join(OUTPUTS))
     say("these are all 24 output pins. ring_dout and the stream and status outputs have reset values and out_clk "
         "follows adc_clk. out_data is included because it must be zero whenever out_valid is low")
+    say("modes: " + ", ".join(f"{mode} (test_mode {MODES[mode]})" for mode in modes))
 
     # Read the netlist
     say(f"reading {netlist}")
@@ -276,25 +346,37 @@ def main():
     registers = write_probes(work, instances)
     say(f"{registers} registers probed, macros {', '.join(srams)}")
 
-    # Compile, with the functional branch of the SRAM models
+    # Compile once, with the functional branch of the SRAM models
     say("compiling with Icarus Verilog")
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb",
-         f"-Pfour_state_tb.CHECK_CYCLES={args.check_cycles}", f"-I{work}", "-o", str(work / "four_state.vvp"),
+         f"-Pfour_state_tb.CHECK_CYCLES={args.check_cycles}", f"-Pfour_state_tb.BIST_CYCLES={args.bist_cycles}",
+         f"-I{work}", "-o", str(work / "four_state.vvp"),
          *map(str, models), str(stubs), str(netlist), str(BENCH)],
         work / "iverilog.log", args.timeout)
     say(f"compiled in {time.monotonic() - started:.0f} s")
 
-    # Run and judge
-    say("running")
-    lines = simulate(["vvp", "-n", str(work / "four_state.vvp")], work, args.timeout)
-    done = [line for line in lines if line.startswith("CHECK DONE")]
-    samples = int(re.search(r"(\d+) samples", done[0]).group(1)) if done else 0
+    # Run and judge each mode
+    outcomes = {}
+    for mode in modes:
+        cycles = args.bist_cycles if mode == "bist" else args.check_cycles
+        limit = args.timeout * max(1, math.ceil(cycles / 1000))
+        say(f"mode {mode}: running, test_mode {MODES[mode]}, {cycles} adc_clk cycles checked")
+        begun = time.monotonic()
+        lines, error = simulate(["vvp", "-n", str(work / "four_state.vvp"), f"+mode={mode}"],
+                                work / f"run_{mode}.log", limit)
+        status, detail = ("ERROR", error) if error else judge(mode, lines, cycles)
+        outcomes[mode] = (status, detail)
+        say(f"mode {mode}: {status} {detail} ({time.monotonic() - begun:.0f} s)")
+        with open(summary, "a") as out:
+            out.write(f"{mode} {status} {detail}\n")
+
+    # Summarize
     say(f"finished in {time.monotonic() - started:.0f} s")
-    if not any(line.startswith("CHECK START") for line in lines) or not done:
-        stop("the simulation did not reach the end of the check")
-    if samples < 2 * args.check_cycles:
-        stop(f"only {samples} samples checked")
-    if "RESULT PASS" not in lines:
+    for mode, (status, detail) in outcomes.items():
+        say(f"  {mode:5} {status:8} {detail}")
+    if any(status == "ERROR" for status, _ in outcomes.values()):
+        stop("a mode could not be checked")
+    if any(status == "UNKNOWN" for status, _ in outcomes.values()):
         stop("an output is unknown after reset", UNKNOWN_OUTPUT)
     print("PASS")
 

@@ -7,6 +7,7 @@ module four_state_tb;
   parameter int CORE_RESET_NS = 500;
   parameter int SETTLE_NS = 1000;
   parameter int CHECK_CYCLES = 200;
+  parameter int BIST_CYCLES = 10600;
   parameter int REPORT_LIMIT = 5;
 
   localparam logic [31:0] ADC_IDLE = 32'h0808_0808;
@@ -59,11 +60,23 @@ module four_state_tb;
   // Register probes of this netlist
   `include "four_state_probes.svh"
 
+  // Mode of this run
+  // The mode comes from +mode= at run time, so that one compiled model serves all four modes. In scan mode
+  // adc_clk runs at the 40 ns shift period, and in memory BIST mode the check lasts until the BIST has ended.
+  string mode_name = "";
+  real adc_half_ns = 5.0;
+  int check_cycles = CHECK_CYCLES;
+  bit mode_ready = 1'b0;
+
   // Clocks
   // The ring clock starts 3.7 ns late so that its edges never meet an adc_clk edge.
-  always #5.0 adc_clk = ~adc_clk;
+  initial begin
+    wait (mode_ready);
+    forever #(adc_half_ns) adc_clk = ~adc_clk;
+  end
 
   initial begin
+    wait (mode_ready);
     #3.7;
     forever #25.0 ring_clk = ~ring_clk;
   end
@@ -118,42 +131,66 @@ module four_state_tb;
     end
   endtask
 
+  // Note the end of the memory BIST
+  real bist_done_at = -1.0;
+
+  always @(posedge st_bist_done)
+    if (mode_name == "bist" && checking && bist_done_at < 0.0) bist_done_at = $realtime;
+
   initial begin
     int unknown;
     real check_start;
 
-    // Hold both resets with the clocks running
-    $display("functional mode, adc_data %h, ring and shot inputs low, scan_en low", ADC_IDLE);
-    $display("both resets low at 0 ns, %0d registers in the netlist", REGISTERS);
+    // Pick the mode while both resets are low
+    // The name is compared with if, since Icarus does not match a string in a case statement.
+    if (!$value$plusargs("mode=%s", mode_name)) mode_name = "";
+    if (mode_name == "func") begin
+      test_mode = 2'b00;
+    end else if (mode_name == "link") begin
+      test_mode = 2'b01;
+    end else if (mode_name == "bist") begin
+      test_mode = 2'b10;
+      check_cycles = BIST_CYCLES;
+    end else if (mode_name == "scan") begin
+      test_mode = 2'b11;
+      adc_half_ns = 20.0;
+    end else begin
+      $display("MODE ERROR: no mode \"%s\", give +mode=func, link, bist or scan", mode_name);
+      $finish;
+    end
+    mode_ready = 1'b1;
+    $display("MODE %s: test_mode %b, adc_clk %0.1f ns, adc_data %h, ring and shot inputs low, scan_en low",
+             mode_name, test_mode, 2.0 * adc_half_ns, ADC_IDLE);
+    $display("RESET both low at 0 ns, %0d registers in the netlist", REGISTERS);
     #1.0;
-    $display("at 1 ns: %0d of %0d registers unknown", unknown_registers(0), REGISTERS);
+    $display("REGISTERS at 1.0 ns: %0d of %0d unknown", unknown_registers(0), REGISTERS);
 
     // Release the ring reset and then the core reset
     #(RING_RESET_NS - 1.0);
     ring_rst_n = 1'b1;
-    $display("ring_rst_n released at %0.1f ns", $realtime);
+    $display("RESET ring_rst_n released at %0.1f ns", $realtime);
     #(CORE_RESET_NS - RING_RESET_NS);
     rst_n = 1'b1;
-    $display("rst_n released at %0.1f ns", $realtime);
+    $display("RESET rst_n released at %0.1f ns", $realtime);
 
     // Run idle after the release
     #SETTLE_NS;
-    $display("at %0.1f ns:", $realtime);
+    $display("OUTPUTS at %0.1f ns:", $realtime);
     for (int index = 0; index < OUTPUTS; index++) begin
       if (known_since[index] < 0.0) $display("  %-15s %s, unknown", names[index], value_text(index));
       else $display("  %-15s %s, known since %0.1f ns", names[index], value_text(index), known_since[index]);
     end
     unknown = unknown_registers(10);
-    $display("  %0d of %0d registers unknown", unknown, REGISTERS);
+    $display("REGISTERS at %0.1f ns: %0d of %0d unknown", $realtime, unknown, REGISTERS);
 
     // Check every output on both edges of both clocks
     check_start = $realtime;
-    $display("CHECK START at %0.1f ns, %0d adc_clk cycles", check_start, CHECK_CYCLES);
+    $display("CHECK START at %0.1f ns, %0d adc_clk cycles", check_start, check_cycles);
     checking = 1'b1;
     check_outputs("check start");
     fork
       begin
-        repeat (CHECK_CYCLES) begin
+        repeat (check_cycles) begin
           @(negedge adc_clk);
           samples++;
           check_outputs("adc_clk fall");
@@ -172,6 +209,10 @@ module four_state_tb;
     checking = 1'b0;
 
     // Summarize
+    if (mode_name == "bist") begin
+      if (bist_done_at < 0.0) $display("BIST not done at %0.1f ns", $realtime);
+      else $display("BIST done at %0.1f ns, st_bist_fail %b", bist_done_at, st_bist_fail);
+    end
     unknown = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       unknown += unknown_samples[index];
@@ -187,7 +228,8 @@ module four_state_tb;
 
   // Stop a run that hangs
   initial begin
-    #(2 * (CORE_RESET_NS + SETTLE_NS + 10 * CHECK_CYCLES));
+    wait (mode_ready);
+    #(2 * (CORE_RESET_NS + SETTLE_NS + 4.0 * adc_half_ns * check_cycles));
     $display("RESULT FAIL timeout at %0.1f ns", $realtime);
     $finish;
   end
