@@ -9,8 +9,9 @@ PLACED_DB = build/pd/results/ihp-sg13g2/anafi_lar/base/3_place.odb
 include flow/flow.mk
 
 # Check the sources and the bench
+# The goals wait for the whole run, since the die-area goal needs the layout.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Judge constraints on the placed design
 early: $(PLACED_DB)
@@ -20,14 +21,17 @@ $(PLACED_DB):
 	$(MAKE) place
 
 # Run what every landing must pass
-ci: bench place early check-floorplan check-floorplan-fails
+ci: bench place early check-floorplan check-floorplan-fails check-floorplan-fails-utilization \
+    check-floorplan-fails-tm2 pinout-check pinout-fails
 
 # Repair hold, slew and capacitance on the routed database
 # The round works on a copy of the routed database in the flow variant eco, whose final report and layout
-# sign-off reads. Each step reruns when the content of its inputs changes.
+# sign-off reads. It times the routed database with sign-off's own parasitics, extracted by a partial run of the
+# command, whose verdict is not read here. Each step reruns when the content of its inputs changes.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/$(ECO_VARIANT)
 ECO_INPUTS = flow/eco.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
+ECO_PARASITICS = build/signoff/eco_parasitics
 LAYOUT_INPUTS = flow/finish.sh flow/fill.py flow/flatten_extras.py $(ECO_RESULTS)/6_1_merged.gds
 eco: final
 	@mkdir -p $(ECO_RESULTS) $(PD_WORK)/stamps
@@ -38,8 +42,11 @@ eco: final
 	  rm -f $(PD_WORK)/stamps/$(ECO_VARIANT) $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  (echo "set anafi_mode func"; cat constraints/anafi_lar.sdc) > $(ECO_RESULTS)/6_0_routed.sdc && \
+	  { signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -D results=$(PD_RESULTS) --out $(ECO_PARASITICS) || true; } && \
+	  test -f $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef && test -f $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef && \
 	  $(PD_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	    ECO_SPEF=$(PD_RESULTS)/6_final.spef ECO_HOLD_MARGIN=0.1 && \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.1 && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
@@ -63,33 +70,59 @@ layout: eco
 signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-floorplan scan-sim-final four-state-sim four-state-sim-fails clock-report \
-	  clock-report-fails || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
+	  check-floorplan-fails-tm2 scan-sim-final scan-sim-fails four-state-sim four-state-sim-fails clock-report \
+	  clock-report-fails clock-report-fails-scan pinout pinout-fails || status=1; \
 	exit $$status
 
 # Shift through every chain of the final netlist and leave scan mode
 scan-sim-final:
 	python3 scripts/scan_shift_sim.py $(ECO_RESULTS)/6_final.odb --work build/scan_sim_final
 
-# Check that no output is unknown after reset, in four states
+# Check that no output is unknown after the reset of each mode, in four states
 four-state-sim:
 	python3 scripts/four_state_sim.py $(ECO_RESULTS)/6_final.v --work build/four_state/final
 
-# Leave ring_dout's register without reset and expect the simulation to find it unknown
+# Leave ring_dout's register without reset and expect every mode to find it unknown
 four-state-sim-fails:
 	python3 scripts/four_state_sim.py $(ECO_RESULTS)/6_final.v --work build/four_state/unreset --unreset ring_dout; \
-	  test $$? -eq 1
+	  test $$? -eq 1 || exit 1; \
+	  for mode in func link bist scan; do \
+	    grep -Eq "^$$mode UNKNOWN (.* )?ring_dout( |$$)" build/four_state/unreset/summary.txt || \
+	      { echo "four-state-sim-fails: ring_dout not found unknown in mode $$mode"; exit 1; }; \
+	  done
 
-# Hold the clock tree to its insertion and skew limits at both corners
-CLOCK_ARGS = CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
+# Hold the clock tree to its insertion and skew limits in every mode at both corners
+# Each mode and corner runs in a session of its own, with that mode's constraints and one corner loaded.
+CLOCK_ARGS = CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
+CLOCK_MODES = func link bist scan
+CLOCK_WORK = build/clock_report
 clock-report:
+	@mkdir -p $(CLOCK_WORK); rm -f $(CLOCK_WORK)/summary.txt; status=0; \
 	for corner in slow fast; do \
-	  $(CLOCK_ARGS) CLOCK_CORNER=$$corner openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
-	done
+	  for mode in $(CLOCK_MODES); do \
+	    $(CLOCK_ARGS) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SUMMARY=$(CLOCK_WORK)/summary.txt \
+	      openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	  done; \
+	done; \
+	cat $(CLOCK_WORK)/summary.txt; exit $$status
 
 # Delay one register's clock and expect the report to fail
 clock-report-fails:
-	! $(CLOCK_ARGS) CLOCK_CORNER=slow CLOCK_BREAK=1 openroad -exit -no_init scripts/clock_report.tcl
+	! $(CLOCK_ARGS) CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_BREAK=1 openroad -exit -no_init scripts/clock_report.tcl
+
+# Delay one ring register's clock and expect scan mode alone to fail, on that register
+.PHONY: clock-report-fails-scan
+clock-report-fails-scan:
+	@mkdir -p $(CLOCK_WORK)
+	for mode in func link bist; do \
+	  $(CLOCK_ARGS) CLOCK_CORNER=slow CLOCK_MODE=$$mode CLOCK_BREAK_SCAN=1 \
+	    openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
+	done
+	{ $(CLOCK_ARGS) CLOCK_CORNER=slow CLOCK_MODE=scan CLOCK_BREAK_SCAN=1 openroad -exit -no_init scripts/clock_report.tcl; \
+	  echo $$? > $(CLOCK_WORK)/break_scan.status; } | tee $(CLOCK_WORK)/break_scan.log
+	test "$$(cat $(CLOCK_WORK)/break_scan.status)" = 1 && \
+	  grep "^FAIL scan slow: .*behind the delay cells" $(CLOCK_WORK)/break_scan.log
 
 # Shift through every chain and leave scan mode
 scan-sim: $(PLACED_DB)
@@ -108,3 +141,39 @@ views: layout
 	    openroad -exit -no_init -threads 4 scripts/write_views.tcl || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds build/views/anafi_lar.gds
+
+# Write the pinout from the final database and hold it to the specification
+.PHONY: pinout pinout-check pinout-fails
+PINOUT_CSV = doc/pinout.csv
+pinout:
+	PINOUT_DB=$(ECO_RESULTS)/6_final.odb PINOUT_CSV=$(PINOUT_CSV) openroad -exit -no_init scripts/pinout.tcl
+	python3 scripts/pinout_check.py $(PINOUT_CSV)
+
+# Hold the committed pinout to the specification
+pinout-check:
+	python3 scripts/pinout_check.py $(PINOUT_CSV)
+
+# Swap two pads and expect the check to fail on their order
+pinout-fails:
+	@mkdir -p build/pinout
+	python3 scripts/pinout_check.py $(PINOUT_CSV) --swap 'adc_data[3]' 'adc_data[4]' > build/pinout/swapped.log; \
+	  status=$$?; cat build/pinout/swapped.log; \
+	  test $$status -eq 1 && grep -qF "FAIL west order: position 4 holds adc_data[4]" build/pinout/swapped.log
+
+# Bound the timing effect of the metal fill on the final layout
+# The fill goes into a copy of the final database as a grounded net, which is extracted and timed against the
+# database without it. A rerun reuses every step whose inputs are unchanged.
+.PHONY: fill-coupling fill-coupling-fails
+FILL_PYTHON = $(or $(PYTHON_EXE),python3)
+FILL_WORK = build/fill_coupling
+FILL_ARGS = --gds $(ECO_RESULTS)/6_final.gds --odb $(ECO_RESULTS)/6_final.odb \
+            --report build/signoff/anafi_lar/report.json --work $(FILL_WORK) --jobs 4
+fill-coupling:
+	$(FILL_PYTHON) scripts/fill_coupling.py $(FILL_ARGS)
+
+# Take +0.001 ns for every sign-off slack and expect the setup bound to fail
+fill-coupling-fails:
+	@mkdir -p $(FILL_WORK)
+	$(FILL_PYTHON) scripts/fill_coupling.py $(FILL_ARGS) --signoff-slack 0.001 > $(FILL_WORK)/fails.log; \
+	  status=$$?; cat $(FILL_WORK)/fails.log; \
+	  test $$status -eq 1 && grep -q "^FAIL fill coupling: setup func slow: sign-off +0.0010 ns" $(FILL_WORK)/fails.log

@@ -160,20 +160,201 @@ Checks of the final netlist and layout
        with no ring command executed (R6, R7, R8)
      - ``scan-sim-fails`` breaks one chain
    * - ``four-state-sim``
-     - Icarus, four states, every register and memory starting at X: after the functional reset sequence all 24
-       outputs stay 0 or 1 for 200 ``adc_clk`` cycles
-     - ``four-state-sim-fails`` ties the reset of ``ring_dout``'s register inactive
+     - Icarus, four states, every register and memory starting at X: in each mode (functional, link check, memory
+       BIST, and scan with ``scan_en`` low) all 24 outputs stay 0 or 1 after the reset sequence, for 200
+       ``adc_clk`` cycles, and in memory BIST mode for 10,600 cycles, until the BIST has ended
+     - ``four-state-sim-fails`` ties the reset of ``ring_dout``'s register inactive and must find ``ring_dout``
+       unknown in every mode
    * - ``clock-report``
-     - ``adc_clk`` insertion from the pad at most 3.5 ns and skew at most 0.6 ns, at slow and at fast, with one
-       corner loaded
-     - ``clock-report-fails`` puts four delay cells ahead of one register clock
+     - ``adc_clk`` insertion from the pad at most 3.5 ns and skew at most 0.6 ns at every register and memory
+       clock pin that ``adc_clk`` reaches, in each of the four modes, at slow and at fast
+     - ``clock-report-fails`` puts four delay cells ahead of one register clock in functional mode, and
+       ``clock-report-fails-scan`` puts them ahead of one ring register, which only scan mode may fail on
    * - ``check-floorplan``
-     - utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design
-     - ``check-floorplan-fails`` moves one macro
+     - utilization, keep-outs, pin sides, macro orientation, chains, routing layers and TopMetal2 spacing of the
+       placed design
+     - ``check-floorplan-fails`` moves one macro, ``check-floorplan-fails-utilization`` shrinks the core and
+       ``check-floorplan-fails-tm2`` puts a TopMetal2 line beside a strap
+   * - ``check-floorplan-final``
+     - the same items on the routed database, with the routed utilization bar
+     - the negative runs of ``check-floorplan``
 
-The four-state run compiles the kit's SRAM models in their functional branch, which treats an unknown enable as
-no access, so an unknown macro pin cannot show there. It covers functional mode only, with no shot and no ring
-traffic.
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report`` measures ``adc_clk`` on the final database with its extracted parasitics. It runs
+``scripts/clock_report.tcl`` once for each mode and corner, eight sessions in all, and each session loads one
+corner's libraries and reads that mode's constraint file. The limits are those of the specification (ANAFI-LAR
+specification, section Clocks and resets), and they hold in every mode in which ``adc_clk`` clocks a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - ``test_mode[1:0]``
+     - ``scan_en``
+     - ``adc_clk`` reaches
+   * - func
+     - ``constraints/anafi_lar_func.sdc``
+     - 00
+     - 0
+     - every register and memory but the link check and memory BIST branches
+   * - link
+     - ``constraints/anafi_lar_link.sdc``
+     - 01
+     - 0
+     - as func, with the link check branch
+   * - bist
+     - ``constraints/anafi_lar_bist.sdc``
+     - 10
+     - 0
+     - as func, with the memory BIST branch
+   * - scan
+     - ``constraints/anafi_lar_scan.sdc``
+     - 11
+     - free
+     - every register and memory, the ring registers through the clock mux
+
+A pin counts in a mode when ``adc_clk`` is the only clock that arrives there. The pins are the clock pins of
+every flop and latch and both clock pins of every memory (``A_CLK`` and ``A_BIST_CLK``). The timer stops a clock
+at an integrated clock gate whose ``GATE`` is held low even when its ``SCE`` is high, so in scan mode the report
+holds ``GATE`` high on the link check and memory BIST gates, as the gate itself does in silicon. The report prints
+each gate that it holds open.
+
+Each session first checks the mode at the pins: ``test_mode``, ``scan_en`` and the select of the clock mux must
+carry the values of the table. It then prints the number of clock pins, the earliest and latest arrival, the
+mean and the skew, and the two pins that set the skew. A session fails when the latest arrival exceeds 3.5 ns,
+when the skew exceeds 0.6 ns, when ``adc_clk`` reaches no clock pin, when a pin has no arrival, or when the mode
+cannot be set up. The target runs all eight sessions, prints one line for each from
+``build/clock_report/summary.txt``, and fails if any session failed.
+
+In functional mode the report also gives the ADC pad registers, the stream registers and the ``clock_forward``
+input against the mean arrival, and the worst port and internal paths. In scan mode it gives the arrival at the
+ring registers against the other registers, and where the mux's ``adc_clk`` input joins the tree, with the
+arrival at each net above it. Use these lines to choose the net to which the mux input moves.
+
+You can run one session by hand from the repository root, for example::
+
+    CLOCK_DB=build/pd/results/ihp-sg13g2/anafi_lar/eco/6_final.odb \
+    CLOCK_SPEF=build/pd/results/ihp-sg13g2/anafi_lar/eco/6_final.spef \
+    CLOCK_CORNER=slow CLOCK_MODE=scan openroad -exit -no_init scripts/clock_report.tcl
+
+Without ``CLOCK_SPEF`` the report estimates the parasitics from the global routes, or from placement when the
+database has none.
+
+``clock-report-fails`` puts four delay cells ahead of one ``adc_clk`` register in functional mode at slow, and
+the report must fail. ``clock-report-fails-scan`` puts them ahead of one ring register, which takes ``adc_clk``
+in scan mode only. The func, link and bist sessions must still pass, and the scan session must fail with that
+register as the latest pin.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The four-state run compiles the netlist once and simulates it once for each mode, which the testbench takes at
+run time. Each run follows the mode change of the ANAFI-LAR interface (section Modes): ``test_mode`` is set at
+0 ns with both resets low, ``ring_rst_n`` is released at 400 ns and ``rst_n`` at 500 ns, and the outputs are
+checked from 1 us after the release on both edges of both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``adc_clk`` period
+     - cycles checked
+   * - ``func``
+     - 00
+     - 10 ns
+     - 200
+   * - ``link``
+     - 01
+     - 10 ns
+     - 200
+   * - ``bist``
+     - 10
+     - 10 ns
+     - 10,600
+   * - ``scan``
+     - 11
+     - 40 ns
+     - 200
+
+The ADC inputs stay idle at 0x08080808 and no shot or ring frame is sent, so in link check mode
+``st_link_fault`` rises after the first block, which is expected. In memory BIST mode the BIST must end within
+the check, or the mode cannot pass.
+
+The kit's SRAM models are compiled in their functional branch, which treats an unknown enable as no access, so
+an unknown macro pin cannot show there.
+
+Each mode ends with one of these results, which the run prints as it goes and writes, one line per mode, to
+``summary.txt`` in its work folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - meaning
+     - exit code
+   * - ``PASS``
+     - no output was X or Z at any check
+     - 0
+   * - ``UNKNOWN``
+     - the outputs listed were X or Z at some check
+     - 1
+   * - ``ERROR``
+     - the mode could not be judged: a missing file, a crash or timeout of vvp, a check cut short, or an output
+       line that the testbench does not write
+     - 2
+
+The run exits with the highest code of its modes. ``four-state-sim-fails`` needs exit code 1 and ``ring_dout``
+among the unknown outputs of every mode in ``summary.txt``. To run some modes only while you debug, give
+``--modes``, for example ``--modes func,scan``.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+Utilization counts standard cells and memories against the core area. Fill never counts (cells of class
+CORE SPACER, or named in ``FILL_CELLS``). The bar depends on the stage, which the check reads from the database,
+since only a routed database holds signal wires. Each make target also names the stage that it expects
+(``CHECK_STAGE``), and a database of the other stage fails the item ``stage``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - utilization bar
+   * - routed
+     - 52.5 to 53.5%
+   * - placed
+     - 50.0 to 52.0%
+
+The clock tree, the repair and hold buffers and the antenna diodes add about 2 points after placement (51.0%
+placed in run place-4, 53.1% routed in run signoff-4). Placement only predicts the routed figure, so its bar is
+51% within 1 point, and the routed bar is the one that the specification sets (section Floorplan).
+
+Each negative run reads the placed database, plants one fault in memory only, and must exit with code 1 and name
+its item on the last line of the log, ``check_floorplan: failed items:``. The logs are in
+``build/check_floorplan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault
+     - item that must fail
+   * - ``check-floorplan-fails``
+     - capture 1 moved 30 um west and turned R90
+     - ``column u_capture_ram_1``
+   * - ``check-floorplan-fails-utilization``
+     - core shrunk by 100 um from its west edge
+     - ``utilization``
+   * - ``check-floorplan-fails-tm2``
+     - a TopMetal2 line 2 um wide and 100 um long, 2 um from the strap nearest the core centre
+     - ``TM2.bR``
+
+Note that a moved macro fails several other items too (orientation, channel, halo, memories fixed). The other
+two faults fail their item only.
 
 IR maps
 -------

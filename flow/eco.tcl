@@ -2,7 +2,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
-read_spef $::env(ECO_SPEF)
+
+# Read sign-off's parasitics, one file a corner
+# Sign-off extracts the slow corner with maximum RC and the fast one with minimum RC, about 11% from the flow's
+# nominal extraction, so the round reads its files to judge each corner as sign-off does.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -47,20 +52,30 @@ proc set_mode {mode} {
   puts "eco: mode $mode"
 }
 
+# Report the routed database's slack, one corner and mode at a time, to set beside sign-off's
+proc report_corners {label mode} {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
+      puts [format "eco: %s %s %s %s slack %.3f" $label $mode $corner $delay [get_property $path slack]]
+    }
+  }
+}
+
 # Repair hold in every mode
 foreach mode {func link bist scan} {
   set_mode $mode
-  report_worst_slack -min
+  report_corners routed $mode
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.1 -verbose
-  report_worst_slack -min
+  report_corners repaired $mode
 }
 
 # Upsize cells on paths that miss setup
 # Sizing only, since buffering needs trees that the incremental global route does not give for routed nets.
-# The margin covers the slow corner's 1.12 times the nominal capacitance in sign-off, which put st_busy
-# 0.035 ns short while this session saw more than 0.1 ns to spare.
+# The margin covers the wires of resized and new cells, which this session only estimates, and the fill's
+# coupling, which no extraction here sees.
 set_mode func
-repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
 # Upsize the drivers of pins over their slew or capacitance limit
 # The resizer below sees placement estimates only, which fell short on a few routed nets, so the drivers
@@ -107,13 +122,12 @@ proc upsize_driver {pin_name} {
   }
   return 0
 }
-# The extraction here is nominal, while sign-off's slow corner takes 1.12 times its capacitance, so the
-# capacitance check here uses a limit of 265 fF in place of the cells' 300 fF.
+# The capacitance check uses 285 fF in place of the cells' 300 fF, to leave room for the fill's coupling.
 set upsized 0
 foreach pin [limit_violators -max_slew] {
   incr upsized [upsize_driver $pin]
 }
-set_max_capacitance 0.265 [current_design]
+set_max_capacitance 0.285 [current_design]
 foreach pin [limit_violators -max_capacitance] {
   incr upsized [upsize_driver $pin]
 }
