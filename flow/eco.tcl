@@ -227,6 +227,59 @@ if {$floating > 0} {
 }
 puts "eco: every supply pin is connected"
 
+# Remove pad stubs whose vias land on the other supply
+# With the wider west gap the north-west corner's first pad lies west of the ring's end, and the floorplan hook
+# stacked that pad's VSS stub onto a VDD pad connection. The pad ring's own rails join the pad to its
+# neighbours, so a stub whose TopVia2 cuts touch the other net is removed whole.
+proc top_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set removed_stubs 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set others [top_shapes [$block findNet [expr {$name eq "VDD" ? "VSS" : "VDD"}]]]
+  foreach swire [$net getSWires] {
+    set shorted 0
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      lassign [$box getViaXY] vx vy
+      foreach cut [$via getBoxes] {
+        if {[$cut getTechLayer] eq "NULL" || [[$cut getTechLayer] getName] ne "TopVia2"} continue
+        set x0 [expr {$vx + [$cut xMin]}]
+        set y0 [expr {$vy + [$cut yMin]}]
+        set x1 [expr {$vx + [$cut xMax]}]
+        set y1 [expr {$vy + [$cut yMax]}]
+        foreach shape $others {
+          lassign $shape a0 b0 a1 b1
+          if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+            set shorted 1
+          }
+        }
+      }
+    }
+    if {$shorted && [llength [$swire getWires]] > 500} {
+      utl::error ECO 3 "a $name grid wire of [llength [$swire getWires]] shapes has a TopVia2 cut on the other net"
+    }
+    if {$shorted} {
+      set first [lindex [$swire getWires] 0]
+      puts [format "eco: %s stub removed at %.2f %.2f um" $name [expr {[$first xMin] / 1000.0}] [expr {[$first yMin] / 1000.0}]]
+      odb::dbSWire_destroy $swire
+      incr removed_stubs
+    }
+  }
+}
+puts "eco: $removed_stubs pad stubs removed"
+
 # Drop the routing keep-outs beside the TopMetal2 supply shapes
 set dropped 0
 foreach obstruction [$block getObstructions] {
