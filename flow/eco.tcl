@@ -227,10 +227,11 @@ if {$floating > 0} {
 }
 puts "eco: every supply pin is connected"
 
-# Remove pad stubs whose vias land on the other supply
-# With the wider west gap the north-west corner's first pad lies west of the ring's end, and the floorplan hook
-# stacked that pad's VSS stub onto a VDD pad connection. The pad ring's own rails join the pad to its
-# neighbours, so a stub whose TopVia2 cuts touch the other net is removed whole.
+# Remove pad stubs that miss their ring rail
+# With the wider west gap the first pad of the north and south edges lies west of the ring's end. The floorplan
+# hook still gave it stubs, whose TopVia2 arrays then stand on no rail (TM2.a, TM2.b) or, in the north-west
+# corner, on a VDD pad connection. The pad ring's own rails join such a pad to its neighbours, so a stub that
+# does not lie within its rail's length, or whose cuts touch the other net, is removed whole.
 proc top_shapes {net} {
   set shapes {}
   foreach swire [$net getSWires] {
@@ -242,37 +243,66 @@ proc top_shapes {net} {
   }
   return $shapes
 }
+proc cuts_touch {swire shapes} {
+  foreach box [$swire getWires] {
+    if {![$box isVia]} continue
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    lassign [$box getViaXY] vx vy
+    foreach cut [$via getBoxes] {
+      if {[$cut getTechLayer] eq "NULL" || [[$cut getTechLayer] getName] ne "TopVia2"} continue
+      set x0 [expr {$vx + [$cut xMin]}]
+      set y0 [expr {$vy + [$cut yMin]}]
+      set x1 [expr {$vx + [$cut xMax]}]
+      set y1 [expr {$vy + [$cut yMax]}]
+      foreach shape $shapes {
+        lassign $shape a0 b0 a1 b1
+        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set core [$block getCoreArea]
 set removed_stubs 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set others [top_shapes [$block findNet [expr {$name eq "VDD" ? "VSS" : "VDD"}]]]
+  set rails {}
+  foreach shape [top_shapes $net] {
+    lassign $shape a0 b0 a1 b1
+    if {$a1 - $a0 > 1000000 && $b1 - $b0 >= 30000} {
+      lappend rails $shape
+    }
+  }
   foreach swire [$net getSWires] {
-    set shorted 0
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} { set via [$box getBlockVia] }
-      lassign [$box getViaXY] vx vy
-      foreach cut [$via getBoxes] {
-        if {[$cut getTechLayer] eq "NULL" || [[$cut getTechLayer] getName] ne "TopVia2"} continue
-        set x0 [expr {$vx + [$cut xMin]}]
-        set y0 [expr {$vy + [$cut yMin]}]
-        set x1 [expr {$vx + [$cut xMax]}]
-        set y1 [expr {$vy + [$cut yMax]}]
-        foreach shape $others {
-          lassign $shape a0 b0 a1 b1
-          if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
-            set shorted 1
-          }
-        }
+    set boxes [$swire getWires]
+    if {[llength $boxes] > 500} {
+      if {[cuts_touch $swire $others]} {
+        utl::error ECO 3 "a $name grid wire of [llength $boxes] shapes has a TopVia2 cut on the other net"
+      }
+      continue
+    }
+    set stub {}
+    foreach box $boxes {
+      if {![$box isVia] && [$box getDY] > [$box getDX]} {
+        set stub $box
       }
     }
-    if {$shorted && [llength [$swire getWires]] > 500} {
-      utl::error ECO 3 "a $name grid wire of [llength [$swire getWires]] shapes has a TopVia2 cut on the other net"
+    if {$stub eq {} || ([$stub yMax] > [$core yMin] && [$stub yMin] < [$core yMax])} continue
+    set on_rail 0
+    foreach rail $rails {
+      lassign $rail a0 b0 a1 b1
+      if {[$stub yMin] < $b1 && [$stub yMax] > $b0 && [$stub xMin] >= $a0 && [$stub xMax] <= $a1} {
+        set on_rail 1
+      }
     }
-    if {$shorted} {
-      set first [lindex [$swire getWires] 0]
-      puts [format "eco: %s stub removed at %.2f %.2f um" $name [expr {[$first xMin] / 1000.0}] [expr {[$first yMin] / 1000.0}]]
+    if {!$on_rail || [cuts_touch $swire $others]} {
+      puts [format "eco: %s stub removed at x %.2f to %.2f um, y %.2f to %.2f um" $name \
+        [expr {[$stub xMin] / 1000.0}] [expr {[$stub xMax] / 1000.0}] [expr {[$stub yMin] / 1000.0}] \
+        [expr {[$stub yMax] / 1000.0}]]
       odb::dbSWire_destroy $swire
       incr removed_stubs
     }
