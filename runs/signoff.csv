@@ -5,16 +5,16 @@ anafi_lar,bench_sample_rate_msps,400
 anafi_lar,bench_shot_period_min_cycles,9311
 anafi_lar,bench_workload_window_end_ns,1.09968e+06
 anafi_lar,bench_workload_window_start_ns,116835
-anafi_lar,cell_area_um2,565385
-anafi_lar,core_area_um2,3.60309e+06
+anafi_lar,cell_area_um2,566604
+anafi_lar,core_area_um2,3.50194e+06
 anafi_lar,die_area_um2,7.2875e+06
-anafi_lar,excepted_endpoints,8566
-anafi_lar,exceptions,9
-anafi_lar,hold_slack_ns,0.02926
+anafi_lar,excepted_endpoints,9050
+anafi_lar,exceptions,10
+anafi_lar,hold_slack_ns,0.016297
 anafi_lar,max_delays_ns,10
 anafi_lar,period_ns,10
-anafi_lar,power_mw,87.8669
-anafi_lar,setup_slack_ns,0.115723
+anafi_lar,power_mw,88.5686
+anafi_lar,setup_slack_ns,0.596918
 anafi_lar,synth_cells,25734
-anafi_lar,timed_endpoints,57722
-anafi_lar,wire_length_um,2.25109e+06
+anafi_lar,timed_endpoints,59161
+anafi_lar,wire_length_um,2.24595e+06
