@@ -177,3 +177,21 @@ fill-coupling-fails:
 	$(FILL_PYTHON) scripts/fill_coupling.py $(FILL_ARGS) --signoff-slack 0.001 > $(FILL_WORK)/fails.log; \
 	  status=$$?; cat $(FILL_WORK)/fails.log; \
 	  test $$status -eq 1 && grep -q "^FAIL fill coupling: setup func slow: sign-off +0.0010 ns" $(FILL_WORK)/fails.log
+
+# Read the hand-off views back
+# Each corner's netlist and SPEF are timed in functional mode and must give the slack of the same session on the
+# final database within VIEWS_TOLERANCE (ns).
+.PHONY: views-check
+VIEWS_DIR ?= build/views
+VIEWS_CHECK = build/views_check
+VIEWS_TOLERANCE ?= 0.001
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	VIEW_CHECK=models VIEW_DIR=$(VIEWS_DIR) openroad -exit -no_init scripts/read_views.tcl
+	for corner in slow fast; do \
+	  rm -f $(VIEWS_CHECK)/$$corner.slack; \
+	  VIEW_CHECK=timing VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_DB=$(FINAL_DB) \
+	    VIEW_RESULT=$(VIEWS_CHECK)/$$corner.slack openroad -exit -no_init -threads 4 scripts/read_views.tcl || exit 1; \
+	  VIEW_CHECK=timing VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_REFERENCE=$(VIEWS_CHECK)/$$corner.slack \
+	    VIEW_TOLERANCE=$(VIEWS_TOLERANCE) sta -no_splash -threads 4 -exit scripts/read_views.tcl || exit 1; \
+	done

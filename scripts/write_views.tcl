@@ -30,16 +30,37 @@ foreach macro {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
 
 # Extract parasitics
+# The kit's rules hold one RC model, so every session extracts the same nominal parasitics into one SPEF.
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/anafi_lar_$corner.spef
-read_spef $views/anafi_lar_$corner.spef
+write_spef $views/anafi_lar.spef
+read_spef $views/anafi_lar.spef
 
-# Write the timing view of the functional mode
+# Source the functional constraints without a drive on the clock ports
+# write_timing_model keeps the input drives, so the board driver's delay would be added to the clock latency
+# behind every arc. The parent design times its own driver into the clock pin.
+rename set_driving_cell set_driving_cell_sdc
+proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set ports [lmap port [lindex $args end] {
+        if {[get_full_name $port] in $clock_ports} continue
+        set port
+    }]
+    set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
+}
 set anafi_mode func
 source constraints/anafi_lar.sdc
+rename set_driving_cell {}
+rename set_driving_cell_sdc set_driving_cell
+
+# Write the timing view
 set_propagated_clock [all_clocks]
-write_timing_model $views/anafi_lar_$corner.lib
+write_timing_model -library_name anafi_lar_$corner $views/anafi_lar_$corner.lib
 
 # Write the corner-free views once
 if {$corner eq "typical"} {
