@@ -149,3 +149,63 @@ macros.
      - 0 (deck), LVS clean
      - 565,385
      - :doc:`signoff-3`
+   * - place-4
+     - 2c72271
+     - placement and global route, core 1,895 x 1,848 um
+     - +0.44 (flow, global route)
+     - 0.00
+     - not run
+     - 0
+     - not run
+     - 495,000 (placement)
+     - :doc:`place-4`
+   * - route-13
+     - e090d7f
+     - detailed route
+     - +0.077 (sign-off, before the round)
+     - 0.00
+     - -1.322 (link, slow, before the round)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`route-13`
+   * - eco-13
+     - b735c4a
+     - timing round on sign-off's parasitics
+     - +0.077 (round, before its changes)
+     - 0.00
+     - -1.322 (round, equal to sign-off's)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`eco-13`
+   * - signoff-4
+     - b735c4a
+     - whole sign-off, failed on four pad stubs
+     - met (81 of 81 slack items, figures not recorded)
+     - 0.00
+     - met
+     - 0
+     - 757 TM2.a and TM2.b markers, 1 short
+     - not recorded
+     - :doc:`signoff-4`
+   * - signoff-5
+     - 5265d7a
+     - whole sign-off, SIGNOFF PASS
+     - +0.597 (sign-off, st_bist_done)
+     - 0.00
+     - +0.016 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,604
+     - :doc:`signoff-5`
+   * - views-1
+     - 9c84d0b
+     - hand-off views written and read back
+     - +0.805 (views, slow, nominal SPEF)
+     - 0.00
+     - +0.022 (views, fast)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`views-1`

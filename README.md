@@ -9,91 +9,128 @@ one flat level, `anafi_lar`: a ring of 90 pads around the core `anafi_core`, wit
 
 ![Routed design](runs/pictures/route.png)
 
-The picture is the final layout of run `signoff-3` in [runs/](runs/index.rst), from the flow's final report.
+The picture is the final layout of run `signoff-5` in [runs/](runs/index.rst).
 
-The sign-off command gives **SIGNOFF PASS** on the final layout (run `signoff-3`, 30 checks passed, frozen,
-rebuilt, levels and record not applicable), and the project's own checks pass with their negative runs. One
-item of the plan stays open in `signoff/pending`: the core utilization is 51.5% against the plan's 53%, because
-the south edge's pinout sets the die width. The kit's extra DRC rules were left out, as a release leaves them out
-above 10,000 cells.
+RELEASE_STATUS
 
 ## Targets and results
 
+Each figure is from run `signoff-5` (commit f56923f records it, on the flow of commit 5265d7a) unless the row
+names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (31,153 placed cells, 23,749 logic cells) | signoff-3 |
-| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-3 |
-| shortest shot period with readout | | 9,311 cycles | signoff-3 |
-| setup, every mode, slow and fast | 0 ns | +0.116 ns (st_link_fault, slow) | signoff-3 |
-| hold, every mode, slow and fast | 0 ns | +0.029 ns (fast) | signoff-3 |
-| stream outputs, setup slow / hold fast | 0 ns | +1.25 / +0.69 ns | signoff-3 |
-| adc_clk insertion from the pad | at most 3.5 ns | 2.20 to 2.51 ns slow, 1.00 to 1.17 ns fast | signoff-3 |
-| adc_clk skew at the registers | at most 0.6 ns | 0.310 ns slow, 0.168 ns fast | signoff-3 |
-| static IR drop at the power-virus power | at most 1.6% | VDD 0.299% (3.59 mV), VSS 0.235% (2.82 mV) | signoff-3 |
-| static IR drop, sustained workload | at most 1.6% | VDD 0.248%, VSS 0.206% | signoff-3 |
-| power, power virus / sustained workload | | 87.9 / 93.4 mW | signoff-3 |
-| global route overflow | 0 | 0 | route-12 |
-| router violations, antennas | 0 | 0, 0 | signoff-3 |
-| DRC (kit deck and density) | 0 | 0 | signoff-3 |
-| LVS | clean | clean | signoff-3 |
-| core utilization | 53% | 51.5% | signoff-3 |
-| die and aspect ratio | at most 1.3 | 2,750 x 2,650 um (7.29 mm2), 1.04 | signoff-3 |
-| line and branch coverage | at least 90% | 99.2%, 98.8% | signoff-3 |
-| mutants caught | 26 of 30, 14 of 20 | 27, 18 | signoff-3 |
+| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (31,160 placed cells, 23,749 logic cells) | signoff-5 |
+| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-5 |
+| shortest shot period with readout | | 9,311 cycles | signoff-5 |
+| setup, every mode, slow and fast | 0 ns | +0.597 ns (st_bist_done output, slow) | signoff-5 |
+| hold, every mode, slow and fast | 0 ns | +0.016 ns (fast) | signoff-5 |
+| stream outputs, setup slow / hold fast | 0 ns | +2.51 / +0.69 ns | signoff-5 |
+| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.201 to 2.589 ns slow, 1.002 to 1.236 ns fast | signoff-5 |
+| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.388 ns slow, 0.235 ns fast in each | signoff-5 |
+| static IR drop at the power-virus power | at most 1.6% | VDD 0.280% (3.36 mV), VSS 0.215% (2.58 mV) | signoff-5 |
+| static IR drop, sustained workload | at most 1.6% | VDD 0.221% (2.66 mV), VSS 0.176% (2.11 mV) | signoff-5 |
+| power, power virus / sustained workload | | 88.6 / 94.1 mW | signoff-5 |
+| global route overflow | 0 | 0 | place-4 |
+| router violations, antennas | 0 | 0, 0 | signoff-5 |
+| DRC (kit deck and density) | 0 | 0 | signoff-5 |
+| LVS | clean | clean | signoff-5 |
+| core utilization after routing | 53% | 53.06% (core 1,894.6 x 1,848.4 um) | signoff-5 |
+| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-5 |
+| line and branch coverage | at least 90% | 99.7%, 99.3% | signoff-5 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff-5 |
 
-IR maps of both workloads and their worst nodes are in [runs/ir/](runs/ir).
+The IR hot spots of run signoff-3 and their drops before and after, in mV (power virus, then sustained workload):
+
+| hot spot | rail, place | signoff-3 | signoff-5 |
+|---|---|---|---|
+| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.300, 2.612 |
+| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.342, 2.615 |
+| V3, clock buffer clkbuf_7_103 | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.317, 2.656 |
+| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.304, 1.799 |
+| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.393, 2.047 |
+| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.322, 1.937 |
+
+Every hot spot fell, by 0.11 to 0.52 mV, after the TopMetal2 pitch over the core was halved and the clock buffers
+were kept apart. The worst VDD drop fell less (3.59 to 3.36 mV), since the added straps hardly moved the mean drop
+(run signoff-5 says more). IR maps of both workloads and their worst nodes are in [runs/ir/](runs/ir).
 
 ## How the layout is built
 
-The flow builds the pad ring, memories, power grid, scan chains, clock trunk and delay chains from the hooks in
-`flow/`, and routes with keep-outs beside the wide TopMetal2 supply shapes. A timing round on the routed database
-(`flow/eco.tcl`, flow variant `eco`) then repairs hold in each of the four modes, sizes near-critical setup paths
-and drivers over their slew or capacitance limit at the slow corner's extraction, reroutes the changed nets and
-connects every supply pin. `flow/finish.sh` adds the kit's seal ring and the project's density fill
+The die (2,750 x 2,650 um) is set by the pad ring and the core (1,895 x 1,850 um) by the cells and memories,
+with the spare width in the west gap (`flow/outline.mk`). The flow builds the pad ring, memories, power grid,
+scan chains, clock trunk and delay chains from the hooks in `flow/`, balances the clock gates and the ring clock
+mux's scan input against the `adc_clk` tree, keeps clock buffers apart, and routes with keep-outs beside the wide
+TopMetal2 supply shapes. A timing round on the routed database (`flow/eco.tcl`, flow variant `eco`) reads the
+sign-off command's own parasitics for each corner, repairs hold in each of the four modes, sizes near-critical
+setup paths and drivers over their limits, reroutes the changed nets, removes pad stubs that miss their ring rail
+and connects every supply pin. `flow/finish.sh` adds the kit's seal ring and the project's density fill
 (`flow/fill.py`) to the GDS. The design is flat, so no flat timing across a hierarchy applies.
+
+## Closed and open
+
+Closed: the core at 53% utilization inside the pad-bound die, with `signoff/pending` empty; `adc_clk` insertion
+and skew measured and met in every mode, scan included; the timing round judged on sign-off's parasitics (its
+hold slack on the routed database equals sign-off's within 1 ps, run eco-13); the per-macro BIST result shown by
+the bench run `bist_macros`; the floorplan check's utilization and TopMetal2 parts each seen to fail; the four-state
+simulation in every mode; the pinout generated from the layout and checked against the specification; the
+hand-off views read back (run views-1).
 
 ## Known weaknesses
 
-- The timing round works on the nominal extraction with margins (0.1 ns hold, 0.3 ns setup, 265 fF), and the
-  last hold slack at fast is 0.029 ns.
-- Fill is added after extraction, so its coupling capacitance is not in the timing.
-- The four-state simulation covers functional mode only, and the kit's SRAM models cannot show an unknown at a
+- FILL_STATUS
+- The added TopMetal2 straps and the clock-buffer padding lowered every hot spot but not the mean drop. 138 pairs
+  of clock buffers still share a rail, and the worst nodes of three hot spots are still clock buffers.
+- The floorplan hook still draws stubs for the first pad of the north and south edges, west of the ring's end;
+  the timing round removes them (run signoff-4).
+- The timer reads a clock gate with GATE held low as shut even when its SCE opens it. The scan-mode constraints
+  therefore hold GATE at 1 on the link check and memory BIST gates, and the timing round's own scan-mode hold
+  repair does not do the same.
+- The hand-off views carry one nominal SPEF, so the slow timing model is 0.2 ns optimistic on setup against
+  sign-off, and the models cover functional mode only (run views-1).
+- The sustained workload draws more power in all than the power virus (94.1 against 88.6 mW), in the pads,
+  which the ir check leaves out. The pad ring's own supplies (IOVDD, IOVSS) are not analysed.
+- Mutants 16 and 92 survive. They are argued equivalent at the pins in the verification page, section Mutant
+  survivors, since the sign-off command cannot use the interface's rules on mode changes and resets.
+- The four-state simulation sends no shot or ring traffic, and the kit's SRAM models cannot show an unknown at a
   macro pin.
-- The sustained workload draws more power in all than the power virus (93.4 against 87.9 mW), in the pads,
-  which the ir check leaves out. The pad ring's own supplies are not analysed.
-- The stream output routes are not length-matched. Their margins are +1.25 ns setup and +0.69 ns hold.
+- The kit's extra DRC rules were left out, as a release leaves them out above 10,000 cells.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | testbench and reference model |
+| `tb/` | testbench, reference model and the memory models with a fault hook |
 | `tests/cases/` | generated stimulus with its generator |
 | `constraints/` | SDC, one file per mode and the shared constraints |
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, review table, verification |
-| `runs/` | run table, run records and pictures |
+| `doc/` | specification, interface, review table, verification, integration notes, release notes, pinout |
+| `runs/` | run table, run records, IR maps and pictures |
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs the design off. It also
-needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP
-SG13G2 kit (`$PDK_ROOT`), with KLayout's Python module (`$PYTHON_EXE`) for pictures and NumPy for the IR maps.
+needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout and the
+IHP SG13G2 kit (`$PDK_ROOT`), with KLayout's Python module (`$PYTHON_EXE`) for pictures and fill and NumPy for
+the IR maps.
 
 ## Test command
 
     make ci
 
 This runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow through global
-placement, the sign-off command's early check of the constraints on the placed database, and the floorplan check,
-which must also fail on a database with one macro moved. It takes about 10 minutes.
+placement, the sign-off command's early check of the constraints on the placed database, the floorplan check
+with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap), and the pinout
+check against the specification with its negative run (two pads swapped). It takes about 12 minutes. The goals
+wait for `make signoff`, since the die-area goal needs the layout.
 
-`make signoff` builds every stage to the GDS, including the timing round (`make eco`) and the sealed and filled
-layout (`make layout`), runs the whole sign-off and then the project's own checks: the floorplan check, the scan
-shift simulation on the final netlist, the four-state simulation and the clock report, each with a negative run
-that must fail. From a clean clone of commit 3aebeb9 it took 70 minutes on eight threads and gave SIGNOFF
-PASS with every recorded figure within 2%, so it runs outside CI. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. `make views` writes the
-hand-off views.
+`make signoff` builds every stage to the GDS, including the timing round (`make eco`, which first runs the
+sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout
+(`make layout`), runs the whole sign-off and then the project's own checks, each with the negative runs that must
+fail: the floorplan check on the placed and the routed database, the scan shift simulation on the final netlist,
+the four-state simulation in every mode, the clock report in every mode and the pinout. REBUILD_STATUS Add
+`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. `make views` writes the hand-off views and
+`make views-check` reads them back.
