@@ -11,7 +11,10 @@ one flat level, `anafi_lar`: a ring of 90 pads around the core `anafi_core`, wit
 
 The picture is the final layout of run `signoff-5` in [runs/](runs/index.rst).
 
-RELEASE_STATUS
+The sign-off command gives **SIGNOFF PASS** on the final layout (run `signoff-5`, 30 checks passed, frozen,
+rebuilt, levels and record not applicable), with `signoff/pending` empty, and the project's own checks pass with
+their negative runs. Release 1.0 is built from commit 5265d7a by a whole `make signoff` in a clean clone with the
+command's `--release` bars; its result is recorded in [runs/](runs/index.rst) once that run ends.
 
 ## Targets and results
 
@@ -78,7 +81,8 @@ hand-off views read back (run views-1).
 
 ## Known weaknesses
 
-- FILL_STATUS
+- The density fill is added to the GDS after extraction, so its coupling is not in sign-off's timing. Its
+  bound is being measured by `make fill-coupling`, which has not been run on the final layout yet.
 - The added TopMetal2 straps and the clock-buffer padding lowered every hot spot but not the mean drop. 138 pairs
   of clock buffers still share a rail, and the worst nodes of three hot spots are still clock buffers.
 - The floorplan hook still draws stubs for the first pad of the north and south edges, west of the ring's end;
@@ -131,6 +135,6 @@ wait for `make signoff`, since the die-area goal needs the layout.
 sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout
 (`make layout`), runs the whole sign-off and then the project's own checks, each with the negative runs that must
 fail: the floorplan check on the placed and the routed database, the scan shift simulation on the final netlist,
-the four-state simulation in every mode, the clock report in every mode and the pinout. REBUILD_STATUS Add
+the four-state simulation in every mode, the clock report in every mode and the pinout. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. `make views` writes the hand-off views and
 `make views-check` reads them back.
