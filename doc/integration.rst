@@ -179,30 +179,30 @@ Every clock has 300 ps of setup uncertainty and 50 ps of hold uncertainty.
 The limits on ``adc_clk`` are 3.5 ns of insertion from the pad and 0.6 ns of skew at the registers, at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). ``make clock-report`` holds the final layout to them in
 every mode at both corners, with one corner loaded in each session. The figures below are in functional mode and
-come from the release run (FIGURE(release run)).
+come from run signoff-5, the sign-off of the release 1.0 layout, with sign-off's parasitics for each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - slow, from the release run
-     - fast, from the release run
+     - slow
+     - fast
      - limit
    * - ``adc_clk`` insertion from the pad, earliest to latest register
-     - FIGURE(adc_clk insertion slow)
-     - FIGURE(adc_clk insertion fast)
+     - 2.201 to 2.589 ns
+     - 1.002 to 1.236 ns
      - 3.5 ns
    * - ``adc_clk`` skew at the registers
-     - FIGURE(adc_clk skew slow)
-     - FIGURE(adc_clk skew fast)
+     - 0.388 ns
+     - 0.235 ns
      - 0.6 ns
    * - ``ring_clk`` insertion from the pad, earliest to latest register
-     - FIGURE(ring_clk insertion slow)
-     - FIGURE(ring_clk insertion fast)
+     - 1.499 to 1.534 ns
+     - 0.626 to 0.646 ns
      -
    * - delay from the ``adc_clk`` pin to the ``out_clk`` pin
-     - FIGURE(out_clk delay slow)
-     - FIGURE(out_clk delay fast)
+     - 7.157 ns into 10 pF
+     - 3.187 ns into 10 pF
      -
 
 Timing at the pins
@@ -275,11 +275,11 @@ The margins left at the pins in the release layout are:
      - setup, slow
      - hold, fast
    * - ``adc_data`` into the pad registers
-     - FIGURE(adc_data setup slack slow)
-     - FIGURE(adc_data hold slack fast)
+     - +2.791 ns
+     - +1.055 ns
    * - stream outputs at the receiver
-     - FIGURE(stream setup slack slow)
-     - FIGURE(stream hold slack fast)
+     - +1.255 ns
+     - +0.692 ns
 
 A heavier load or a slower driver than the model takes from these margins, and so does any skew between the
 ``out_clk`` and ``out_data`` traces on the board.
@@ -343,7 +343,7 @@ pads carry ``scan_out[3:0]``.
      - ``scan_in[3]``
      - ``st_bist_fail``
 
-The chains are balanced within one flop and hold FIGURE(scan chain lengths) flops. ``make scan-sim-final`` traces
+The chains are balanced within one flop and hold 1,134, 1,135, 1,135 and 1,135 flops. ``make scan-sim-final`` traces
 every chain from its ``scan_in`` pad in the final layout and prints its length and first flop. The ring-domain
 registers sit together at the end of one chain behind a lockup latch, and lockup latches also separate the other
 changes of clock branch along the chains.
@@ -422,8 +422,8 @@ sets every filter's threshold to -32,768 so that every filter crosses, and fires
 memories then take a write in every cycle of the gate. The power is taken over that gate, and the bench prints its
 bounds as FIGURE lines::
 
-    FIGURE pv_window_start_ns FIGURE(pv_window_start_ns)
-    FIGURE pv_window_end_ns FIGURE(pv_window_end_ns)
+    FIGURE pv_window_start_ns 38985
+    FIGURE pv_window_end_ns 49225
 
 The run ends with ``BENCH PASS`` and stays under 50,000 cycles.
 
@@ -445,15 +445,15 @@ typical corner with extracted parasitics, and solve the static drop of each core
      - VDD drop
      - VSS drop
    * - power virus
-     - FIGURE(power virus power)
-     - FIGURE(power virus pad power)
-     - FIGURE(power virus VDD drop)
-     - FIGURE(power virus VSS drop)
+     - 88.6 mW
+     - 16.0 mW
+     - 3.36 mV (0.280%)
+     - 2.58 mV (0.215%)
    * - sustained workload
-     - FIGURE(workload power)
-     - FIGURE(workload pad power)
-     - FIGURE(workload VDD drop)
-     - FIGURE(workload VSS drop)
+     - 94.1 mW
+     - 42.6 mW
+     - 2.66 mV (0.221%)
+     - 2.11 mV (0.176%)
 
 The limit on the drop is 1.6% of 1.2 V at the power-virus power, which is 2% at 1.25 times that power. The
 sustained workload (``+test=workload``, shots 1 to 11) can draw more power in all than the power virus, because it
@@ -479,7 +479,7 @@ the ir check's voltage and current files. The files of a run are named after the
    * - ``RUN_WORKLOAD_summary.txt``
      - worst and mean drop, largest segment current, and the drop at each feeding pad, per rail
 
-WORKLOAD is ``power_virus`` or ``workload``, and for release 1.0 RUN is FIGURE(release run). To draw them again
+WORKLOAD is ``power_virus`` or ``workload``, and for release 1.0 RUN is signoff-5. To draw them again
 after a sign-off run:
 
 .. code-block:: sh
@@ -505,11 +505,11 @@ every stage first.
    * - ``anafi_lar.lef``
      - abstract of the die
    * - ``anafi_lar_slow.lib``, ``anafi_lar_typical.lib``, ``anafi_lar_fast.lib``
-     - timing model of functional mode, one per corner
+     - timing model of functional mode, one per corner (libraries ``anafi_lar_slow`` and so on, cell ``anafi_lar``)
    * - ``anafi_lar.v``
-     - netlist of the final layout
-   * - ``anafi_lar_slow.spef``, ``anafi_lar_typical.spef``, ``anafi_lar_fast.spef``
-     - parasitics, one file per corner
+     - netlist of the final layout, with the filler cells
+   * - ``anafi_lar.spef``
+     - nominal parasitics of every signal net
    * - ``anafi_lar.sdc``
      - the shared constraints
 
@@ -538,13 +538,72 @@ functional mode with propagated clocks. The typical session also writes the netl
      - 1.32 V and 3.6 V, -40 C
      - 1.32 V, -55 C
 
-The kit has no SRAM view at -40 C, so the fast corner takes the one at -55 C. The kit's extraction rules hold one
-RC model, so the three SPEF files carry the same nominal parasitics. The sign-off's timing extracts the slow
-corner with maximum RC and the fast corner with minimum RC instead.
+The kit has no SRAM view at -40 C, so the fast corner takes the one at -55 C.
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules hold one RC model, so a single SPEF file is delivered, and every corner's Liberty
+model is built on it. Sign-off times the slow corner with the wire capacitance raised by 12% and the fast corner
+with it lowered by 12%, on the same extraction (the ``C_UNIT`` of its per-corner SPEF files in
+``build/signoff/anafi_lar/parasitics/``). The nominal file therefore gives more setup slack at the slow corner
+than sign-off does. To time the netlist as sign-off does, read that corner's SPEF from a sign-off run of the same
+layout in place of ``anafi_lar.spef``.
+
+Timing model
+~~~~~~~~~~~~
+
+The models are written from the functional constraints (``anafi_mode`` set to ``func``) with no driving cell on
+``adc_clk`` and ``ring_clk``. The model generator keeps input drives, so a driving cell on a clock port would add
+the board driver's delay to the clock latency behind every arc, and your own timing of the board driver would
+count it twice. The data inputs keep the constraints' ``sg13g2_buf_4`` driver. The supply pins appear in the
+models as plain inputs without arcs.
 
 ``anafi_lar.sdc`` is ``constraints/anafi_lar.sdc`` as committed. Read alone it gives the flow's constraints, with
 ``test_mode`` free. To time one mode, set ``anafi_mode`` to ``func``, ``link``, ``bist`` or ``scan`` before you
 source it, as the mode files in ``constraints/`` do.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads every view back with the tool that uses it (``scripts/read_views.tcl``):
+
+- OpenROAD reads the LEF on the kit's technology LEF and each corner's Liberty model. The LEF must hold the macro
+  ``anafi_lar``, and each model must hold the cell with as many pins as the LEF and with setup, hold and
+  clock-to-output arcs.
+- OpenSTA reads the netlist with the slow and then the fast libraries, ``constraints/anafi_lar_func.sdc`` and
+  ``anafi_lar.spef``, with propagated clocks. Every driven net must carry parasitics, except the pad nets to the
+  ports and the outputs of the clock tree's dummy loads, which have no wire. ``anafi_lar.sdc`` must equal
+  ``constraints/anafi_lar.sdc``.
+- The same timing session is run on the final database with the same SPEF. The worst setup and hold slack of the
+  netlist, output and recovery and removal checks included, must match the database's within
+  ``VIEWS_TOLERANCE`` (0.001 ns).
+
+The target stops with a failure on the first view that is missing, empty or cannot be read. Set ``VIEWS_DIR`` to
+check views written elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack
+     - hold slack
+     - sign-off setup slack
+     - sign-off hold slack
+   * - slow
+     - +0.805 ns
+     - +0.125 ns
+     - +0.597 ns
+     - +0.144 ns
+   * - fast
+     - +3.865 ns
+     - +0.022 ns
+     - +3.880 ns
+     - +0.016 ns
+
+The figures are from run views-1 (functional mode) and run signoff-5. The differences between the two come only
+from the capacitance scaling above. With sign-off's per-corner SPEF
+in place of ``anafi_lar.spef``, the netlist gives sign-off's slack to the picosecond.
 
 What was not analysed
 ---------------------
@@ -556,9 +615,10 @@ What was not analysed
   analysed.
 - The kit's extra DRC rules (latch-up and the like) are left out, as a release leaves them out above 10,000 cells.
   They were last run on an earlier layout (run signoff-1), where they found nothing.
-- The fill is added after extraction, so its coupling capacitance is not in the timing or in the SPEF views.
+- The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
+  (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last
-  hold slack at the fast corner is FIGURE(hold slack fast).
+  hold slack at the fast corner is +0.016 ns (run signoff-5).
 - The stream output routes on the die are not length-matched. Their margins are given in section Timing at the
   pins.
 - The four-state simulation of the final netlist runs without shots or ring traffic, and the kit's SRAM models

@@ -44,7 +44,8 @@ Timing
      - +0.016
 
 The worst hold path is the servo's shot threshold into history 1's ``A_DIN[42]`` in every mode. The stream
-outputs keep +3.88 ns of setup at fast and +2.51 ns at slow against ``out_clk``, and +0.69 ns of hold at fast.
+outputs keep +1.255 ns of setup at slow and +3.880 ns at fast against ``out_clk``, and +0.692 ns of hold at fast
+(+2.507 ns at slow), from a session on this layout with sign-off's parasitics for each corner.
 With the two clock gates held open in scan, sign-off times 59,161 endpoints (57,722 in signoff-3), and scan setup
 is +4.88 ns at worst on a register path.
 

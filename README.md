@@ -28,7 +28,7 @@ names another run.
 | shortest shot period with readout | | 9,311 cycles | signoff-5 |
 | setup, every mode, slow and fast | 0 ns | +0.597 ns (st_bist_done output, slow) | signoff-5 |
 | hold, every mode, slow and fast | 0 ns | +0.016 ns (fast) | signoff-5 |
-| stream outputs, setup slow / hold fast | 0 ns | +2.51 / +0.69 ns | signoff-5 |
+| stream outputs, setup slow / hold fast | 0 ns | +1.255 / +0.692 ns | signoff-5 |
 | adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.201 to 2.589 ns slow, 1.002 to 1.236 ns fast | signoff-5 |
 | adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.388 ns slow, 0.235 ns fast in each | signoff-5 |
 | static IR drop at the power-virus power | at most 1.6% | VDD 0.280% (3.36 mV), VSS 0.215% (2.58 mV) | signoff-5 |
