@@ -365,6 +365,30 @@ nodes. The sustained workload's map comes from the same configuration with the p
     signoff run signoff/anafi_lar.toml --only power,ir -D power_run=test=workload \
       -D power_from=workload_window_start_ns -D power_to=workload_window_end_ns --out build/signoff/sustained
 
-Note that the sustained workload draws more power in all than the power virus (93.9 against 88.3 mW on the
-next-1 layout) because it streams records into the 10 pF board loads. That power is in the pads, which the ir
+Note that the sustained workload draws more power in all than the power virus (94.1 against 88.6 mW in run
+signoff-5) because it streams records into the 10 pF board loads. That power is in the pads, which the ir
 check leaves out, so the power virus still sets the drop on the core rails.
+
+Hot spots
+~~~~~~~~~
+
+The hot spots are the local peaks of a run's worst-node lists. Those of run signoff-3 are listed with their drops
+in ``runs/ir/hot_spots.csv``. ``scripts/hot_spots.py`` finds the worst loaded pin within 60 um of each of them in
+a later run's ir folders and writes the drops before and after::
+
+    python3 scripts/hot_spots.py runs/ir/hot_spots.csv --ir power_virus=build/signoff/anafi_lar/ir \
+      --ir workload=build/signoff/sustained/ir --out runs/ir/RUN_hot_spots.csv
+
+The script fails on a missing file, an unreadable line or a hot spot with no loaded pin near it. It compares
+places, not cells, since the cells move from one layout to the next. Run signoff-5 gives the figures in the
+README.
+
+Scan-mode clock gates
+---------------------
+
+OpenSTA treats an integrated clock gate whose ``GATE`` is held at 0 as shut, even when its ``SCE`` is 1. In scan
+mode ``test_mode`` holds ``GATE`` low on the link check and memory BIST gates while ``SCE`` opens them, so the
+scan-mode constraints hold ``GATE`` at 1 on those two gates. Without that line sign-off left the registers behind
+them unclocked in scan. With it, run signoff-5 timed 59,161 endpoints (57,722 in signoff-3) and found scan setup
+at +4.88 ns and hold at +0.016 ns at worst. The clock report does the same on its own. The timing round's
+scan-mode hold repair runs without it.
