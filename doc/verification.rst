@@ -170,6 +170,9 @@ Checks of the final netlist and layout
        clock pin that ``adc_clk`` reaches, in each of the four modes, at slow and at fast
      - ``clock-report-fails`` puts four delay cells ahead of one register clock in functional mode, and
        ``clock-report-fails-scan`` puts them ahead of one ring register, which only scan mode may fail on
+   * - ``fill-coupling``
+     - sign-off's setup and hold slack less the slack lost to grounded metal fill, every mode at slow and fast
+     - ``fill-coupling-fails`` takes +0.001 ns for every sign-off slack
    * - ``check-floorplan``
      - utilization, keep-outs, pin sides, macro orientation, chains, routing layers and TopMetal2 spacing of the
        placed design
@@ -355,6 +358,225 @@ its item on the last line of the log, ``check_floorplan: failed items:``. The lo
 
 Note that a moved macro fails several other items too (orientation, channel, halo, memories fixed). The other
 two faults fail their item only.
+
+Fill coupling
+~~~~~~~~~~~~~
+
+The density fill of ``flow/fill.py`` is drawn into the GDS after the final database has been extracted, so
+sign-off's parasitics do not contain it. ``make fill-coupling`` bounds its effect on timing. It reads the metal
+fill of the final layout (datatype 22 of Metal1 to Metal5 in the top cell), splits it into boxes and puts them
+into a copy of the final database as special wires of a new net ``FILL_GROUND`` of type GROUND. The copy and the
+unchanged database are extracted with OpenRCX as the flow extracts (``rcx_patterns.rules``, model index 0), and
+each of the four modes is timed with each extraction at slow and at fast, one corner and mode a session. Run it
+after ``make signoff``, because it reads the sign-off report (``build/signoff/anafi_lar/report.json``).
+
+OpenRCX measures every signal wire against the special wires of a supply net but does not extract the supply net
+itself. A signal wire's coupling to a fill box therefore goes into the wire's ground capacitance, and the SPEF
+with fill has fewer coupling capacitances and no ``FILL_GROUND`` net. Grounded fill raises a wire's capacitance
+more than the floating fill of the chip does, so the result is an upper bound.
+
+For each mode, corner and check, the slack lost is the larger of the loss of worst slack and the largest loss at
+any of the 100 worst endpoints of either extraction. Sign-off derives its slow and fast parasitics from one
+nominal extraction, so the loss is multiplied by sign-off's ratio of that corner's wire capacitance to the
+typical one (1.12 at slow). The factor is never taken below 1, and fast is not scaled. The bound is sign-off's
+slack less the scaled loss, and the check fails when any bound is negative. It also fails when a file is missing,
+a tool exits with an error, a table line cannot be read, the fill raises no net's capacitance, or the extraction
+without fill differs from sign-off's typical wire capacitance by more than 2% (a report of another layout).
+
+The results are in ``build/fill_coupling/summary.txt``. Every step is reused while its inputs are unchanged, and
+``--fresh`` redoes them.
+
+Results
+^^^^^^^
+
+The final layout of run signoff-5 holds 610,536 metal fill boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - boxes
+     - share of the die
+   * - Metal1
+     - 106,043
+     - 11.7%
+   * - Metal2
+     - 176,799
+     - 19.8%
+   * - Metal3
+     - 107,427
+     - 9.6%
+   * - Metal4
+     - 106,755
+     - 10.1%
+   * - Metal5
+     - 113,512
+     - 11.7%
+
+The fill raises the total wire capacitance from 362.2 to 393.0 pF (+8.5%), on 29,815 of 30,912 nets. The largest
+net, ``net8427``, goes from 420.3 to 441.4 fF (+5.0%). The net raised most is ``adc_data_core[2]``, from 111.0
+to 196.7 fF (+77%). Shielding lowers 163 nets by at most 0.03 fF. The extraction without fill gives 362.2 pF, as
+sign-off's typical corner does.
+
+Slack in ns, from this check's extraction without and with fill. "Endpoint" is the largest change at one of
+the 100 worst endpoints, and "lost" is the loss that the bound subtracts, scaled at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - no fill
+     - fill
+     - change
+     - endpoint
+     - lost
+     - sign-off
+     - bound
+   * - func, link, bist
+     - slow
+     - setup
+     - +0.805
+     - +0.564
+     - -0.241
+     - -0.241
+     - 0.269
+     - +0.597
+     - +0.328
+   * - scan
+     - slow
+     - setup
+     - +4.689
+     - +4.408
+     - -0.281
+     - -0.324
+     - 0.363
+     - +4.447
+     - +4.084
+   * - func
+     - slow
+     - hold
+     - +0.125
+     - +0.158
+     - +0.033
+     - -0.012
+     - 0.013
+     - +0.144
+     - +0.131
+   * - bist
+     - slow
+     - hold
+     - +0.125
+     - +0.158
+     - +0.033
+     - -0.008
+     - 0.009
+     - +0.144
+     - +0.135
+   * - link, scan
+     - slow
+     - hold
+     - +0.125
+     - +0.158
+     - +0.033
+     - -0.100
+     - 0.112
+     - +0.144
+     - +0.032
+   * - func, link, bist
+     - fast
+     - setup
+     - +3.865
+     - +3.883
+     - +0.018
+     - -0.111
+     - 0.111
+     - +3.880
+     - +3.769
+   * - scan
+     - fast
+     - setup
+     - +7.772
+     - +7.643
+     - -0.129
+     - -0.135
+     - 0.135
+     - +7.886
+     - +7.751
+   * - func, bist
+     - fast
+     - hold
+     - +0.022
+     - +0.037
+     - +0.015
+     - -0.006
+     - 0.006
+     - +0.016
+     - +0.011
+   * - link, scan
+     - fast
+     - hold
+     - +0.022
+     - +0.037
+     - +0.015
+     - -0.041
+     - 0.041
+     - +0.016
+     - -0.025
+
+Setup stays positive in every mode at both corners, and so does hold at slow and, in func and bist modes, at
+fast. The bound fails for hold at fast in link and scan modes, by 0.025 ns. The loss there is at one endpoint,
+the scan input ``scan_in[0]`` to ``u_core.u_ingest.seen_pair[1]`` (pin SCD), which has +0.105 ns without fill
+and keeps +0.065 ns with it. The endpoints that set the worst hold slack (memory data inputs) lose at most
+0.006 ns, and the worst hold slack itself rises with fill. The bound is conservative because it subtracts the
+largest loss at any of the 100 endpoints from the worst slack of all. Timed with sign-off's own fast parasitics
+in link mode, that endpoint has +0.095 ns, so with its own loss of 0.041 ns it keeps +0.054 ns. The check as
+written still fails, and the miss stands in ``signoff/pending`` (key ``fill_coupling``) until the timing round
+gives the scan inputs a hold margin that covers the fill, or the bound is taken per endpoint against sign-off's own
+slack.
+
+The largest losses are on port paths. The fill slows the ``adc_clk`` trunk (the first two nets from the pad gain up
+to 29%), which delays the clock at the registers by about 0.15 ns at slow, and port budgets count from the ideal
+clock edge. An output such as ``st_bist_done`` loses setup by the later launch, and an input such as
+``scan_in[0]`` loses hold by the later capture.
+
+The whole check takes about 4 minutes with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - peak memory
+   * - reading the fill (KLayout)
+     - 16 s
+     - 416 MB
+   * - extraction without fill
+     - 25 s
+     - 416 MB
+   * - extraction with fill
+     - 105 s
+     - 785 MB
+   * - timing, each of 16 sessions, four at a time
+     - 29 s
+     - 599 MB
+
+Not measured
+^^^^^^^^^^^^
+
+- Front-end fill (47,674 Activ squares and as many GatPoly bars). The extraction rules describe the metals only.
+- Fill inside cells and macros, and coupling through the SRAM macros and pad cells, which the database holds as
+  abstracts. The fill keeps 2 um off every cell larger than a standard cell.
+- TopMetal1 and TopMetal2, which get no fill.
+- The typical corner, and crosstalk delay. Coupling is timed as grounded capacitance, as in sign-off.
+
+Negative run
+^^^^^^^^^^^^
+
+``make fill-coupling-fails`` takes +0.001 ns for every sign-off slack. It must exit with code 1 and report the
+setup bound of func mode at slow as failed. It reuses the extractions and timing of ``make fill-coupling``, so
+it takes seconds once that has run.
 
 IR maps
 -------
