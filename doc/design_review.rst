@@ -151,6 +151,7 @@ database built from the changed settings.
      - The second set has an offset of 45 um, 15 um clear of its neighbours on both sides, and the floorplan now
        holds 206 TopMetal2 supply shapes with no TM2.bR pair.
      - floorplan check (TM2.bR) on the place-4 database, and the IR drop at the signoff-3 hot spots before and after
+       in signoff-5
    * - C6
      - Placement padding parts clock buffers only within a row. ``clkbuf_leaf_132`` and ``clkload40`` of run
        signoff-3 sat in neighbouring rows at x = 985.68 um, both on the rail at y = 1,107.54 um, and the padding
@@ -158,8 +159,8 @@ database built from the changed settings.
      - moderate
      - After the tree's legalization, the upper buffer of each pair that overlaps across a shared rail moves east
        and is legalized again, up to three rounds, and the flow log gives the pairs left.
-     - clock tree stage of route-13 (pairs across a rail), and the IR drop at the signoff-3 hot spots before and
-       after
+     - clock tree stage of place-4 (401 pairs across a rail, 138 left after three rounds), and the IR drop at the
+       signoff-3 hot spots before and after in signoff-5
    * - C7
      - The utilization target had no check that could fail. The floorplan check accepted 48 to 60% at placement,
        while 53% is asked of the routed design, and the pending row still gave the die width as the reason.
