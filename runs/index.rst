@@ -209,3 +209,13 @@ macros.
      - not run
      - not recorded
      - :doc:`views-1`
+   * - release-1
+     - 46fee6b
+     - clean-clone rebuild and whole sign-off at the release bars, SIGNOFF PASS
+     - +0.597 (sign-off, st_bist_done)
+     - 0.00
+     - +0.016 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,604
+     - :doc:`release-1`

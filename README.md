@@ -11,15 +11,18 @@ one flat level, `anafi_lar`: a ring of 90 pads around the core `anafi_core`, wit
 
 The picture is the final layout of run `signoff-5` in [runs/](runs/index.rst).
 
-The sign-off command gives **SIGNOFF PASS** on the final layout (run `signoff-5`, 30 checks passed, frozen,
-rebuilt, levels and record not applicable), with `signoff/pending` empty, and the project's own checks pass with
-their negative runs. Release 1.0 is built from commit 5265d7a by a whole `make signoff` in a clean clone with the
-command's `--release` bars; its result is recorded in [runs/](runs/index.rst) once that run ends.
+**Release 1.0 is commit 46fee6b.** The sign-off command gives **SIGNOFF PASS** at its release bars on the final
+layout (run `release-1`: 30 checks passed, record 21 of 21 within 2%; lock, frozen, rebuilt and levels not
+applicable), on a layout rebuilt from an empty build folder in a clean clone, and the project's own checks pass
+with their negative runs. The same layout passed the whole sign-off before (run `signoff-5`). One item stands in
+`signoff/pending`: the project's bound on the density fill's coupling, -0.025 ns for hold at fast in link and
+scan modes (see Known weaknesses). The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
 Each figure is from run `signoff-5` (commit f56923f records it, on the flow of commit 5265d7a) unless the row
-names another run.
+names another run. Run `release-1` (commit 46fee6b) signed off the identical layout and measured the same
+figures, within the record's 2%.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -81,8 +84,11 @@ hand-off views read back (run views-1).
 
 ## Known weaknesses
 
-- The density fill is added to the GDS after extraction, so its coupling is not in sign-off's timing. Its
-  bound is being measured by `make fill-coupling`, which has not been run on the final layout yet.
+- The density fill is added to the GDS after extraction, so its coupling is not in sign-off's timing. `make
+  fill-coupling` extracts the final database with the fill as grounded wires: every setup bound stays positive
+  (+0.328 ns at worst), but hold at fast in link and scan modes reads -0.025 ns, because the bound takes the
+  0.041 ns that `scan_in[0]` loses into the head of chain 0 from the +0.016 ns of another endpoint. That endpoint
+  itself keeps +0.054 ns. Front-end fill and crosstalk are not measured.
 - The added TopMetal2 straps and the clock-buffer padding lowered every hot spot but not the mean drop. 138 pairs
   of clock buffers still share a rail, and the worst nodes of three hot spots are still clock buffers.
 - The floorplan hook still draws stubs for the first pad of the north and south edges, west of the ring's end;
@@ -135,6 +141,8 @@ wait for `make signoff`, since the die-area goal needs the layout.
 sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout
 (`make layout`), runs the whole sign-off and then the project's own checks, each with the negative runs that must
 fail: the floorplan check on the placed and the routed database, the scan shift simulation on the final netlist,
-the four-state simulation in every mode, the clock report in every mode and the pinout. Add
+the four-state simulation in every mode, the clock report in every mode and the pinout. Run `release-1` rebuilt the
+layout from an empty build folder in a clean clone in 80 minutes on eight threads, and the command's release run
+took 44 more. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. `make views` writes the hand-off views and
 `make views-check` reads them back.
