@@ -72,7 +72,7 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
 	  check-floorplan-fails-tm2 scan-sim-final scan-sim-fails four-state-sim four-state-sim-fails clock-report \
-	  clock-report-fails clock-report-fails-scan pinout pinout-fails || status=1; \
+	  clock-report-fails clock-report-fails-scan pinout pinout-fails fill-coupling fill-coupling-fails || status=1; \
 	exit $$status
 
 # Shift through every chain of the final netlist and leave scan mode

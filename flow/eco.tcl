@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
 # The four modes differ in test_mode and scan_en for hold. In scan mode the clock muxes hand the ring
 # registers to adc_clk, so the capture paths between the two domains are timed as one clock, and the ring
 # pins are timed against adc_clk too. The session keeps the 10 ns period, so the ring pins get a quarter of
-# it, as they get 10 of the 40 ns in scan.
+# it, as they get 10 of the 40 ns in scan; the other modes get back the functional budget on ring_clk. As in the scan constraints, the link check's and the BIST's clock
+# gates are held open in scan, since the timer reads GATE = 0 as a shut gate even when SCE opens it.
 proc set_mode {mode} {
   set codes {func {0 0} link {0 1} bist {1 0} scan {1 1}}
   lassign [dict get $codes $mode] high low
@@ -41,14 +42,23 @@ proc set_mode {mode} {
   }
   set_case_analysis $low [get_ports {test_mode[0]}]
   set_case_analysis $high [get_ports {test_mode[1]}]
+  set gates [get_pins {u_core.u_ingest.u_link_gate.u_cell/GATE u_core.u_bist_gate.u_cell/GATE}]
+  unset_case_analysis $gates
+  set inputs [get_ports {ring_din ring_frame}]
+  set outputs [get_ports ring_dout]
   if {$mode ne "scan"} {
     set_case_analysis 0 [get_ports scan_en]
+    set clock ring_clk
+    set budget 25.0
   } else {
-    set_input_delay -clock adc_clk -max 2.5 [get_ports {ring_din ring_frame}]
-    set_input_delay -clock adc_clk -min 0.0 [get_ports {ring_din ring_frame}]
-    set_output_delay -clock adc_clk -max 2.5 [get_ports ring_dout]
-    set_output_delay -clock adc_clk -min 0.0 [get_ports ring_dout]
+    set_case_analysis 1 $gates
+    set clock adc_clk
+    set budget 2.5
   }
+  set_input_delay -clock $clock -max $budget $inputs
+  set_input_delay -clock $clock -min 0.0 $inputs
+  set_output_delay -clock $clock -max $budget $outputs
+  set_output_delay -clock $clock -min 0.0 $outputs
   puts "eco: mode $mode"
 }
 
@@ -62,12 +72,10 @@ proc report_corners {label mode} {
   }
 }
 
-# Repair hold in every mode
+# Report the slack of the routed database in every mode
 foreach mode {func link bist scan} {
   set_mode $mode
   report_corners routed $mode
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.1 -verbose
-  report_corners repaired $mode
 }
 
 # Upsize cells on paths that miss setup
@@ -141,6 +149,22 @@ puts "eco: $upsized drivers upsized"
 set_mode func
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
+
+# Repair hold in every mode, after every change that speeds a path up
+# Hold is repaired last, since the upsizing and buffering above speed data paths up: in run eco-13 it came first,
+# and an upsized buffer took the worst hold endpoint at fast from the margin to +0.016 ns at sign-off. The
+# parasitics are read again, so that every routed net has sign-off's extraction in place of the placement
+# estimate; the nets that the resizer made or changed keep its estimate.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+foreach mode {func link bist scan} {
+  set_mode $mode
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.1 -verbose
+}
+foreach mode {func link bist scan} {
+  set_mode $mode
+  report_corners repaired $mode
+}
 
 # Legalize only the new and resized cells
 set changed [dict create]
