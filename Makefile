@@ -72,7 +72,8 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
 	  check-floorplan-fails-tm2 scan-sim-final scan-sim-fails four-state-sim four-state-sim-fails clock-report \
-	  clock-report-fails clock-report-fails-scan pinout pinout-fails fill-coupling fill-coupling-fails || status=1; \
+	  clock-report-fails clock-report-fails-scan clock-report-fails-parasitics pinout pinout-fails fill-coupling \
+	  fill-coupling-fails || status=1; \
 	exit $$status
 
 # Shift through every chain of the final netlist and leave scan mode
@@ -93,15 +94,20 @@ four-state-sim-fails:
 	  done
 
 # Hold the clock tree to its insertion and skew limits in every mode at both corners
-# Each mode and corner runs in a session of its own, with that mode's constraints and one corner loaded.
-CLOCK_ARGS = CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
+# Each mode and corner runs in a session of its own, with that mode's constraints, one corner loaded and the
+# sign-off command's parasitics of that corner, so it follows a sign-off run of the same layout.
+CLOCK_PARASITICS ?= build/signoff/anafi_lar/parasitics
+CLOCK_ARGS = CLOCK_DB=$(ECO_RESULTS)/6_final.odb
+CLOCK_SPEF_slow = CLOCK_SPEF=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef
 CLOCK_MODES = func link bist scan
 CLOCK_WORK = build/clock_report
 clock-report:
 	@mkdir -p $(CLOCK_WORK); rm -f $(CLOCK_WORK)/summary.txt; status=0; \
-	for corner in slow fast; do \
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; \
 	  for mode in $(CLOCK_MODES); do \
-	    $(CLOCK_ARGS) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SUMMARY=$(CLOCK_WORK)/summary.txt \
+	    $(CLOCK_ARGS) CLOCK_SPEF=$(CLOCK_PARASITICS)/$${pair#*:}.spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	      CLOCK_SUMMARY=$(CLOCK_WORK)/summary.txt \
 	      openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	  done; \
 	done; \
@@ -109,17 +115,26 @@ clock-report:
 
 # Delay one register's clock and expect the report to fail
 clock-report-fails:
-	! $(CLOCK_ARGS) CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_BREAK=1 openroad -exit -no_init scripts/clock_report.tcl
+	! $(CLOCK_ARGS) $(CLOCK_SPEF_slow) CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_BREAK=1 openroad -exit -no_init scripts/clock_report.tcl
+
+# Read the parasitics of the routed database before the timing round and expect the report to refuse them
+.PHONY: clock-report-fails-parasitics
+clock-report-fails-parasitics:
+	@mkdir -p $(CLOCK_WORK)
+	{ $(CLOCK_ARGS) CLOCK_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef CLOCK_CORNER=slow CLOCK_MODE=func \
+	    openroad -exit -no_init scripts/clock_report.tcl; echo $$? > $(CLOCK_WORK)/stale.status; } | tee $(CLOCK_WORK)/stale.log
+	test "$$(cat $(CLOCK_WORK)/stale.status)" = 1 && \
+	  grep "^FAIL func slow: cannot set up the mode, [0-9]* drivers are partly annotated" $(CLOCK_WORK)/stale.log
 
 # Delay one ring register's clock and expect scan mode alone to fail, on that register
 .PHONY: clock-report-fails-scan
 clock-report-fails-scan:
 	@mkdir -p $(CLOCK_WORK)
 	for mode in func link bist; do \
-	  $(CLOCK_ARGS) CLOCK_CORNER=slow CLOCK_MODE=$$mode CLOCK_BREAK_SCAN=1 \
+	  $(CLOCK_ARGS) $(CLOCK_SPEF_slow) CLOCK_CORNER=slow CLOCK_MODE=$$mode CLOCK_BREAK_SCAN=1 \
 	    openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
 	done
-	{ $(CLOCK_ARGS) CLOCK_CORNER=slow CLOCK_MODE=scan CLOCK_BREAK_SCAN=1 openroad -exit -no_init scripts/clock_report.tcl; \
+	{ $(CLOCK_ARGS) $(CLOCK_SPEF_slow) CLOCK_CORNER=slow CLOCK_MODE=scan CLOCK_BREAK_SCAN=1 openroad -exit -no_init scripts/clock_report.tcl; \
 	  echo $$? > $(CLOCK_WORK)/break_scan.status; } | tee $(CLOCK_WORK)/break_scan.log
 	test "$$(cat $(CLOCK_WORK)/break_scan.status)" = 1 && \
 	  grep "^FAIL scan slow: .*behind the delay cells" $(CLOCK_WORK)/break_scan.log

@@ -185,10 +185,15 @@ Checks of the final netlist and layout
 Clock report
 ~~~~~~~~~~~~
 
-``make clock-report`` measures ``adc_clk`` on the final database with its extracted parasitics. It runs
+``make clock-report`` measures ``adc_clk`` on the final database with the sign-off command's parasitics of each
+corner (maximum RC at slow, minimum RC at fast), which its run of the same layout leaves in
+``build/signoff/anafi_lar/parasitics``; ``make signoff`` runs it after the command. It runs
 ``scripts/clock_report.tcl`` once for each mode and corner, eight sessions in all, and each session loads one
 corner's libraries and reads that mode's constraint file. The limits are those of the specification (ANAFI-LAR
 specification, section Clocks and resets), and they hold in every mode in which ``adc_clk`` clocks a register.
+Up to run signoff-5 the report read the flow's nominal extraction at both corners. On the layout of signoff-5,
+sign-off's maximum-RC file moved the slow figures in func and scan from 2.201 to 2.589 ns (skew 0.388 ns) to 2.251 to
+2.663 ns (skew 0.413 ns).
 
 .. list-table::
    :header-rows: 1
@@ -240,16 +245,28 @@ arrival at each net above it. Use these lines to choose the net to which the mux
 You can run one session by hand from the repository root, for example::
 
     CLOCK_DB=build/pd/results/ihp-sg13g2/anafi_lar/eco/6_final.odb \
-    CLOCK_SPEF=build/pd/results/ihp-sg13g2/anafi_lar/eco/6_final.spef \
+    CLOCK_SPEF=build/signoff/anafi_lar/parasitics/slow_1p08V_125C.spef \
     CLOCK_CORNER=slow CLOCK_MODE=scan openroad -exit -no_init scripts/clock_report.tcl
 
 Without ``CLOCK_SPEF`` the report estimates the parasitics from the global routes, or from placement when the
-database has none.
+database has none. With it, the session fails when the file is missing, when the timer's annotation report cannot
+be read, or when any driver is only partly annotated, which is what a file of another layout gives. It prints the
+number of drivers without parasitics (628 on the layout of signoff-5; which drivers these are was not listed).
+
+The figures are late arrivals with one corner loaded, under the constraints' late derate (1.05). The timer's own
+``report_clock_skew`` gives larger figures, since it sets an early arrival (derate 0.95) against a late one and
+adds the clock uncertainty and the reconvergence term, and its setup figure also takes clock-gate pins inside the
+tree. On the layout of signoff-5, in func and scan mode at slow, it printed a hold skew of 0.872 ns, between a
+servo register (2.017 ns early) and history 1's ``A_CLK`` (2.611 ns late), where the clock report's late arrivals
+spread by 0.413 ns. The sign-off command's own clock skew figure for that layout, 0.915 ns, is of that kind; how
+the command forms it was not read, and none of its limits binds it.
 
 ``clock-report-fails`` puts four delay cells ahead of one ``adc_clk`` register in functional mode at slow, and
 the report must fail. ``clock-report-fails-scan`` puts them ahead of one ring register, which takes ``adc_clk``
 in scan mode only. The func, link and bist sessions must still pass, and the scan session must fail with that
-register as the latest pin.
+register as the latest pin. ``clock-report-fails-parasitics`` gives the session the slow corner's file of the
+routed database before the timing round, whose netlist lacks the round's buffers, and the session must fail on
+the partly annotated drivers.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

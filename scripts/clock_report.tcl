@@ -57,8 +57,26 @@ if {[catch {read_sdc $constraints} message]} {
 }
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+# Read the corner's parasitics
+# On the final database these are the sign-off command's own, extracted for this corner (maximum RC at slow,
+# minimum at fast). A net whose pins differ from the file's shows as partly annotated, which a file of another
+# layout gives.
 if {[info exists ::env(CLOCK_SPEF)]} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    give_up "no parasitics $::env(CLOCK_SPEF)"
+  }
   read_spef $::env(CLOCK_SPEF)
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    give_up "unparsed annotation report: $annotation"
+  }
+  puts "parasitics [file tail $::env(CLOCK_SPEF)]: $unannotated drivers without parasitics, $partial partly annotated"
+  if {$partial > 0} {
+    give_up "$partial drivers are partly annotated by $::env(CLOCK_SPEF), which is not of this layout"
+  }
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
