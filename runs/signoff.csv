@@ -8,13 +8,13 @@ anafi_lar,bench_workload_window_start_ns,116835
 anafi_lar,cell_area_um2,566604
 anafi_lar,core_area_um2,3.50194e+06
 anafi_lar,die_area_um2,7.2875e+06
-anafi_lar,excepted_endpoints,9050
+anafi_lar,excepted_endpoints,9042
 anafi_lar,exceptions,10
-anafi_lar,hold_slack_ns,0.016297
+anafi_lar,hold_slack_ns,0.07961
 anafi_lar,max_delays_ns,10
 anafi_lar,period_ns,10
-anafi_lar,power_mw,88.5686
-anafi_lar,setup_slack_ns,0.596918
+anafi_lar,power_mw,88.5685
+anafi_lar,setup_slack_ns,0.505371
 anafi_lar,synth_cells,25734
-anafi_lar,timed_endpoints,59161
-anafi_lar,wire_length_um,2.24595e+06
+anafi_lar,timed_endpoints,59157
+anafi_lar,wire_length_um,2.24892e+06
