@@ -147,12 +147,13 @@ scan-sim: $(PLACED_DB)
 scan-sim-fails: $(PLACED_DB)
 	! python3 scripts/scan_shift_sim.py $(PLACED_DB) --work build/scan_sim_broken --break-chain 0
 
-# Write the hand-off views, one corner a session
+# Write the hand-off views, one corner a session, each with the sign-off command's parasitics of that corner
 FINAL_DB = $(ECO_RESULTS)/6_final.odb
 views: layout
 	mkdir -p build/views
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=build/views VIEW_DB=$(FINAL_DB) \
+	rm -f build/views/anafi_lar.spef
+	for pair in slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  VIEW_CORNER=$${pair%%:*} VIEW_DIR=build/views VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(CLOCK_PARASITICS)/$${pair#*:}.spef \
 	    openroad -exit -no_init -threads 4 scripts/write_views.tcl || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds build/views/anafi_lar.gds
@@ -195,7 +196,7 @@ fill-coupling-fails:
 
 # Read the hand-off views back
 # Each corner's netlist and SPEF are timed in functional mode and must give the slack of the same session on the
-# final database within VIEWS_TOLERANCE (ns).
+# final database, with the same SPEF, within VIEWS_TOLERANCE (ns).
 .PHONY: views-check
 VIEWS_DIR ?= build/views
 VIEWS_CHECK = build/views_check

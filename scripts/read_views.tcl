@@ -158,7 +158,7 @@ proc check_timing {} {
   set_propagated_clock [all_clocks]
 
   # Read the parasitics
-  read_or_stop read_spef [view anafi_lar.spef]
+  read_or_stop read_spef [view anafi_lar_$corner.spef]
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [split [sta::redirect_string_end] "\n"]

@@ -29,12 +29,25 @@ foreach macro {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
     read_liberty $sram/lib/${macro}_$sram_corner.lib
 }
 
-# Extract parasitics
-# The kit's rules hold one RC model, so every session extracts the same nominal parasitics into one SPEF.
+# Read the corner's parasitics
+# These are the sign-off command's own for this corner (maximum RC at slow, minimum at fast, nominal at typical),
+# so the timing view and the SPEF that goes with it are those that signed the layout off. A net whose pins
+# differ from the file's shows as partly annotated, which a file of another layout gives.
+set spef $::env(VIEW_SPEF)
+if {![file exists $spef]} {
+    puts "write_views: no parasitics $spef"
+    exit 1
+}
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/anafi_lar.spef
-read_spef $views/anafi_lar.spef
+read_spef $spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+    puts "write_views: $spef is not of this layout: $annotation"
+    exit 1
+}
+file copy -force $spef $views/anafi_lar_$corner.spef
 
 # Source the functional constraints without a drive on the clock ports
 # write_timing_model keeps the input drives, so the board driver's delay would be added to the clock latency
