@@ -219,3 +219,33 @@ macros.
      - 0 (deck), LVS clean
      - 566,604
      - :doc:`release-1`
+   * - eco-14
+     - 6341d3b
+     - timing round with hold repaired last
+     - +0.506 (round, after its changes)
+     - 0.00
+     - +0.100 (round, fast, every mode)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`eco-14`
+   * - signoff-6
+     - 6341d3b
+     - whole sign-off, SIGNOFF PASS, fill bound positive
+     - +0.505 (sign-off, st_bist_done)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,604
+     - :doc:`signoff-6`
+   * - views-2
+     - 8b72347
+     - hand-off views on sign-off's parasitics of each corner
+     - +0.505 (views, slow)
+     - 0.00
+     - +0.080 (views, fast)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`views-2`
