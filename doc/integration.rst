@@ -178,8 +178,10 @@ Every clock has 300 ps of setup uncertainty and 50 ps of hold uncertainty.
 
 The limits on ``adc_clk`` are 3.5 ns of insertion from the pad and 0.6 ns of skew at the registers, at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). ``make clock-report`` holds the final layout to them in
-every mode at both corners, with one corner loaded in each session. The figures below are in functional mode and
-come from run signoff-5, the sign-off of the release 1.0 layout, with sign-off's parasitics for each corner.
+every mode at both corners, with one corner loaded in each session and sign-off's parasitics of that corner. The
+figures below are in functional mode and come from run signoff-6, the sign-off of the release 1.1 layout; the
+delay to ``out_clk`` was measured on the layout of signoff-5 and not again, since the last timing round left the
+stream outputs' slack unchanged to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -189,16 +191,16 @@ come from run signoff-5, the sign-off of the release 1.0 layout, with sign-off's
      - fast
      - limit
    * - ``adc_clk`` insertion from the pad, earliest to latest register
-     - 2.201 to 2.589 ns
-     - 1.002 to 1.236 ns
+     - 2.252 to 2.658 ns
+     - 0.978 to 1.199 ns
      - 3.5 ns
    * - ``adc_clk`` skew at the registers
-     - 0.388 ns
-     - 0.235 ns
+     - 0.406 ns
+     - 0.220 ns
      - 0.6 ns
    * - ``ring_clk`` insertion from the pad, earliest to latest register
-     - 1.499 to 1.534 ns
-     - 0.626 to 0.646 ns
+     - 1.499 to 1.536 ns
+     - 0.627 to 0.646 ns
      -
    * - delay from the ``adc_clk`` pin to the ``out_clk`` pin
      - 7.157 ns into 10 pF
@@ -455,8 +457,9 @@ typical corner with extracted parasitics, and solve the static drop of each core
      - 2.66 mV (0.221%)
      - 2.11 mV (0.176%)
 
-The limit on the drop is 1.6% of 1.2 V at the power-virus power, which is 2% at 1.25 times that power. The
-sustained workload (``+test=workload``, shots 1 to 11) can draw more power in all than the power virus, because it
+The figures are from run signoff-6 (power virus) and its own run of the sustained workload, on the release 1.1
+layout; run signoff-5 gave the same to the digits shown. The limit on the drop is 1.6% of 1.2 V at the
+power-virus power, which is 2% at 1.25 times that power. The sustained workload (``+test=workload``, shots 1 to 11) can draw more power in all than the power virus, because it
 streams records into the 10 pF board loads. That power is in the pads, which the drop analysis leaves out, so the
 power virus still sets the drop on the core rails. The sign-off command that gives the sustained workload's figures
 is in the verification page (:doc:`verification`, section IR maps).
@@ -479,8 +482,8 @@ the ir check's voltage and current files. The files of a run are named after the
    * - ``RUN_WORKLOAD_summary.txt``
      - worst and mean drop, largest segment current, and the drop at each feeding pad, per rail
 
-WORKLOAD is ``power_virus`` or ``workload``, and for release 1.0 RUN is signoff-5. To draw them again
-after a sign-off run:
+WORKLOAD is ``power_virus`` or ``workload``, and for release 1.1 RUN is signoff-6 (signoff-5 for release 1.0). To
+draw them again after a sign-off run:
 
 .. code-block:: sh
 
@@ -508,15 +511,19 @@ every stage first.
      - timing model of functional mode, one per corner (libraries ``anafi_lar_slow`` and so on, cell ``anafi_lar``)
    * - ``anafi_lar.v``
      - netlist of the final layout, with the filler cells
-   * - ``anafi_lar.spef``
-     - nominal parasitics of every signal net
+   * - ``anafi_lar_slow.spef``, ``anafi_lar_typical.spef``, ``anafi_lar_fast.spef``
+     - parasitics of every signal net, one per corner: the sign-off command's own (maximum RC at slow, nominal at
+       typical, minimum RC at fast)
    * - ``anafi_lar.sdc``
      - the shared constraints
 
 Each corner is written by ``scripts/write_views.tcl`` in an OpenROAD session of its own, with only that corner's
 libraries loaded, because a session with several corners would give every view the slow corner's
-clock-to-output. The session reads the final database, extracts the parasitics, and writes the Liberty model of
-functional mode with propagated clocks. The typical session also writes the netlist, the LEF and the SDC.
+clock-to-output. The session reads the final database and the corner's parasitics from the sign-off run of the
+same layout (``build/signoff/anafi_lar/parasitics/``), copies that file into the views, and writes the Liberty
+model of functional mode with propagated clocks. The typical session also writes the netlist, the LEF and the
+SDC. Run ``make signoff`` first: a session stops when the file is missing or partly annotates any driver, which a
+file of another layout does.
 
 .. list-table::
    :header-rows: 1
@@ -543,12 +550,10 @@ The kit has no SRAM view at -40 C, so the fast corner takes the one at -55 C.
 Parasitics
 ~~~~~~~~~~
 
-The kit's extraction rules hold one RC model, so a single SPEF file is delivered, and every corner's Liberty
-model is built on it. Sign-off times the slow corner with the wire capacitance raised by 12% and the fast corner
-with it lowered by 12%, on the same extraction (the ``C_UNIT`` of its per-corner SPEF files in
-``build/signoff/anafi_lar/parasitics/``). The nominal file therefore gives more setup slack at the slow corner
-than sign-off does. To time the netlist as sign-off does, read that corner's SPEF from a sign-off run of the same
-layout in place of ``anafi_lar.spef``.
+The kit's extraction rules hold one RC model. Sign-off times the slow corner with the wire capacitance raised by
+12% and the fast corner with it lowered by 12%, on the same extraction, and the views carry those three files, so
+each corner's Liberty model and SPEF are those that signed the layout off. Up to release 1.0 a single nominal SPEF
+was delivered, which gave 0.2 ns more setup slack at the slow corner than sign-off (run views-1).
 
 Timing model
 ~~~~~~~~~~~~
@@ -572,7 +577,7 @@ Checking the views
   ``anafi_lar``, and each model must hold the cell with as many pins as the LEF and with setup, hold and
   clock-to-output arcs.
 - OpenSTA reads the netlist with the slow and then the fast libraries, ``constraints/anafi_lar_func.sdc`` and
-  ``anafi_lar.spef``, with propagated clocks. Every driven net must carry parasitics, except the pad nets to the
+  that corner's SPEF, with propagated clocks. Every driven net must carry parasitics, except the pad nets to the
   ports and the outputs of the clock tree's dummy loads, which have no wire. ``anafi_lar.sdc`` must equal
   ``constraints/anafi_lar.sdc``.
 - The same timing session is run on the final database with the same SPEF. The worst setup and hold slack of the
@@ -591,19 +596,18 @@ check views written elsewhere.
      - sign-off setup slack
      - sign-off hold slack
    * - slow
-     - +0.805 ns
-     - +0.125 ns
-     - +0.597 ns
-     - +0.144 ns
+     - +0.505 ns
+     - +0.281 ns
+     - +0.505 ns
+     - +0.281 ns
    * - fast
-     - +3.865 ns
-     - +0.022 ns
      - +3.880 ns
-     - +0.016 ns
+     - +0.080 ns
+     - +3.880 ns
+     - +0.080 ns
 
-The figures are from run views-1 (functional mode) and run signoff-5. The differences between the two come only
-from the capacitance scaling above. With sign-off's per-corner SPEF
-in place of ``anafi_lar.spef``, the netlist gives sign-off's slack to the picosecond.
+The figures are from run views-2 (functional mode) and run signoff-6: the netlist with its corner's SPEF gives
+sign-off's slack.
 
 What was not analysed
 ---------------------
@@ -618,7 +622,7 @@ What was not analysed
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last
-  hold slack at the fast corner is +0.016 ns (run signoff-5).
+  hold slack at the fast corner is +0.080 ns against the round's 0.1 ns margin (run signoff-6).
 - The stream output routes on the die are not length-matched. Their margins are given in section Timing at the
   pins.
 - The four-state simulation of the final netlist runs without shots or ring traffic, and the kit's SRAM models

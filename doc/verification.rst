@@ -406,7 +406,7 @@ The results are in ``build/fill_coupling/summary.txt``. Every step is reused whi
 Results
 ^^^^^^^
 
-The final layout of run signoff-5 holds 610,536 metal fill boxes.
+The final layout of run signoff-6 holds 610,300 metal fill boxes.
 
 .. list-table::
    :header-rows: 1
@@ -415,28 +415,30 @@ The final layout of run signoff-5 holds 610,536 metal fill boxes.
      - boxes
      - share of the die
    * - Metal1
-     - 106,043
+     - 106,059
      - 11.7%
    * - Metal2
-     - 176,799
+     - 176,814
      - 19.8%
    * - Metal3
-     - 107,427
-     - 9.6%
+     - 107,307
+     - 9.5%
    * - Metal4
-     - 106,755
-     - 10.1%
+     - 106,511
+     - 10.0%
    * - Metal5
-     - 113,512
+     - 113,609
      - 11.7%
 
-The fill raises the total wire capacitance from 362.2 to 393.0 pF (+8.5%), on 29,815 of 30,912 nets. The largest
-net, ``net8427``, goes from 420.3 to 441.4 fF (+5.0%). The net raised most is ``adc_data_core[2]``, from 111.0
-to 196.7 fF (+77%). Shielding lowers 163 nets by at most 0.03 fF. The extraction without fill gives 362.2 pF, as
-sign-off's typical corner does.
+The Activ and GatPoly fill (47,674 shapes on each layer) is not modelled. The metal fill raises the total wire
+capacitance from 363.3 to 394.1 pF (+8.5%), on 29,803 of 30,915 nets. The largest net, ``net8427``, goes from
+390.2 to 415.4 fF (+6.4%). The net raised most is ``adc_data_core[2]``, from 111.0 to 196.7 fF (+77%).
+Shielding lowers 158 nets by at most 0.04 fF. The extraction without fill gives 363.3 pF, as sign-off's typical
+corner does.
 
-Slack in ns, from this check's extraction without and with fill. "Endpoint" is the largest change at one of
-the 100 worst endpoints, and "lost" is the loss that the bound subtracts, scaled at slow.
+Slack in ns, from this check's extraction without and with fill, in run signoff-6 (``make signoff``). "Endpoint"
+is the largest change at one of the 100 worst endpoints, and "lost" is the loss that the bound subtracts, scaled
+by 1.12 at slow.
 
 .. list-table::
    :header-rows: 1
@@ -454,104 +456,95 @@ the 100 worst endpoints, and "lost" is the loss that the bound subtracts, scaled
    * - func, link, bist
      - slow
      - setup
-     - +0.805
-     - +0.564
-     - -0.241
-     - -0.241
-     - 0.269
-     - +0.597
-     - +0.328
+     - +0.722
+     - +0.486
+     - -0.237
+     - -0.237
+     - 0.265
+     - +0.505
+     - +0.240
    * - scan
      - slow
      - setup
-     - +4.689
-     - +4.408
-     - -0.281
-     - -0.324
-     - 0.363
-     - +4.447
-     - +4.084
-   * - func
+     - +4.678
+     - +4.385
+     - -0.293
+     - -0.325
+     - 0.364
+     - +4.421
+     - +4.057
+   * - func, bist
      - slow
      - hold
-     - +0.125
-     - +0.158
-     - +0.033
+     - +0.248
+     - +0.276
+     - +0.029
      - -0.012
      - 0.013
-     - +0.144
-     - +0.131
-   * - bist
-     - slow
-     - hold
-     - +0.125
-     - +0.158
-     - +0.033
-     - -0.008
-     - 0.009
-     - +0.144
-     - +0.135
+     - +0.281
+     - +0.268
    * - link, scan
      - slow
      - hold
-     - +0.125
-     - +0.158
-     - +0.033
-     - -0.100
-     - 0.112
-     - +0.144
-     - +0.032
+     - +0.248
+     - +0.276
+     - +0.029
+     - -0.066
+     - 0.074
+     - +0.281
+     - +0.207
    * - func, link, bist
      - fast
      - setup
      - +3.865
      - +3.883
      - +0.018
-     - -0.111
-     - 0.111
+     - -0.106
+     - 0.106
      - +3.880
-     - +3.769
+     - +3.773
    * - scan
      - fast
      - setup
-     - +7.772
-     - +7.643
+     - +7.762
+     - +7.634
      - -0.129
      - -0.135
      - 0.135
-     - +7.886
-     - +7.751
+     - +7.878
+     - +7.743
    * - func, bist
      - fast
      - hold
-     - +0.022
-     - +0.037
-     - +0.015
+     - +0.093
+     - +0.100
+     - +0.008
      - -0.006
      - 0.006
-     - +0.016
-     - +0.011
+     - +0.080
+     - +0.074
    * - link, scan
      - fast
      - hold
-     - +0.022
-     - +0.037
-     - +0.015
-     - -0.041
-     - 0.041
-     - +0.016
+     - +0.093
+     - +0.094
+     - +0.002
      - -0.025
+     - 0.025
+     - +0.080
+     - +0.054
 
-Setup stays positive in every mode at both corners, and so does hold at slow and, in func and bist modes, at
-fast. The bound fails for hold at fast in link and scan modes, by 0.025 ns. The loss there is at one endpoint,
-the scan input ``scan_in[0]`` to ``u_core.u_ingest.seen_pair[1]`` (pin SCD), which has +0.105 ns without fill
-and keeps +0.065 ns with it. The endpoints that set the worst hold slack (memory data inputs) lose at most
-0.006 ns, and the worst hold slack itself rises with fill. The bound is conservative because it subtracts the
-largest loss at any of the 100 endpoints from the worst slack of all. Timed with sign-off's own fast parasitics
-in link mode, that endpoint has +0.095 ns, so with its own loss of 0.041 ns it keeps +0.054 ns. The check as
-written still fails, and the miss stands in ``signoff/pending`` (key ``fill_coupling``) until the timing round
-gives the scan inputs a hold margin that covers the fill, or the bound is taken per endpoint against sign-off's own
-slack.
+Every bound is positive; the least is +0.054 ns, for hold at fast in link and scan modes. The loss there is at
+one endpoint, the scan input ``scan_in[0]`` to ``u_core.u_ingest.seen_pair[1]`` (pin SCD), which has +0.120 ns
+without fill and keeps +0.094 ns with it. The bound is conservative, since it subtracts the largest loss at any of
+the 100 endpoints from the worst slack of all: the endpoints that set the worst hold slack (memory data inputs)
+lose at most 0.006 ns, and the worst hold slack itself rises with fill.
+
+In run signoff-5 the same bound was -0.025 ns there (sign-off's +0.016 ns less 0.041 ns), and the miss stood in
+``signoff/pending``. The timing round had repaired hold first and then upsized drivers, which took the worst hold
+endpoint from its 0.1 ns margin to +0.016 ns. With hold repaired last (run eco-14) sign-off's worst hold slack at
+fast is +0.080 ns, and the row is gone. The loss at ``scan_in[0]`` also fell, from 0.041 to 0.025 ns; why was
+not traced.
 
 The largest losses are on port paths. The fill slows the ``adc_clk`` trunk (the first two nets from the pad gain up
 to 29%), which delays the clock at the registers by about 0.15 ns at slow, and port budgets count from the ideal
@@ -604,8 +597,8 @@ nodes. The sustained workload's map comes from the same configuration with the p
     signoff run signoff/anafi_lar.toml --only power,ir -D power_run=test=workload \
       -D power_from=workload_window_start_ns -D power_to=workload_window_end_ns --out build/signoff/sustained
 
-Note that the sustained workload draws more power in all than the power virus (94.1 against 88.6 mW in run
-signoff-5) because it streams records into the 10 pF board loads. That power is in the pads, which the ir
+Note that the sustained workload draws more power in all than the power virus (94.1 against 88.6 mW in runs
+signoff-5 and signoff-6) because it streams records into the 10 pF board loads. That power is in the pads, which the ir
 check leaves out, so the power virus still sets the drop on the core rails.
 
 Hot spots
@@ -619,8 +612,8 @@ a later run's ir folders and writes the drops before and after::
       --ir workload=build/signoff/sustained/ir --out runs/ir/RUN_hot_spots.csv
 
 The script fails on a missing file, an unreadable line or a hot spot with no loaded pin near it. It compares
-places, not cells, since the cells move from one layout to the next. Run signoff-5 gives the figures in the
-README.
+places, not cells, since the cells move from one layout to the next. Runs signoff-5 and signoff-6 give the
+figures in the README.
 
 Scan-mode clock gates
 ---------------------
@@ -629,5 +622,6 @@ OpenSTA treats an integrated clock gate whose ``GATE`` is held at 0 as shut, eve
 mode ``test_mode`` holds ``GATE`` low on the link check and memory BIST gates while ``SCE`` opens them, so the
 scan-mode constraints hold ``GATE`` at 1 on those two gates. Without that line sign-off left the registers behind
 them unclocked in scan. With it, run signoff-5 timed 59,161 endpoints (57,722 in signoff-3) and found scan setup
-at +4.88 ns and hold at +0.016 ns at worst. The clock report does the same on its own. The timing round's
-scan-mode hold repair runs without it.
+at +4.88 ns and hold at +0.016 ns at worst (run signoff-6: 59,157 endpoints, scan recovery +4.421 ns, hold
++0.080 ns). The clock report does the same on its own, and from run eco-14 on so does the timing round's scan-mode
+hold repair.
