@@ -458,11 +458,12 @@ typical corner with extracted parasitics, and solve the static drop of each core
      - 2.11 mV (0.176%)
 
 The figures are from run signoff-6 (power virus) and its own run of the sustained workload, on the release 1.1
-layout; run signoff-5 gave the same to the digits shown. The limit on the drop is 1.6% of 1.2 V at the
-power-virus power, which is 2% at 1.25 times that power. The sustained workload (``+test=workload``, shots 1 to 11) can draw more power in all than the power virus, because it
-streams records into the 10 pF board loads. That power is in the pads, which the drop analysis leaves out, so the
-power virus still sets the drop on the core rails. The sign-off command that gives the sustained workload's figures
-is in the verification page (:doc:`verification`, section IR maps).
+layout; run signoff-5 gave the same to the digits shown. The limit on the drop is 1.6% of 1.2 V at the power-virus
+power, which is 2% at 1.25 times that power. The sustained workload (``+test=workload``, shots 1 to 11) can draw
+more power in all than the power virus, because it streams records into the 10 pF board loads. That power is in the
+pads, which the drop analysis leaves out, so the power virus still sets the drop on the core rails. The sign-off
+command that gives the sustained workload's figures is in the verification page (:doc:`verification`, section IR
+maps).
 
 IR maps
 -------

@@ -1,12 +1,196 @@
-ANAFI-LAR release 1.0
-=====================
+ANAFI-LAR release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is the frozen RTL of ANAFI-LAR laid out in a core of 1,895 x 1,850 um inside the die of
+2,750 x 2,650 um, sealed and filled, together with the views and stimulus that you need to package the die and
+put it on the instrument's board. It is commit a3d6691 and is signed off in run release-2. How to use each item is
+given in the integration guide (:doc:`integration`).
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The timing round on the routed database repairs hold last, after the sizing and buffering that speed paths up,
+  and holds the link check's and memory BIST's clock gates open in scan mode (run eco-14). The worst hold slack at
+  fast rose from +0.016 to +0.080 ns and at slow from +0.144 to +0.281 ns; the worst setup slack at slow fell from
+  +0.597 to +0.505 ns. The round added 83 hold buffers in place of 80 and held every cell that it did not change
+  in place.
+- The bound on the density fill's coupling is now positive everywhere (+0.054 ns at worst, hold at fast in link and
+  scan modes), and ``signoff/pending`` is empty. ``make signoff`` runs the bound and its negative run.
+- The clock report reads the sign-off command's parasitics of each corner, where it read the flow's nominal
+  extraction; the slow insertion now reads 2.252 to 2.658 ns (about 0.07 ns later than the nominal figures of
+  release 1.0), skew 0.406 ns.
+- The timing views carry the sign-off command's parasitics of each corner, in three SPEF files, so each model
+  gives sign-off's slack (run views-2).
+- The floorplan, pinout, power grid and clock tree are those of release 1.0, and the IR drop figures match it to
+  0.001 mV.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - layout, sealed and filled (GDS)
+     - ``build/views/anafi_lar.gds``
+   * - abstract (LEF)
+     - ``build/views/anafi_lar.lef``
+   * - timing models of functional mode (Liberty), slow, typical and fast
+     - ``build/views/anafi_lar_slow.lib``, ``anafi_lar_typical.lib``, ``anafi_lar_fast.lib``
+   * - netlist
+     - ``build/views/anafi_lar.v``
+   * - parasitics (SPEF), one per corner, those of sign-off
+     - ``build/views/anafi_lar_slow.spef``, ``anafi_lar_typical.spef``, ``anafi_lar_fast.spef``
+   * - constraints (SDC)
+     - ``build/views/anafi_lar.sdc``, and the mode files in ``constraints/``
+   * - pinout with bond pad centres
+     - ``doc/pinout.csv``
+   * - power-virus stimulus and its generator
+     - ``tests/cases/power_virus.hex``, ``tests/cases/power_virus.py``
+   * - IR maps of both workloads, each core rail
+     - ``runs/ir/``, files that begin with ``signoff-6``, the same layout
+   * - run record
+     - ``runs/release-2.rst``
+   * - specification, interface, verification and integration guide
+     - :doc:`specification`, :doc:`interface`, :doc:`verification`, :doc:`integration`
+
+The views are written by ``make views`` from the release layout after ``make signoff``, and the pinout by ``make
+pinout`` from the same database.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1
+   * - placed standard cells
+     - at most 64,000
+     - 31,154 (23,749 logic cells)
+   * - core utilization after routing
+     - 53%, within 0.5 points
+     - 53.06%
+   * - die and aspect ratio
+     - at most 7,287,500 um2, at most 1.3
+     - 2,750 x 2,650 um (7.29 mm2), 1.04
+   * - sample rate, sustained workload
+     - at least 400 MS/s
+     - 400 MS/s
+   * - shortest shot period with readout
+     -
+     - 9,311 cycles
+   * - worst setup slack, every mode, slow
+     - 0 ns
+     - +0.505 ns
+   * - worst hold slack, every mode, fast and slow
+     - 0 ns
+     - +0.080 ns, +0.281 ns
+   * - timing with the metal fill as grounded wires (bound)
+     - 0 ns
+     - +0.240 ns setup, +0.054 ns hold
+   * - stream outputs, setup at slow and hold at fast
+     - 0 ns
+     - +1.255 ns, +0.692 ns
+   * - ``adc_clk`` insertion from the pad, slow and fast
+     - at most 3.5 ns
+     - 2.252 to 2.658 ns, 0.973 to 1.199 ns, in every mode
+   * - ``adc_clk`` skew at the registers, slow and fast
+     - at most 0.6 ns
+     - 0.406 ns, 0.220 to 0.226 ns, in every mode
+   * - power, power virus and sustained workload
+     -
+     - 88.6 mW, 94.1 mW
+   * - static drop at the power-virus power, VDD and VSS
+     - at most 1.6%
+     - 0.280%, 0.215%
+   * - static drop, sustained workload, VDD and VSS
+     - at most 1.6%
+     - 0.221%, 0.176%
+   * - DRC, kit deck and density
+     - no marker
+     - 0
+   * - LVS
+     - clean
+     - clean
+   * - line and branch coverage
+     - at least 90%
+     - 99.7%, 99.3%
+   * - mutants caught
+     - 85% of 30, 70% of 20
+     - 29 of 30, 19 of 20
+
+The figures are those of run signoff-6, which the release run repeated within the record's 2%. The clock, pin
+timing and power figures are given with their conditions in the integration guide.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The density fill is added after extraction, so its coupling is bounded by the project's own extraction, not
+  signed off. Front-end fill, crosstalk and the typical corner are not in the bound.
+- The worst hold path reads 0.020 ns below the timing round's 0.1 ns margin at sign-off, since the round only
+  estimates the wires of the nets it changes.
+- The pad ring's supplies IOVDD and IOVSS are not analysed for drop, and the drop analysis of VDD and VSS leaves
+  out the pads' own current. The sustained workload draws more power in all than the power virus, in the pads.
+- The added TopMetal2 straps and the clock-buffer padding lowered every IR hot spot by 0.11 to 0.52 mV but hardly
+  the mean drop, and 138 pairs of clock buffers still share a rail.
+- The kit's extra DRC rules (latch-up and the like) are left out, as a release leaves them out above 10,000 cells.
+- The Liberty views cover functional mode only.
+- The floorplan hook draws stubs for the first pad of the north and south edges west of the ring's end, which the
+  timing round removes.
+- The stream output routes on the die are not length-matched.
+- The four-state simulation runs without shots or ring traffic, and the kit's SRAM models cannot show an unknown
+  at a macro pin.
+- Mutants 16 and 92 survive, argued equivalent at the pins in the verification page.
+- No test patterns or scan fault coverage are delivered.
+- The order in which VDD and IOVDD come up was not analysed.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built and signed off by the same command as release 1.0, in a clean clone with an empty build
+folder:
+
+.. code-block:: sh
+
+    make signoff SIGNOFF_ARGS=--release
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+   * - run
+     - release-2
+   * - commit
+     - a3d6691 (layout built from 6341d3b, which holds the same flow inputs)
+   * - time on eight threads
+     - 87 minutes to the sealed and filled layout, 43 minutes for the sign-off command, 20 for the own checks
+   * - verdict line of the sign-off command
+     - ``SIGNOFF PASS anafi_lar: 30 passed; not applicable: lock, frozen, rebuilt, levels``
+
+The clone had no lock folder beside it, so the lock check was not applicable there; it passes in the working
+checkout (run signoff-6). The record was written by run signoff-6 on the identical layout, and release-2 compared
+its 21 figures with it. The project's own checks, the fill-coupling bound among them, passed in the same target.
+
+After the run, ``make views`` and ``make pinout`` write the hand-off views and the pinout from the same build, and
+``make views-check`` reads the views back.
+
+Release 1.0
+-----------
 
 Release 1.0 is the frozen RTL of ANAFI-LAR laid out in a core of 1,895 x 1,850 um inside the die of
 2,750 x 2,650 um, sealed and filled, together with the views and stimulus that you need to package the die and
-put it on the instrument's board. It is commit 46fee6b and is signed off in run release-1. How to use each item is given in the integration guide (:doc:`integration`).
+put it on the instrument's board. It is commit 46fee6b and is signed off in run release-1. How to use each item is
+given in the integration guide (:doc:`integration`).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +224,7 @@ The views are written by ``make views`` from the release layout, and the pinout 
 database.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +287,7 @@ Figures
 The clock, pin timing and power figures are given with their conditions in the integration guide.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The density fill is added after extraction. Extracted as grounded wires, it costs up to 0.27 ns of setup at slow
   and leaves every setup bound positive, but the bound for hold at fast in link and scan modes is -0.025 ns,
@@ -128,7 +312,7 @@ Known weaknesses
 - The order in which VDD and IOVDD come up was not analysed.
 
 Build and sign-off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is built and signed off by one command in a clean clone, with an empty build folder:
 

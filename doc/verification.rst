@@ -598,8 +598,8 @@ nodes. The sustained workload's map comes from the same configuration with the p
       -D power_from=workload_window_start_ns -D power_to=workload_window_end_ns --out build/signoff/sustained
 
 Note that the sustained workload draws more power in all than the power virus (94.1 against 88.6 mW in runs
-signoff-5 and signoff-6) because it streams records into the 10 pF board loads. That power is in the pads, which the ir
-check leaves out, so the power virus still sets the drop on the core rails.
+signoff-5 and signoff-6) because it streams records into the 10 pF board loads. That power is in the pads, which
+the ir check leaves out, so the power virus still sets the drop on the core rails.
 
 Hot spots
 ~~~~~~~~~

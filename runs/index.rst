@@ -249,3 +249,13 @@ macros.
      - not run
      - not recorded
      - :doc:`views-2`
+   * - release-2
+     - a3d6691
+     - clean-clone rebuild and whole sign-off at the release bars, SIGNOFF PASS
+     - +0.505 (sign-off, st_bist_done)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,604
+     - :doc:`release-2`

@@ -9,57 +9,62 @@ one flat level, `anafi_lar`: a ring of 90 pads around the core `anafi_core`, wit
 
 ![Routed design](runs/pictures/route.png)
 
-The picture is the final layout of run `signoff-5` in [runs/](runs/index.rst).
+The picture is the final layout of run `signoff-6` in [runs/](runs/index.rst).
 
-**Release 1.0 is commit 46fee6b.** The sign-off command gives **SIGNOFF PASS** at its release bars on the final
-layout (run `release-1`: 30 checks passed, record 21 of 21 within 2%; lock, frozen, rebuilt and levels not
-applicable), on a layout rebuilt from an empty build folder in a clean clone, and the project's own checks pass
-with their negative runs. The same layout passed the whole sign-off before (run `signoff-5`). One item stands in
-`signoff/pending`: the project's bound on the density fill's coupling, -0.025 ns for hold at fast in link and
-scan modes (see Known weaknesses). The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.1 is commit a3d6691.** The sign-off command gives **SIGNOFF PASS** at its release bars on the
+final layout (run `release-2`), on a layout rebuilt from an empty build folder in a clean clone, and the project's
+own checks pass with their negative runs. The same layout passed the whole sign-off before (run `signoff-6`), and
+`signoff/pending` is empty. Release 1.0 (commit 46fee6b, run `release-1`) is the layout before the last timing
+round. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Each figure is from run `signoff-5` (commit f56923f records it, on the flow of commit 5265d7a) unless the row
-names another run. Run `release-1` (commit 46fee6b) signed off the identical layout and measured the same
-figures, within the record's 2%.
+Each figure is from run `signoff-6` (commit 0dc5b2c records it, on the flow of commit 6341d3b) unless the row
+names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (31,160 placed cells, 23,749 logic cells) | signoff-5 |
-| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-5 |
-| shortest shot period with readout | | 9,311 cycles | signoff-5 |
-| setup, every mode, slow and fast | 0 ns | +0.597 ns (st_bist_done output, slow) | signoff-5 |
-| hold, every mode, slow and fast | 0 ns | +0.016 ns (fast) | signoff-5 |
-| stream outputs, setup slow / hold fast | 0 ns | +1.255 / +0.692 ns | signoff-5 |
-| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.201 to 2.589 ns slow, 1.002 to 1.236 ns fast | signoff-5 |
-| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.388 ns slow, 0.235 ns fast in each | signoff-5 |
-| static IR drop at the power-virus power | at most 1.6% | VDD 0.280% (3.36 mV), VSS 0.215% (2.58 mV) | signoff-5 |
-| static IR drop, sustained workload | at most 1.6% | VDD 0.221% (2.66 mV), VSS 0.176% (2.11 mV) | signoff-5 |
-| power, power virus / sustained workload | | 88.6 / 94.1 mW | signoff-5 |
+| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (31,154 placed cells, 23,749 logic cells) | signoff-6 |
+| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-6 |
+| shortest shot period with readout | | 9,311 cycles | signoff-6 |
+| setup, every mode, slow and fast | 0 ns | +0.505 ns (st_bist_done output, slow) | signoff-6 |
+| hold, every mode, slow and fast | 0 ns | +0.080 ns (fast), +0.281 ns (slow) | signoff-6 |
+| stream outputs, setup slow / hold fast | 0 ns | +1.255 / +0.692 ns | signoff-6 |
+| timing with the metal fill as grounded wires (bound) | 0 ns | +0.240 ns setup (func slow), +0.054 ns hold (link and scan, fast) | signoff-6 |
+| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.252 to 2.658 ns slow, 0.973 to 1.199 ns fast | signoff-6 |
+| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.406 ns slow; 0.220 ns fast (func, bist), 0.226 ns (link, scan) | signoff-6 |
+| static IR drop at the power-virus power | at most 1.6% | VDD 0.280% (3.36 mV), VSS 0.215% (2.58 mV) | signoff-6 |
+| static IR drop, sustained workload | at most 1.6% | VDD 0.221% (2.66 mV), VSS 0.176% (2.11 mV) | signoff-6 |
+| power, power virus / sustained workload | | 88.6 / 94.1 mW | signoff-6 |
 | global route overflow | 0 | 0 | place-4 |
-| router violations, antennas | 0 | 0, 0 | signoff-5 |
-| DRC (kit deck and density) | 0 | 0 | signoff-5 |
-| LVS | clean | clean | signoff-5 |
-| core utilization after routing | 53% | 53.06% (core 1,894.6 x 1,848.4 um) | signoff-5 |
-| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-5 |
-| line and branch coverage | at least 90% | 99.7%, 99.3% | signoff-5 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff-5 |
+| router violations, antennas | 0 | 0, 0 | signoff-6 |
+| DRC (kit deck and density) | 0 | 0 | signoff-6 |
+| LVS | clean | clean | signoff-6 |
+| core utilization after routing | 53% | 53.06% (core 1,894.6 x 1,848.4 um) | signoff-6 |
+| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-6 |
+| line and branch coverage | at least 90% | 99.7%, 99.3% | signoff-6 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff-6 |
+
+The clock figures are late arrivals at every register and memory clock pin that adc_clk reaches in the mode, with
+sign-off's parasitics of the corner (`make clock-report`). The command's own clock skew figure, 0.915 ns, sets
+early against late arrivals under the derates and adds the uncertainty; the verification page, section Clock
+report, explains it.
 
 The IR hot spots of run signoff-3 and their drops before and after, in mV (power virus, then sustained workload):
 
-| hot spot | rail, place | signoff-3 | signoff-5 |
-|---|---|---|---|
-| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.300, 2.612 |
-| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.342, 2.615 |
-| V3, clock buffer clkbuf_7_103 | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.317, 2.656 |
-| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.304, 1.799 |
-| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.393, 2.047 |
-| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.322, 1.937 |
+| hot spot | rail, place | signoff-3 | signoff-5 | signoff-6 |
+|---|---|---|---|---|
+| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.300, 2.612 | 3.300, 2.612 |
+| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.342, 2.615 | 3.342, 2.615 |
+| V3, clock buffer clkbuf_7_103 | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.317, 2.656 | 3.317, 2.656 |
+| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.304, 1.799 | 2.303, 1.799 |
+| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.393, 2.047 | 2.393, 2.047 |
+| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.322, 1.937 | 2.322, 1.937 |
 
 Every hot spot fell, by 0.11 to 0.52 mV, after the TopMetal2 pitch over the core was halved and the clock buffers
-were kept apart. The worst VDD drop fell less (3.59 to 3.36 mV), since the added straps hardly moved the mean drop
-(run signoff-5 says more). IR maps of both workloads and their worst nodes are in [runs/ir/](runs/ir).
+were kept apart (signoff-5); the last timing round's hold buffers left them unchanged (signoff-6). The worst VDD
+drop fell less (3.59 to 3.36 mV), since the added straps hardly moved the mean drop (run signoff-5 says more). IR
+maps of both workloads and their worst nodes are in [runs/ir/](runs/ir).
 
 ## How the layout is built
 
@@ -68,40 +73,44 @@ with the spare width in the west gap (`flow/outline.mk`). The flow builds the pa
 scan chains, clock trunk and delay chains from the hooks in `flow/`, balances the clock gates and the ring clock
 mux's scan input against the `adc_clk` tree, keeps clock buffers apart, and routes with keep-outs beside the wide
 TopMetal2 supply shapes. A timing round on the routed database (`flow/eco.tcl`, flow variant `eco`) reads the
-sign-off command's own parasitics for each corner, repairs hold in each of the four modes, sizes near-critical
-setup paths and drivers over their limits, reroutes the changed nets, removes pad stubs that miss their ring rail
-and connects every supply pin. `flow/finish.sh` adds the kit's seal ring and the project's density fill
+sign-off command's own parasitics for each corner, sizes near-critical setup paths and drivers over their limits,
+repairs slew and capacitance, then repairs hold in each of the four modes, last so that no later change speeds a
+repaired path up, reroutes the changed nets, removes pad stubs that miss their ring rail and connects every supply
+pin. `flow/finish.sh` adds the kit's seal ring and the project's density fill
 (`flow/fill.py`) to the GDS. The design is flat, so no flat timing across a hierarchy applies.
 
 ## Closed and open
 
-Closed: the core at 53% utilization inside the pad-bound die, with `signoff/pending` empty; `adc_clk` insertion
-and skew measured and met in every mode, scan included; the timing round judged on sign-off's parasitics (its
-hold slack on the routed database equals sign-off's within 1 ps, run eco-13); the per-macro BIST result shown by
-the bench run `bist_macros`; the floorplan check's utilization and TopMetal2 parts each seen to fail; the four-state
-simulation in every mode; the pinout generated from the layout and checked against the specification; the
-hand-off views read back (run views-1).
+Closed: the core at 53% utilization inside the pad-bound die; `adc_clk` insertion and skew measured and met in
+every mode, scan included, on sign-off's parasitics; the timing round judged on sign-off's parasitics, with hold
+repaired last (run eco-14); the density fill's coupling bounded by extraction with every bound positive (+0.054 ns
+at worst, run signoff-6), so `signoff/pending` is empty; the per-macro BIST result shown by the bench run
+`bist_macros`; the floorplan check's utilization and TopMetal2 parts each seen to fail; the four-state simulation in
+every mode; the pinout generated from the layout and checked against the specification; the hand-off views written
+on sign-off's parasitics of each corner and read back with sign-off's slack (run views-2).
+
+Open: nothing in `signoff/pending`. The weaknesses below stay.
 
 ## Known weaknesses
 
-- The density fill is added to the GDS after extraction, so its coupling is not in sign-off's timing. `make
-  fill-coupling` extracts the final database with the fill as grounded wires: every setup bound stays positive
-  (+0.328 ns at worst), but hold at fast in link and scan modes reads -0.025 ns, because the bound takes the
-  0.041 ns that `scan_in[0]` loses into the head of chain 0 from the +0.016 ns of another endpoint. That endpoint
-  itself keeps +0.054 ns. Front-end fill and crosstalk are not measured.
+- The density fill's coupling is bounded, not signed off: `make fill-coupling` extracts the final database with the
+  fill as grounded wires and takes each mode and corner's largest endpoint loss from sign-off's worst slack. The
+  least bound is +0.054 ns (hold at fast in link and scan, where `scan_in[0]` loses 0.025 ns into the head of chain
+  0). Front-end fill, crosstalk and the typical corner are not measured.
+- The worst hold path (the servo's shot threshold into history 1's `A_DIN[42]`) reads 0.020 ns below the timing
+  round's 0.1 ns margin at sign-off, since the round only estimates the wires of the nets it changes.
 - The added TopMetal2 straps and the clock-buffer padding lowered every hot spot but not the mean drop. 138 pairs
   of clock buffers still share a rail, and the worst nodes of three hot spots are still clock buffers.
 - The floorplan hook still draws stubs for the first pad of the north and south edges, west of the ring's end;
   the timing round removes them (run signoff-4).
-- The timer reads a clock gate with GATE held low as shut even when its SCE opens it. The scan-mode constraints
-  therefore hold GATE at 1 on the link check and memory BIST gates, and the timing round's own scan-mode hold
-  repair does not do the same.
-- The hand-off views carry one nominal SPEF, so the slow timing model is 0.2 ns optimistic on setup against
-  sign-off, and the models cover functional mode only (run views-1).
+- The timer reads a clock gate with GATE held low as shut even when its SCE opens it. The scan-mode constraints,
+  the clock report and the timing round therefore hold GATE at 1 on the link check and memory BIST gates.
+- The hand-off timing models cover functional mode only (run views-2).
 - The sustained workload draws more power in all than the power virus (94.1 against 88.6 mW), in the pads,
   which the ir check leaves out. The pad ring's own supplies (IOVDD, IOVSS) are not analysed.
 - Mutants 16 and 92 survive. They are argued equivalent at the pins in the verification page, section Mutant
-  survivors, since the sign-off command cannot use the interface's rules on mode changes and resets.
+  survivors, since the sign-off command cannot use the interface's rules on mode changes and resets. The tests that
+  kill mutants 3 and 91 check exact cycle counts that the specification does not state.
 - The four-state simulation sends no shot or ring traffic, and the kit's SRAM models cannot show an unknown at a
   macro pin.
 - The kit's extra DRC rules were left out, as a release leaves them out above 10,000 cells.
@@ -134,15 +143,15 @@ the IR maps.
 This runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow through global
 placement, the sign-off command's early check of the constraints on the placed database, the floorplan check
 with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap), and the pinout
-check against the specification with its negative run (two pads swapped). It takes about 12 minutes. The goals
-wait for `make signoff`, since the die-area goal needs the layout.
+check against the specification with its negative run (two pads swapped). It took 19 minutes in a clean clone
+beside the release run. The goals wait for `make signoff`, since the die-area goal needs the layout.
 
 `make signoff` builds every stage to the GDS, including the timing round (`make eco`, which first runs the
 sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout
 (`make layout`), runs the whole sign-off and then the project's own checks, each with the negative runs that must
 fail: the floorplan check on the placed and the routed database, the scan shift simulation on the final netlist,
-the four-state simulation in every mode, the clock report in every mode and the pinout. Run `release-1` rebuilt the
-layout from an empty build folder in a clean clone in 80 minutes on eight threads, and the command's release run
-took 44 more. Add
-`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. `make views` writes the hand-off views and
-`make views-check` reads them back.
+the four-state simulation in every mode, the clock report in every mode on sign-off's parasitics, the pinout and
+the fill-coupling bound. Run `release-2` rebuilt the layout from an empty build folder in a clean clone in 87
+minutes on eight threads, and the command's release run and the own checks took 63 more, both beside other runs.
+Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. After `make signoff`, `make views` writes the hand-off
+views on its parasitics and `make views-check` reads them back.
