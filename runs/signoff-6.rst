@@ -23,7 +23,7 @@ the routed database (53.06% routed) with its three negative runs, the scan shift
 clock report in all four modes at both corners (now on sign-off's parasitics of each corner) with its two
 negative runs, the pinout and its swapped pads, and the fill-coupling bound with its negative run. The clock
 report's third negative run (``clock-report-fails-parasitics``, added after this run had started) was run on its
-own afterwards and failed as it must, on 102 partly annotated drivers.
+own on the same layout and failed as it must, on 102 partly annotated drivers; run release-2 ran it in the target.
 
 Timing
 ------
