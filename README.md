@@ -20,7 +20,8 @@ round. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 ## Targets and results
 
 Each figure is from run `signoff-6` (commit 0dc5b2c records it, on the flow of commit 6341d3b) unless the row
-names another run.
+names another run. Run `release-2` (commit a3d6691) signed off the identical layout and gave the same slack,
+power, area and wire figures, and its own checks gave the same clock and fill-coupling figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
