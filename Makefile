@@ -190,7 +190,8 @@ fill-coupling:
 # Take +0.001 ns for every sign-off slack and expect the setup bound to fail
 fill-coupling-fails:
 	@mkdir -p $(FILL_WORK)
-	$(FILL_PYTHON) scripts/fill_coupling.py $(FILL_ARGS) --signoff-slack 0.001 > $(FILL_WORK)/fails.log; \
+	$(FILL_PYTHON) scripts/fill_coupling.py $(FILL_ARGS) --signoff-slack 0.001 --summary fails_summary.txt \
+	  > $(FILL_WORK)/fails.log; \
 	  status=$$?; cat $(FILL_WORK)/fails.log; \
 	  test $$status -eq 1 && grep -q "^FAIL fill coupling: setup func slow: sign-off +0.0010 ns" $(FILL_WORK)/fails.log
 

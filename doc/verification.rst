@@ -384,8 +384,10 @@ sign-off's parasitics do not contain it. ``make fill-coupling`` bounds its effec
 fill of the final layout (datatype 22 of Metal1 to Metal5 in the top cell), splits it into boxes and puts them
 into a copy of the final database as special wires of a new net ``FILL_GROUND`` of type GROUND. The copy and the
 unchanged database are extracted with OpenRCX as the flow extracts (``rcx_patterns.rules``, model index 0), and
-each of the four modes is timed with each extraction at slow and at fast, one corner and mode a session. Run it
-after ``make signoff``, because it reads the sign-off report (``build/signoff/anafi_lar/report.json``).
+each of the four modes is timed with each extraction at slow and at fast, one corner and mode a session. It reads
+the sign-off report (``build/signoff/anafi_lar/report.json``), so ``make signoff`` runs it after the command, with
+its negative run (``fill-coupling-fails``, which takes +0.001 ns for every sign-off slack and must fail on setup in
+func at slow).
 
 OpenRCX measures every signal wire against the special wires of a supply net but does not extract the supply net
 itself. A signal wire's coupling to a fill box therefore goes into the wire's ground capacitance, and the SPEF
@@ -400,8 +402,9 @@ slack less the scaled loss, and the check fails when any bound is negative. It a
 a tool exits with an error, a table line cannot be read, the fill raises no net's capacitance, or the extraction
 without fill differs from sign-off's typical wire capacitance by more than 2% (a report of another layout).
 
-The results are in ``build/fill_coupling/summary.txt``. Every step is reused while its inputs are unchanged, and
-``--fresh`` redoes them.
+The results are in ``build/fill_coupling/summary.txt``, and the negative run's in ``fails_summary.txt`` beside it
+(up to run release-2 the negative run overwrote ``summary.txt``). Every step is reused while its inputs are
+unchanged, and ``--fresh`` redoes them.
 
 Results
 ^^^^^^^

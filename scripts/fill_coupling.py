@@ -44,6 +44,7 @@ def parse_args():
                         help="take this slack (ns) for every sign-off figure instead of the report's")
     parser.add_argument("--jobs", type=int, default=4, help="threads in all, at least 2")
     parser.add_argument("--fresh", action="store_true", help="redo every step even if its results are current")
+    parser.add_argument("--summary", default="summary.txt", help="name of the summary file in the work folder")
     return parser.parse_args()
 
 
@@ -458,7 +459,7 @@ def main():
     for step, (seconds, megabytes) in measured.items():
         memory = "" if math.isnan(megabytes) else f", peak {megabytes:.0f} MB"
         lines.append(f"{step}: {seconds:.0f} s{memory}")
-    (work / "summary.txt").write_text("\n".join(lines) + "\n")
+    (work / arguments.summary).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
     if report is None and arguments.signoff_slack is None:
