@@ -251,7 +251,9 @@ You can run one session by hand from the repository root, for example::
 Without ``CLOCK_SPEF`` the report estimates the parasitics from the global routes, or from placement when the
 database has none. With it, the session fails when the file is missing, when the timer's annotation report cannot
 be read, or when any driver is only partly annotated, which is what a file of another layout gives. It prints the
-number of drivers without parasitics (628 on the layout of signoff-5; which drivers these are was not listed).
+number of drivers without parasitics: 628 on the layouts of signoff-5 and signoff-6. On signoff-6's these are 558
+inverters and buffers whose outputs drive nothing, the 46 input ports, and the 24 output pads, whose nets to their
+bond pads have no wire.
 
 The figures are late arrivals with one corner loaded, under the constraints' late derate (1.05). The timer's own
 ``report_clock_skew`` gives larger figures, since it sets an early arrival (derate 0.95) against a late one and

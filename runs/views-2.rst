@@ -57,5 +57,6 @@ Not done
 
 - The models still cover functional mode only.
 - The fill's coupling is not in the parasitics (the verification page, section Fill coupling, bounds it).
-- 628 drivers have no parasitics in any corner's file; the check accepts only pad nets to the ports and outputs
-  that drive nothing among them, as in views-1.
+- 628 drivers have no parasitics in any corner's file: 558 inverters and buffers whose outputs drive nothing, the
+  46 input ports and the 24 output pads (a separate session on the same files; the views check accepts only such
+  drivers).
