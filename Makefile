@@ -1,21 +1,24 @@
 # ANAFI-LAR build
 
-SIGNOFF_CONFIG = signoff/anafi_lar.toml
+RELEASE_CONFIG = signoff/anafi_lar.toml
+SIGNOFF_CONFIG = signoff/anafi_lar_clipped.toml
+SIGNOFF_NAME = anafi_lar-clipped
 PLACED_DB = build/pd/results/ihp-sg13g2/anafi_lar/base/3_place.odb
 
-.PHONY: ci bench early signoff scan-sim scan-sim-fails views eco layout clock-report clock-report-fails \
+.PHONY: ci bench early signoff signoff-1.1 scan-sim scan-sim-fails views eco layout clock-report clock-report-fails \
         four-state-sim four-state-sim-fails scan-sim-final
 
 include flow/flow.mk
+include eco/eco.mk
 
-# Check the sources and the bench
+# Check the sources and the bench of release 1.2, on the patched copy
 # The goals wait for the whole run, since the die-area goal needs the layout.
-bench:
+bench: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Judge constraints on the placed design
 early: $(PLACED_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+	signoff run $(RELEASE_CONFIG) --early $(PLACED_DB)
 
 $(PLACED_DB):
 	$(MAKE) place
@@ -42,7 +45,7 @@ eco: final
 	  rm -f $(PD_WORK)/stamps/$(ECO_VARIANT) $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  (echo "set anafi_mode func"; cat constraints/anafi_lar.sdc) > $(ECO_RESULTS)/6_0_routed.sdc && \
-	  { signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -D results=$(PD_RESULTS) --out $(ECO_PARASITICS) || true; } && \
+	  { signoff run $(RELEASE_CONFIG) --only parasitics,slack -D results=$(PD_RESULTS) --out $(ECO_PARASITICS) || true; } && \
 	  test -f $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef && test -f $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef && \
 	  $(PD_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
@@ -66,14 +69,25 @@ layout: eco
 	fi
 
 # Build everything and run the whole sign-off and the project's own checks
-# The project's own checks run even when the sign-off command fails, and the target fails if either did.
-signoff: layout
+# Release 1.2 is release 1.1's layout, rebuilt and checked against its checksums, with the clipped-gate ECO on it.
+# The project's own checks run on the ECO layout even when the sign-off command fails, and the target fails if
+# either did. signoff-1.1 judges release 1.1 alone.
+OWN_CHECKS = check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
+  check-floorplan-fails-tm2 scan-sim-final scan-sim-final-fails four-state-sim four-state-sim-fails clock-report \
+  clock-report-fails clock-report-fails-scan clock-report-fails-parasitics pinout pinout-fails fill-coupling \
+  fill-coupling-fails
+CLIPPED_CHECK_ARGS = ECO_VARIANT=$(CLIPPED_VARIANT) CLOCK_PARASITICS=build/signoff/$(SIGNOFF_NAME)/parasitics \
+  SIGNOFF_REPORT=build/signoff/$(SIGNOFF_NAME)/report.json
+signoff: clipped-layout release-check
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
-	  check-floorplan-fails-tm2 scan-sim-final scan-sim-fails four-state-sim four-state-sim-fails clock-report \
-	  clock-report-fails clock-report-fails-scan clock-report-fails-parasitics pinout pinout-fails fill-coupling \
-	  fill-coupling-fails || status=1; \
+	$(MAKE) -k $(CLIPPED_CHECK_ARGS) $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+signoff-1.1: layout
+	@status=0; \
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # Shift through every chain of the final netlist and leave scan mode
@@ -147,16 +161,23 @@ scan-sim: $(PLACED_DB)
 scan-sim-fails: $(PLACED_DB)
 	! python3 scripts/scan_shift_sim.py $(PLACED_DB) --work build/scan_sim_broken --break-chain 0
 
-# Write the hand-off views, one corner a session, each with the sign-off command's parasitics of that corner
-FINAL_DB = $(ECO_RESULTS)/6_final.odb
-views: layout
+# Break one chain of the final netlist and expect the shift simulation to fail
+.PHONY: scan-sim-final-fails
+scan-sim-final-fails:
+	! python3 scripts/scan_shift_sim.py $(ECO_RESULTS)/6_final.odb --work build/scan_sim_final_broken --break-chain 0
+
+# Write the hand-off views of release 1.2, one corner a session, each with the sign-off command's parasitics of
+# that corner
+FINAL_DB = $(CLIPPED_RESULTS)/6_final.odb
+VIEW_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
+views: clipped-layout
 	mkdir -p build/views
 	rm -f build/views/anafi_lar.spef
 	for pair in slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	  VIEW_CORNER=$${pair%%:*} VIEW_DIR=build/views VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(CLOCK_PARASITICS)/$${pair#*:}.spef \
+	  VIEW_CORNER=$${pair%%:*} VIEW_DIR=build/views VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(VIEW_PARASITICS)/$${pair#*:}.spef \
 	    openroad -exit -no_init -threads 4 scripts/write_views.tcl || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds build/views/anafi_lar.gds
+	cp $(CLIPPED_RESULTS)/6_final.gds build/views/anafi_lar.gds
 
 # Write the pinout from the final database and hold it to the specification
 .PHONY: pinout pinout-check pinout-fails
@@ -182,8 +203,9 @@ pinout-fails:
 .PHONY: fill-coupling fill-coupling-fails
 FILL_PYTHON = $(or $(PYTHON_EXE),python3)
 FILL_WORK = build/fill_coupling
+SIGNOFF_REPORT ?= build/signoff/anafi_lar/report.json
 FILL_ARGS = --gds $(ECO_RESULTS)/6_final.gds --odb $(ECO_RESULTS)/6_final.odb \
-            --report build/signoff/anafi_lar/report.json --work $(FILL_WORK) --jobs 4
+            --report $(SIGNOFF_REPORT) --work $(FILL_WORK) --jobs 4
 fill-coupling:
 	$(FILL_PYTHON) scripts/fill_coupling.py $(FILL_ARGS)
 
