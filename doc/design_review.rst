@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started, by wo
 it. Each finding below is a case that failed on the plan as it then stood. The plan was changed as the fix column
 says, and the last column names the test or run that shows the fix. A later review of the plan added C1 to C4,
 and a review of the floorplan at the planned outline (the core sized for 53%) added C5 to C8, on the floorplan
-database built from the changed settings.
+database built from the changed settings. A review of the clipped-gate change and its ECO plan for release 1.2
+added E1 to E9, on the interface text, the RTL patch and a trial run of the ECO script.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,55 @@ database built from the changed settings.
      - The offset is 55.28 um, which puts the straps back on the earlier lattice (2.52 um to that edge, 2.96 um to
        the west edges of window 0 and captures 0 and 2).
      - floorplan database (strap positions read back), and DRC in sign-off
+   * - E1
+     - The plan had no bench or model change. The model still expected 0 in beat 4 bit 14 and STATUS bit 6, and the
+       power virus's stimulus holds 68 words with a code of 255 in 4,096, so about 17 in a gate of 1,024 words.
+       Beat 4 and the last STATUS read would fail on the patched RTL, and mutants of the new logic would survive.
+     - serious
+     - The bench patch in eco/ gives the model the flag, compares STATUS bit 6 and beat 4 bit 14 with it, and adds
+       the bench run test=saturation. ``make bench`` and CI run the ECO configuration's bench, coverage and mutants.
+     - bench, coverage and mutants of the ECO configuration (run signoff-7)
+   * - E2
+     - ``make signoff`` built and judged release 1.1 only, and the project's own checks read its database.
+     - serious
+     - ``make signoff`` checks the rebuilt release 1.1 against its checksums, applies the ECO, runs the ECO
+       configuration and runs every own check on the ECO layout. ``make signoff-1.1`` judges release 1.1.
+     - run release-3 (``make signoff`` from a clean clone)
+   * - E3
+     - The trial stitched ``gate_clipped`` (ungated adc_clk tree) between ``measured[11]`` and ``measured[17]``, both
+       behind the range tracker's clock gate, so chain 0 changed clock branch twice without a lockup latch.
+     - moderate
+     - A new flop goes only between two flops on the ungated adc_clk tree, and never next to a synchronizer stage.
+     - scan shift simulation and its negative run on the ECO layout, hold in scan mode at both corners (signoff-7)
+   * - E4
+     - The ECO's own timing gate covered only the new endpoints, on placement parasitics, while the release
+       endpoints on the joined nets and on the two clock leaves change too, and hold at fast had +0.080 ns.
+     - moderate
+     - The ECO also times every release endpoint on the joined nets and on the two leaves, and sign-off times every
+       endpoint with its own extraction in all four modes at both corners.
+     - ECO log (91 endpoints) and timing in signoff-7, clock report on the ECO layout
+   * - E5
+     - The plan named the NOR4 input that takes the STATUS term inconsistently (``_06119_`` on B against input D).
+     - minor
+     - The ECO log prints the pin and its net (``_26444_/D``, net ``_06131_``).
+     - equivalence checks of the ECO configuration (signoff-7)
+   * - E6
+     - Leaf 400 would have reached 8 sinks, the fanout limit.
+     - minor
+     - A new flop takes only a leaf with 6 sinks or fewer. Both take leaf 382 (5 to 7 sinks).
+     - fanout and slew checks in signoff-7, clock report on the ECO layout
+   * - E7
+     - The frozen table excepted the new cells but not the fillers that the ECO removes.
+     - minor
+     - The fillers removed under the new cells are listed by name under the frozen table's exceptions.
+     - frozen check of signoff-7
+   * - E8
+     - The plan left out deliverables: the specification, a review row, the run record and the README.
+     - minor
+     - Added to the change: the specification, this table, runs clipped-1, signoff-7 and release-3, the README.
+     - the landing of release 1.2
+   * - E9
+     - "The same shot" did not cover shot 0: after the reset both fields read 0, and shot 0 leaves the number at 0.
+     - minor
+     - The interface's section Clipped gate says so, and that you see shot 0's start from ``st_busy``.
+     - bench run test=saturation

@@ -185,6 +185,17 @@ every macro's ``A_MEN`` and ``A_BIST_MEN`` is forced low in the next cycle, and 
 cycle later. A memory write can therefore never meet an address register that is being cleared. The release
 follows the same path. In scan mode the core reset comes straight from the pin.
 
+Core reset release
+~~~~~~~~~~~~~~~~~~
+
+Outside scan mode the core leaves reset at the fourth rising edge of ``adc_clk`` after ``rst_n`` rises. When
+``rst_n`` rises within 2 ns of an ``adc_clk`` edge, that edge may or may not be counted.
+
+The ring side sees the release two ``ring_clk`` cycles later. Number the rising edges of ``ring_clk`` from 1 after
+the ``adc_clk`` edge at which the core leaves reset. A command taken at edge 1 or 2 is refused, and a command taken
+at edge 3 or later is executed. A ``ring_clk`` edge that comes less than 4 ns after that ``adc_clk`` edge may not
+be counted yet, and the numbering then starts at the next edge.
+
 Register ring
 -------------
 
@@ -229,7 +240,8 @@ A command of operation none is answered with status none and is not passed to th
 
 A command is refused, and never executed later, when:
 
-- it is taken while the core is in reset (``rst_n`` low, or its internal release not yet seen by the ring side),
+- it is taken while the core is in reset (``rst_n`` low, or its release not yet seen by the ring side, section
+  Core reset release),
 - a core reset clears it before it has been executed,
 - it is taken while the previous command is outstanding,
 - it writes the history or reaches space 3 or an unused configuration address,
@@ -303,6 +315,7 @@ write applies from the next shot. CONTROL bit 0 acts at once.
      - RO
      - 0
      - [0] busy, [1] link done, [2] link fault, [3] BIST done, [4] BIST fail, [5] tracking,
+       [6] clipped gate of the shot in [31:16] (from release 1.2, section Clipped gate),
        [15:8] miss count, [31:16] shot number of the last accepted shot
    * - 0x11
      - LINK_STUCK0
@@ -393,7 +406,8 @@ cycle, with ``out_valid`` high for every beat and ``out_last`` high with the fin
    * - 3
      - gate width W, words
    * - 4
-     - [5:0] detected flag per filter, [10:8] best filter, [15] gate came from the tracker
+     - [5:0] detected flag per filter, [10:8] best filter, [14] clipped gate of this record's shot (from
+       release 1.2, section Clipped gate), [15] gate came from the tracker
    * - 5
      - leading edge of the best filter, samples into the gate (0xFFFF with no detection)
    * - 6, 7
@@ -405,6 +419,37 @@ cycle, with ``out_valid`` high for every beat and ``out_last`` high with the fin
 A record of width W is 8 + 8W beats long. Raw codes of word c are the codes of word G + c, sample 0 in bits [7:0]
 of beat j = 0. The per-cycle peak of filter f is the largest of its four outputs at the samples of word G + c,
 sign-extended to 16 bits. For fewer than six filters the missing peaks are zero.
+
+Clipped gate
+------------
+
+A strong return can drive the ADC to full scale, and a clipped echo moves the leading edge that the filters find.
+From release 1.2 the chip flags each shot whose gate holds a clipped word: a gate word G + c (c = 0 to W - 1) in
+which at least one of the four raw codes is 255. Only raw codes count, before the background is removed. Words
+before word G and from word G + W on never set the flag. Only functional mode sets it: link check and memory
+BIST take no shots, and in scan mode the flag's register is one more scan register.
+
+STATUS bit 6 and STATUS [31:16] always describe the same shot. After the core reset both read 0, and they stay 0
+when shot 0 starts, since its number is 0 too. You see shot 0's start from ``st_busy`` or from its record.
+For every shot:
+
+- At each accepted shot's start, in the cycle that STATUS [31:16] takes the new shot number, bit 6 clears.
+- It sets when the shot's first clipped gate word has passed the input pipeline, at most 10 ``adc_clk`` cycles
+  after that word was sampled at the pins, and stays set.
+- It is final 10 cycles after the gate's last word was sampled, before the shot's update ends, and it holds until
+  the next accepted shot starts or the core reset.
+
+Bit 14 of beat 4 of a shot record is the flag of that record's shot, taken when its readout starts, after the
+gate's last word. It does not change while the record streams out.
+
+Where two shots overlap:
+
+- A gate that opens while the previous record streams out: the record keeps its own shot's flag in beat 4, while
+  STATUS bit 6 already belongs to the new shot, and is set by that shot's clipped gate words even though its capture
+  is skipped. A skipped shot has no record, so its flag is seen only in STATUS, until the next accepted shot starts.
+- A capture or a readout that CONTROL disables: STATUS bit 6 is set as for any other shot.
+- An ignored shot marker changes neither the shot number nor the flag.
+- The core reset clears the flag, and a record that had not started is never sent.
 
 Collisions
 ----------
@@ -442,6 +487,12 @@ In memory BIST mode the BIST starts on the first cycle after the core reset is r
 write of CONTROL bit 4. It runs March C- on all nine macros in parallel through their BIST ports:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with all-zero and all-one words. It takes
 about 10,300 cycles. ``st_bist_done`` rises at the end, and ``st_bist_fail`` with it if any read differed.
+
+A write of CONTROL bit 4 during a run cuts that run short, and a whole new run follows. The BIST first stops the
+march and keeps its ports released for two cycles, so the new run ends exactly 4 cycles later than a run started
+by the same write with the BIST idle. You see these 4 cycles at ``st_bist_done`` when you compare two writes whose
+frames end at the same phase of ``adc_clk``. At another phase the crossing from ``ring_clk`` can take one cycle
+more or less.
 
 Link check
 ----------

@@ -134,6 +134,15 @@ captures 1, 2 and 3 (the even filter in the low half). With CONTROL bit 2 set, t
 given in :doc:`interface`. The shortest shot period that lets every shot be read out is about
 G + 9W + 80 words, since the readout takes 8W + 8 cycles and must end before the next gate opens.
 
+Clipped gate flag
+~~~~~~~~~~~~~~~~~
+
+From release 1.2 a register in the core flags each shot whose gate holds a raw code of 255. It is set from the
+raw codes and the gate bit at the filter bank's side output, the stage that the capture word register takes,
+so it sees exactly the words that capture writes. It clears at each shot start, and it reaches STATUS bit 6 and,
+through the readout's header, beat 4 bit 14 of the record (:doc:`interface`, section Clipped gate). Release 1.2
+is release 1.1's layout with this register and its 17 gates added by an ECO, and release 1.1's RTL stays frozen.
+
 Memories
 --------
 
