@@ -2,7 +2,8 @@ Verification
 ============
 
 The testbench ``anafi_lar_tb`` drives the chip top ``anafi_lar`` at its pins and checks every output against a
-reference model written from the specification. It runs in Verilator, one simulation per test, and each test
+reference model written from the specification. Release 1.2's bench is release 1.1's with the ECO's bench patch
+(``eco/bench.patch``), which ``make eco-src`` applies to a copy in ``build/eco/src``, and the table gives it. It runs in Verilator, one simulation per test, and each test
 ends with ``BENCH PASS`` or with the list of its errors. The sign-off command builds and runs it on the RTL and on
 the netlists.
 
@@ -33,27 +34,34 @@ Tests
      - every single stuck line (both polarities, all 32 lines) and every adjacent bridge (wired-AND, wired-OR,
        dominant) injected outside the chip, with the pattern started at a random phase (C2)
    * - ``bist``
-     - memory BIST on all nine macros, and a restart by CONTROL bit 4 after the run
+     - memory BIST on all nine macros, and a restart by CONTROL bit 4 after the run. Then, from a fresh memory
+       BIST entry, a write of CONTROL bit 4 while the BIST runs, which must start it again, and the same write
+       after the run. Counted from its write, the run that follows the cut must end exactly 4 cycles later than
+       the one started from idle (:doc:`interface`, section Memory BIST). Release 1.1's bench runs this second
+       part as the run ``bist_restart``, since release 1.2's bench needs the run for ``saturation`` within the
+       command's limit of 12 runs
    * - ``bist_macros``
      - a stuck read bit in each of the nine macros in turn, planted by the memory models, with the BIST register
        expected to flag exactly that macro (section Faults)
-   * - ``bist_restart``
-     - a write of CONTROL bit 4 while the BIST runs, which must start it again, then the same write after the
-       run. Counted from its write, the run that follows the cut must end exactly 4 cycles later than the one
-       started from idle, because a start during a run first stops the march and then keeps the BIST ports
-       released for two cycles
    * - ``resets``
      - each reset alone and both together at the minimum length, from a random state, in mid-traffic, in each
        cycle of a ring handshake, and an access in the first cycle after each reset (R5, C3). Then an ID read
-       whose take is swept in ``adc_clk`` steps across the core reset release. The core leaves reset at the fourth
-       ``adc_clk`` edge after ``rst_n`` rises (:doc:`interface`, section Core reset assertion), and a read taken
-       at the third ``ring_clk`` edge after that or later must be executed, while one taken earlier must be
-       refused
+       whose take is swept in ``adc_clk`` steps across the core reset release (:doc:`interface`, section Core reset
+       release). A read taken at the third ``ring_clk`` edge after the release or later must be executed, and one
+       taken earlier refused. A trial whose first ``ring_clk`` edge comes less than 4 ns after the release (lead
+       15, at 3.0 ns) accepts either outcome, and release 1.1's bench expected it executed
    * - ``modes``
      - entry to and exit from each ``test_mode`` value in the specified sequence, including scan to functional
        with shifted state (R7)
    * - ``ring``
      - register map, window staging, history reads, refusals and the ring's collisions
+   * - ``saturation``
+     - the clipped-gate flag (:doc:`interface`, section Clipped gate), from release 1.2: a code of 255 in each of
+       the four lanes, at the gate's first and last word, in the words just before and after the gate (flag 0), a
+       clean shot after a clipped one, a clipped record streaming out while the next gate opens and is skipped,
+       and the reverse, an ignored marker, capture off, readout off, a core reset, and codes of 255 in link check
+       and memory BIST mode (flag 0). STATUS bit 6 with STATUS [31:16] and beat 4 bit 14 are compared with the
+       model
 
 Sample rate
 -----------
@@ -87,7 +95,7 @@ Mutant survivors
 The mutants check of the sign-off command draws its mutants from the RTL text, so the numbers below hold for the
 default draw. You can repeat the check alone with::
 
-    signoff run signoff/anafi_lar.toml --only design,bench,mutants --out build/signoff/mutants
+    signoff run signoff/anafi_lar_clipped.toml --only design,bench,mutants --out build/signoff/mutants
 
 The draw left five survivors in run signoff-3. Three are now caught, and two cannot be told from the design at the
 pins of a chip that is used as :doc:`interface` requires.
@@ -101,8 +109,9 @@ pins of a chip that is used as :doc:`interface` requires.
      - verdict
    * - 3
      - ``~finish[1]`` stuck at 1 in the BIST trigger (``mbist``)
-     - caught by ``bist_restart``. A start during a run then triggers one cycle earlier, with the BIST ports
-       released for one cycle only
+     - caught by the restart part of ``bist`` (``bist_restart`` in release 1.1). A start during a run then
+       triggers one cycle earlier, with the BIST ports released for one cycle only, and the cut run ends 3 cycles
+       later than the idle one where the interface's section Memory BIST states 4
    * - 16
      - test enable of the BIST clock gate (``u_bist_gate``) stuck at 0
      - equivalent at the pins
@@ -112,7 +121,8 @@ pins of a chip that is used as :doc:`interface` requires.
    * - 91
      - first stage of the ring side's core reset synchronizer (``u_ring_if.u_core_reset.first``) never reset
      - caught by ``resets``. The ring side then sees the core's release one ``ring_clk`` edge early, and a read
-       taken at the second edge after the release is executed
+       taken at the second edge after the release is executed, which the interface's section Core reset release
+       refuses (leads 10 to 14)
    * - 92
      - second stage of the shot marker synchronizer (``u_ingest.u_marker_sync.second``) never reset
      - equivalent at the pins

@@ -86,3 +86,8 @@ release-check: layout
 	else \
 	  echo "release-check: FAIL, the rebuilt release 1.1 differs from the released one"; exit 1; \
 	fi
+
+# Count the cells of the patch in the resynthesized netlist
+.PHONY: eco-patch-cells
+eco-patch-cells: eco-synth
+	python3 scripts/patch_cells.py $(PD_RESULTS)/1_2_yosys.v $(ECO_SYNTH_RESULTS)/1_2_yosys.v

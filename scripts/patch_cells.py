@@ -64,16 +64,21 @@ def main():
             else:
                 loads.setdefault(net, []).append(name)
 
+    def fan_in(nets):
+        cells = set()
+        stack = list(nets)
+        while stack:
+            cell = drivers.get(stack.pop())
+            if cell is None or cell in cells or is_register(patched[cell][0]) or \
+                    not patched[cell][0].startswith("sg13g2_"):
+                continue
+            cells.add(cell)
+            stack.extend(net for pin, net in patched[cell][1].items() if not is_output(patched[cell][0], pin))
+        return cells
+
     # Walk back from the new registers' inputs and forward from their outputs
-    cone = set()
-    stack = [net for name in added for pin, net in patched[name][1].items() if pin == "D"]
-    while stack:
-        cell = drivers.get(stack.pop())
-        if cell is None or cell in cone or is_register(patched[cell][0]) or not patched[cell][0].startswith("sg13g2_"):
-            continue
-        cone.add(cell)
-        stack.extend(net for pin, net in patched[cell][1].items() if not is_output(patched[cell][0], pin))
-    into = len(cone)
+    into_cells = fan_in(net for name in added for pin, net in patched[name][1].items() if pin == "D")
+    cone = set(into_cells)
     stack = [net for name in added for pin, net in patched[name][1].items() if pin == "Q"]
     while stack:
         for cell in loads.get(stack.pop(), []):
@@ -82,24 +87,16 @@ def main():
                 continue
             cone.add(cell)
             stack.extend(net for pin, net in pins.items() if is_output(master, pin))
-    into_cells = set(cone)
-    say(f"{into} cells on paths into the new registers, {len(cone) - into} more on paths out of them")
+    say(f"{len(into_cells)} cells on paths into the new registers, {len(cone) - len(into_cells)} more on paths out "
+        f"of them")
 
     # Keep the cells that feed nothing but the new registers
     # A cell on a path into a new register that also feeds a release register, a memory or a pad was there before
     # the patch, so only the rest is counted, with every cell on a path out of the new registers.
-    shared = set()
-    stack = []
-    for name, (master, pins) in patched.items():
-        if name in added or (not is_register(master) and master.startswith("sg13g2_") and "IOPad" not in master):
-            continue
-        stack.extend(net for pin, net in pins.items() if not is_output(master, pin))
-    while stack:
-        cell = drivers.get(stack.pop())
-        if cell is None or cell in shared or is_register(patched[cell][0]) or not patched[cell][0].startswith("sg13g2_"):
-            continue
-        shared.add(cell)
-        stack.extend(net for pin, net in patched[cell][1].items() if not is_output(patched[cell][0], pin))
+    shared = fan_in(net for name, (master, pins) in patched.items()
+                    if name not in added and (is_register(master) or not master.startswith("sg13g2_") or
+                                              "IOPad" in master)
+                    for pin, net in pins.items() if not is_output(master, pin))
     own = (into_cells - shared) | (cone - into_cells)
     say(f"{len(into_cells & shared)} of the cells into the new registers also feed release logic")
     say(f"patch: {len(own) + len(added)} cells ({len(added)} registers), "
