@@ -91,3 +91,11 @@ release-check: layout
 .PHONY: eco-patch-cells
 eco-patch-cells: eco-synth
 	python3 scripts/patch_cells.py $(PD_RESULTS)/1_2_yosys.v $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+
+# Draw the ECO's cells over the release's, for runs/
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p build/pictures
+	PICTURE_DB=$(CLIPPED_RESULTS)/6_final.odb PICTURE_AREA="1020 1390 1600 1800" PICTURE_FILE=build/pictures/eco_cells.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco_picture.tcl < /dev/null
+	python3 scripts/shrink_picture.py build/pictures/eco_cells.png runs/pictures/clipped-1_cells.png 2

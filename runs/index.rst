@@ -259,3 +259,23 @@ macros.
      - 0 (deck), LVS clean
      - 566,604
      - :doc:`release-2`
+   * - clipped-1
+     - 692ea9d
+     - clipped-gate ECO on release 1.1's final database, 19 cells, no cell moved
+     - +5.004 (ECO's own check, new paths)
+     - 0.00
+     - +0.175 (ECO's own check)
+     - 0
+     - 0 (router)
+     - 566,947
+     - :doc:`clipped-1`
+   * - signoff-7
+     - 8dd1038
+     - whole sign-off of the ECO layout, SIGNOFF PASS, frozen design kept
+     - +0.505 (sign-off, st_bist_done)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,947
+     - :doc:`signoff-7`
