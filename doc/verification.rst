@@ -421,7 +421,8 @@ unchanged, and ``--fresh`` redoes them.
 Results
 ^^^^^^^
 
-The final layout of run signoff-6 holds 610,300 metal fill boxes.
+The final layout of run signoff-6 holds 610,300 metal fill boxes. Release 1.2's ECO layout (run signoff-7) holds
+609,943, and its bounds equal those below to the 0.001 ns shown, the least again +0.054 ns.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +610,7 @@ IR maps
 ``scripts/ir_map.py`` draws each rail's static drop from the ir check's voltage file and lists the 20 worst
 nodes. The sustained workload's map comes from the same configuration with the power window changed::
 
-    signoff run signoff/anafi_lar.toml --only power,ir -D power_run=test=workload \
+    signoff run signoff/anafi_lar_clipped.toml --only power,ir -D power_run=test=workload \
       -D power_from=workload_window_start_ns -D power_to=workload_window_end_ns --out build/signoff/sustained
 
 Note that the sustained workload draws more power in all than the power virus (94.1 against 88.6 mW in runs
@@ -623,12 +624,12 @@ The hot spots are the local peaks of a run's worst-node lists. Those of run sign
 in ``runs/ir/hot_spots.csv``. ``scripts/hot_spots.py`` finds the worst loaded pin within 60 um of each of them in
 a later run's ir folders and writes the drops before and after::
 
-    python3 scripts/hot_spots.py runs/ir/hot_spots.csv --ir power_virus=build/signoff/anafi_lar/ir \
+    python3 scripts/hot_spots.py runs/ir/hot_spots.csv --ir power_virus=build/signoff/anafi_lar-clipped/ir \
       --ir workload=build/signoff/sustained/ir --out runs/ir/RUN_hot_spots.csv
 
 The script fails on a missing file, an unreadable line or a hot spot with no loaded pin near it. It compares
-places, not cells, since the cells move from one layout to the next. Runs signoff-5 and signoff-6 give the
-figures in the README.
+places, not cells, since the cells move from one layout to the next. Runs signoff-5, signoff-6 and signoff-7
+give the figures in the README.
 
 Scan-mode clock gates
 ---------------------

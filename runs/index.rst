@@ -279,3 +279,13 @@ macros.
      - 0 (deck), LVS clean
      - 566,947
      - :doc:`signoff-7`
+   * - views-3
+     - b50901f
+     - hand-off views of the ECO layout on sign-off's parasitics of each corner
+     - +0.505 (views, slow)
+     - 0.00
+     - +0.080 (views, fast)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`views-3`
