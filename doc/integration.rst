@@ -179,9 +179,10 @@ Every clock has 300 ps of setup uncertainty and 50 ps of hold uncertainty.
 The limits on ``adc_clk`` are 3.5 ns of insertion from the pad and 0.6 ns of skew at the registers, at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). ``make clock-report`` holds the final layout to them in
 every mode at both corners, with one corner loaded in each session and sign-off's parasitics of that corner. The
-figures below are in functional mode and come from run signoff-6, the sign-off of the release 1.1 layout; the
-delay to ``out_clk`` was measured on the layout of signoff-5 and not again, since the last timing round left the
-stream outputs' slack unchanged to the picosecond.
+figures below are in functional mode and come from the clock report on release 1.2's layout with the parasitics
+of its sign-off, run signoff-7, and equal those of release 1.1 (signoff-6); the delay to ``out_clk`` was measured
+on the layout of signoff-5 and not again, since the last timing round and the ECO left the stream outputs' slack
+unchanged to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +269,9 @@ hold. The ring gives the host half of the ``ring_clk`` period each way. The stat
 within one ``adc_clk`` cycle with no margin left for a board register, so treat them as levels.
 
 The budgets assume a board driver like sg13g2_buf_4 on every input, clocks included, and 10 pF on every output.
-The margins left at the pins in the release layout are:
+The margins left at the pins in the release layout are below. The ``adc_data`` figures were measured on release
+1.1 (run signoff-6), and the ECO of release 1.2 touches none of those paths; the stream figures are those of
+signoff-7.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +439,7 @@ stimulus file by its relative path, and record the activity between the two prin
 replay is the sign-off command's power and ir checks, which run the bench on the final netlist, take power at the
 typical corner with extracted parasitics, and solve the static drop of each core rail at that power::
 
-    signoff run signoff/anafi_lar.toml --only power,ir --out build/signoff/power_virus
+    signoff run signoff/anafi_lar_clipped.toml --only power,ir --out build/signoff/power_virus
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +460,8 @@ typical corner with extracted parasitics, and solve the static drop of each core
      - 2.66 mV (0.221%)
      - 2.11 mV (0.176%)
 
-The figures are from run signoff-6 (power virus) and its own run of the sustained workload, on the release 1.1
-layout; run signoff-5 gave the same to the digits shown. The limit on the drop is 1.6% of 1.2 V at the power-virus
+The figures are from run signoff-7 (power virus) and its own run of the sustained workload, on the release 1.2
+layout; runs signoff-5 and signoff-6 gave the same to the digits shown on release 1.1's. The limit on the drop is 1.6% of 1.2 V at the power-virus
 power, which is 2% at 1.25 times that power. The sustained workload (``+test=workload``, shots 1 to 11) can draw
 more power in all than the power virus, because it streams records into the 10 pF board loads. That power is in the
 pads, which the drop analysis leaves out, so the power virus still sets the drop on the core rails. The sign-off
@@ -483,21 +486,22 @@ the ir check's voltage and current files. The files of a run are named after the
    * - ``RUN_WORKLOAD_summary.txt``
      - worst and mean drop, largest segment current, and the drop at each feeding pad, per rail
 
-WORKLOAD is ``power_virus`` or ``workload``, and for release 1.1 RUN is signoff-6 (signoff-5 for release 1.0). To
-draw them again after a sign-off run:
+WORKLOAD is ``power_virus`` or ``workload``, and for release 1.2 RUN is signoff-7 (signoff-6 for release 1.1 and
+signoff-5 for release 1.0). To draw them again after a sign-off run:
 
 .. code-block:: sh
 
-    python3 scripts/ir_map.py build/signoff/anafi_lar/ir --out runs/ir --name RUN_power_virus
+    python3 scripts/ir_map.py build/signoff/anafi_lar-clipped/ir --out runs/ir --name RUN_power_virus
     python3 scripts/ir_map.py build/signoff/sustained/ir --out runs/ir --name RUN_workload
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views/``. The final layout is the flow variant
-``eco``, the routed database after the timing round on it (``flow/eco.tcl``), with the kit's seal ring and the
-project's density fill added to its GDS. The target depends on ``make layout``, so in a clean clone it builds
-every stage first.
+``make views`` writes the views of the final layout into ``build/views/``. For release 1.2 the final layout is the
+flow variant ``clipped``: release 1.1's routed database after its timing round (``flow/eco.tcl``, flow variant
+``eco``) with the clipped-gate ECO (``flow/eco_clipped.tcl``), and the kit's seal ring and the project's density
+fill added to its GDS. The target depends on ``make clipped-layout``, so in a clean clone it builds every stage
+first.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +525,7 @@ every stage first.
 Each corner is written by ``scripts/write_views.tcl`` in an OpenROAD session of its own, with only that corner's
 libraries loaded, because a session with several corners would give every view the slow corner's
 clock-to-output. The session reads the final database and the corner's parasitics from the sign-off run of the
-same layout (``build/signoff/anafi_lar/parasitics/``), copies that file into the views, and writes the Liberty
+same layout (``build/signoff/anafi_lar-clipped/parasitics/``), copies that file into the views, and writes the Liberty
 model of functional mode with propagated clocks. The typical session also writes the netlist, the LEF and the
 SDC. Run ``make signoff`` first: a session stops when the file is missing or partly annotates any driver, which a
 file of another layout does.
@@ -607,7 +611,7 @@ check views written elsewhere.
      - +3.880 ns
      - +0.080 ns
 
-The figures are from run views-2 (functional mode) and run signoff-6: the netlist with its corner's SPEF gives
+The figures are from run views-3 (functional mode) and run signoff-7: the netlist with its corner's SPEF gives
 sign-off's slack.
 
 What was not analysed
@@ -618,12 +622,12 @@ What was not analysed
 - Current density in the supply grid is not judged.
 - The order in which VDD and IOVDD come up, and the pads' state while only one of them is present, were not
   analysed.
-- The kit's extra DRC rules (latch-up and the like) are left out, as a release leaves them out above 10,000 cells.
-  They were last run on an earlier layout (run signoff-1), where they found nothing.
+- The kit's extra DRC rules (latch-up and the like) are left out of every sign-off run, as a release leaves them
+  out above 10,000 cells. They were last run on an earlier layout (run signoff-1), where they found nothing.
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last
-  hold slack at the fast corner is +0.080 ns against the round's 0.1 ns margin (run signoff-6).
+  hold slack at the fast corner is +0.080 ns against the round's 0.1 ns margin (runs signoff-6 and signoff-7).
 - The stream output routes on the die are not length-matched. Their margins are given in section Timing at the
   pins.
 - The four-state simulation of the final netlist runs without shots or ring traffic, and the kit's SRAM models

@@ -1,13 +1,13 @@
 clipped-1: clipped-gate ECO on release 1.1
 ==========================================
 
-The ECO of release 1.2 (``flow/eco_clipped.tcl`` of commit 692ea9d, flow variant ``clipped``, ``make clipped-layout``) on release
-1.1's final database as ``make`` rebuilds it (flow variant ``eco``, unchanged since run release-2). It adds the
-clipped-gate flag of the interface's section Clipped gate: the RTL patch ``eco/rtl.patch``, synthesized from a
-patched copy with the frozen settings, gives 26 cells for the change (24 gates and 2 registers, ``make
-eco-patch-cells``), against 25,763 cells in all. ABC's restructuring elsewhere changes the mix of cell types between the
-two synthesized netlists by more than 300 cells (317 more of some types, 312 fewer of others), while their totals
-differ by 5, so the ECO copies no cone from the new netlist and adds its own gates instead.
+The ECO of release 1.2 (``flow/eco_clipped.tcl`` of commit 692ea9d, flow variant ``clipped``, ``make
+clipped-layout``) on release 1.1's final database as ``make`` rebuilds it (flow variant ``eco``, unchanged since run
+release-2). It adds the clipped-gate flag of the interface's section Clipped gate: the RTL patch ``eco/rtl.patch``,
+synthesized from a patched copy with the frozen settings, gives 26 cells for the change (24 gates and 2 registers,
+``make eco-patch-cells``), against 25,763 cells in all. ABC's restructuring elsewhere changes the mix of cell types
+between the two synthesized netlists by more than 300 cells (317 more of some types, 312 fewer of others), while
+their totals differ by 5, so the ECO copies no cone from the new netlist and adds its own gates instead.
 
 Cells added
 -----------

@@ -122,3 +122,22 @@ failed the ``bist`` run as it must.
 
 The deck ran 591 rules and the density rules with no marker, LVS compared 429,476 instances and 31,566 nets
 clean, and no net breaks an antenna rule.
+
+Own checks
+----------
+
+The project's own checks ran on the ECO layout after this run (``make -k`` of the targets that ``make signoff``
+runs, with the ECO's variant and parasitics), and each negative run failed as it must:
+
+- the floorplan check on the placed and the routed database (53.07%), with its three negative runs;
+- the scan shift through chains of 1,135, 1,136, 1,135 and 1,135 flops, and the same final netlist with chain 0
+  broken;
+- the four-state simulation in all four modes, and its unreset run, which found ``ring_dout`` unknown in each;
+- the clock report in all four modes at both corners on this run's parasitics, with insertion and skew equal to
+  signoff-6's (2.252 to 2.658 ns and 0.406 ns at slow), and its three negative runs, of which the stale-parasitics
+  run refused release 1.1's pre-round extraction;
+- the pinout from the final database and its swapped pads;
+- the fill-coupling bound (609,943 fill boxes, least bound +0.054 ns, setup bound +0.240 ns) and its negative run.
+
+The sustained workload, run with the same configuration and its power window, drew 94.1 mW with drops of 2.66 mV
+on VDD and 2.11 mV on VSS, as in signoff-6.
