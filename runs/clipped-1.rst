@@ -110,3 +110,10 @@ Trials before this run
   The nets now end in ``_output``.
 - The seal and fill stage hung once in ``flow/fill.py``'s worker pool (a worker waiting on a lock after its
   fork, with no CPU time for 14 minutes). It was killed and run again, and then took 6 minutes.
+
+Sign-off of this layout
+-----------------------
+
+Run signoff-7 judged this layout with the ECO's own configuration: SIGNOFF PASS, with the frozen design kept
+(0 cells moved or removed, 19 added, 99 nets rerouted), the slack of every mode and corner within 2 ps of release
+1.1's, and the IR drop of both workloads unchanged. Its record gives the tables before and after.
