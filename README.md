@@ -18,8 +18,9 @@ The RTL and bench changes are patches in `eco/`, applied to a copy. The sign-off
 the ECO's own configuration (run `signoff-7`), with `signoff/pending` empty, and the project's own checks pass with
 their negative runs on the ECO layout.
 
-**Release 1.1 is commit a3d6691**, signed off at its release bars in run `release-2`, and `make signoff-1.1` still
-judges it. Release 1.0 (commit 46fee6b, run `release-1`) is the layout before the last timing round. The release
+**Release 1.1 is commit a3d6691**, signed off at its release bars in run `release-2`. `make signoff-1.1` runs its
+configuration and own checks, which now read the settings shared with the ECO from one file; that target was not
+run again after the split, whose lock and design checks passed. Release 1.0 (commit 46fee6b, run `release-1`) is the layout before the last timing round. The release
 notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
