@@ -513,7 +513,7 @@ puts "eco: chain lengths $lengths"
 orfs_write_db $results/7_3_scan.odb
 
 # Set a mode by its test_mode code
-# As in the timing round, scan holds both clock gates open and times the ring pins against adc_clk.
+# As in the timing round, scan mode holds both clock gates open.
 proc set_mode {mode} {
   lassign [dict get {func {0 0} link {0 1} bist {1 0} scan {1 1}} $mode] high low
   foreach port {test_mode[0] test_mode[1] scan_en} {

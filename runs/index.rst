@@ -289,3 +289,13 @@ macros.
      - not run
      - not recorded
      - :doc:`views-3`
+   * - release-3
+     - e1f0a3e
+     - clean-clone rebuild of release 1.1 and its ECO, whole sign-off at the release bars, SIGNOFF PASS
+     - +0.505 (sign-off, st_bist_done)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,947
+     - :doc:`release-3`

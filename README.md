@@ -11,22 +11,25 @@ one flat level, `anafi_lar`: a ring of 90 pads around the core `anafi_core`, wit
 
 The picture is the final layout of run `signoff-7` in [runs/](runs/index.rst), release 1.2's ECO layout.
 
-**Release 1.2 adds the clipped-gate flag** (STATUS bit 6 and record beat 4 bit 14, interface section Clipped gate)
-as an ECO on release 1.1's layout: `make` rebuilds release 1.1 from its frozen RTL and scripts, checks it against
-its checksums, and `flow/eco_clipped.tcl` adds 19 cells to that database without moving a cell (run `clipped-1`).
-The RTL and bench changes are patches in `eco/`, applied to a copy. The sign-off command gives **SIGNOFF PASS** on
-the ECO's own configuration (run `signoff-7`), with `signoff/pending` empty, and the project's own checks pass with
-their negative runs on the ECO layout.
+**Release 1.2 is commit e1f0a3e**, signed off at its release bars in run `release-3` from a clean clone, which
+rebuilt release 1.1 unchanged, applied the ECO and passed the project's own checks. **It adds the clipped-gate
+flag** (STATUS bit 6 and record beat 4 bit 14, interface section Clipped gate) as an ECO on release 1.1's layout:
+`make` rebuilds release 1.1 from its frozen RTL and scripts, checks it against its checksums, and
+`flow/eco_clipped.tcl` adds 19 cells to that database without moving a cell (run `clipped-1`). The RTL and bench
+changes are patches in `eco/`, applied to a copy. The sign-off command gives **SIGNOFF PASS** on the ECO's own
+configuration (run `signoff-7`), with `signoff/pending` empty, and the project's own checks pass with their negative
+runs on the ECO layout.
 
 **Release 1.1 is commit a3d6691**, signed off at its release bars in run `release-2`. `make signoff-1.1` runs its
-configuration and own checks, which now read the settings shared with the ECO from one file; that target was not
-run again after the split, whose lock and design checks passed. Release 1.0 (commit 46fee6b, run `release-1`) is the layout before the last timing round. The release
-notes are in [doc/release_notes.rst](doc/release_notes.rst).
+configuration and own checks, which now read the settings shared with the ECO from one file; that target was not run
+again after the split, whose lock and design checks passed. Release 1.0 (commit 46fee6b, run `release-1`) is the
+layout before the last timing round. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
 Each figure is from run `signoff-7` (commit b50901f records it, on the ECO of commit 692ea9d), the sign-off of
-release 1.2's ECO layout, unless the row names another run.
+release 1.2's ECO layout, unless the row names another run. Run `release-3` (commit e1f0a3e) gave every figure
+of the command's report again on the identical layout, and the same clock and fill-coupling figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,6 +56,7 @@ release 1.2's ECO layout, unless the row names another run.
 | ECO: release cells moved or removed | 0 | 0 (frozen ports, pins, pin order, outline, placement, clock tree) | signoff-7 |
 | ECO: cells added | at most 52 (twice the resynthesized patch's 26) | 19 | signoff-7 |
 | ECO: nets rerouted | at most 99 | 99 | signoff-7 |
+| release 1.1 rebuilt unchanged | same checksums | final DEF, final netlist, synthesized netlist equal | release-3 |
 
 The clock figures are late arrivals at every register and memory clock pin that adc_clk reaches in the mode, with
 sign-off's parasitics of the corner (`make clock-report`). The command's own clock skew figure, 0.915 ns, sets
@@ -190,6 +194,7 @@ fills its layout (`make clipped-layout`), runs the whole sign-off of `signoff/an
 project's own checks on the ECO layout, each with the negative runs that must fail: the floorplan check on the
 placed and the routed database, the scan shift simulation on the final netlist, the four-state simulation in
 every mode, the clock report in every mode on sign-off's parasitics, the pinout and the fill-coupling bound.
-Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. After `make signoff`, `make views` writes
+In run `release-3` the command's release run and the own checks took 75 minutes on eight threads, after a build
+from an empty folder (see its record). Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. After `make signoff`, `make views` writes
 the hand-off views of the ECO layout on its parasitics and `make views-check` reads them back. `make signoff-1.1`
 runs release 1.1's own sign-off and checks instead.
