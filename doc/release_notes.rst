@@ -1,6 +1,57 @@
 ANAFI-LAR release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the clipped-gate flag, added as an ECO on release 1.1's layout. It is commit
+e1f0a3e and is signed off in run release-3. The flag tells ground processing which shots clipped: STATUS
+bit 6 for the shot in STATUS [31:16], and beat 4 bit 14 of each record for the record's shot (interface, section
+Clipped gate). Everything else that you see at the pins is that of release 1.1.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flag's register and 17 gates, and the header register that carries it into the record, were added to
+  release 1.1's final database by ``flow/eco_clipped.tcl`` (run clipped-1): 19 cells over 98 fillers, no release
+  cell moved or removed, both registers on ``adc_clk`` leaf 382 and stitched into scan chains 0 and 1, which are
+  now 1,135, 1,136, 1,135 and 1,135 flops long. The ports, pins, pin order, outline, placement and clock tree of
+  release 1.1 are kept, as the sign-off command's frozen check shows (run signoff-7).
+- The worst slack of every mode and corner is that of release 1.1 within 2 ps (setup at slow +0.505 ns, hold at
+  fast +0.080 ns), and the IR drop, clock insertion and skew are unchanged. Power under the power virus rose by
+  0.02 mW.
+- The interface states three figures that the bench checked before without a written rule: the core reset
+  release (section Core reset release), and the 4 cycles that a BIST restart during a run adds (section Memory
+  BIST). The bench's release sweep now accepts either outcome where a ``ring_clk`` edge falls within 4 ns of the
+  release.
+- The kit's extra DRC rules were run on the release 1.2 GDS (run decks-1). Every part that finished found no
+  marker, the latch-up rules LU.c and LU.c1 among them after 3 h 20 min. One part of 181 rules (extra0) had not
+  finished after 3 h 45 min, so those rules have no result, and it stands in ``signoff/pending``.
+- The RTL, bench and flow scripts of release 1.1 are unchanged, and ``make`` rebuilds its layout with the same
+  final DEF, final netlist and synthesized netlist (``eco/release_1_1.sha256``, run release-3). The RTL and bench
+  changes are ``eco/rtl.patch`` and ``eco/bench.patch``.
+
+Contents
+~~~~~~~~
+
+The items are those of release 1.1, written from the ECO layout by ``make views`` (run views-3), with the ECO's
+own records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - layout, abstract, timing models, netlist, parasitics of each corner and constraints
+     - ``build/views/``, as for release 1.1
+   * - pinout with bond pad centres
+     - ``doc/pinout.csv``, unchanged
+   * - IR maps of both workloads, each core rail
+     - ``runs/ir/``, files that begin with ``signoff-7``
+   * - run records
+     - ``runs/clipped-1.rst``, ``runs/signoff-7.rst``, ``runs/views-3.rst``, ``runs/release-3.rst``,
+       ``runs/decks-1.rst``
+
 Release 1.1
 -----------
 

@@ -299,3 +299,13 @@ macros.
      - 0 (deck), LVS clean
      - 566,947
      - :doc:`release-3`
+   * - decks-1
+     - 4fd93cc
+     - the kit's extra DRC rules on the release 1.2 GDS, one part not finished
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in every part that finished
+     - not recorded
+     - :doc:`decks-1`
