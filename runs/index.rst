@@ -309,3 +309,13 @@ macros.
      - 0 in every part that finished
      - not recorded
      - :doc:`decks-1`
+   * - signoff-8
+     - 6458422
+     - release 1.1's configuration after the split, whole sign-off and own checks, SIGNOFF PASS, record 21 of 21
+     - +0.505 (sign-off, st_bist_done)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,604
+     - :doc:`signoff-8`

@@ -22,8 +22,9 @@ configuration (run `signoff-7`), and the project's own checks pass with their ne
 out, had not finished on the release 1.2 GDS (run `decks-1`).
 
 **Release 1.1 is commit a3d6691**, signed off at its release bars in run `release-2`. `make signoff-1.1` runs its
-configuration and own checks, which now read the settings shared with the ECO from one file; that target was not run
-again after the split, whose lock and design checks passed. Release 1.0 (commit 46fee6b, run `release-1`) is the
+configuration and own checks, which now read the settings shared with the ECO from one file. After that split it
+gave SIGNOFF PASS again with every own check passing (run `signoff-8`, commit 6458422), and its record check found
+all 21 figures of release 1.1's rows unchanged. Release 1.0 (commit 46fee6b, run `release-1`) is the
 layout before the last timing round. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
