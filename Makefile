@@ -74,8 +74,8 @@ layout: eco
 # either did. signoff-1.1 judges release 1.1 alone.
 OWN_CHECKS = check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
   check-floorplan-fails-tm2 scan-sim-final scan-sim-final-fails four-state-sim four-state-sim-fails clock-report \
-  clock-report-fails clock-report-fails-scan clock-report-fails-parasitics pinout pinout-fails fill-coupling \
-  fill-coupling-fails
+  clock-report-fails clock-report-fails-scan clock-report-fails-parasitics reset-band reset-band-fails pinout \
+  pinout-fails fill-coupling fill-coupling-fails
 CLIPPED_CHECK_ARGS = ECO_VARIANT=$(CLIPPED_VARIANT) CLOCK_PARASITICS=build/signoff/$(SIGNOFF_NAME)/parasitics \
   SIGNOFF_REPORT=build/signoff/$(SIGNOFF_NAME)/report.json
 signoff: clipped-layout release-check
@@ -152,6 +152,27 @@ clock-report-fails-scan:
 	  echo $$? > $(CLOCK_WORK)/break_scan.status; } | tee $(CLOCK_WORK)/break_scan.log
 	test "$$(cat $(CLOCK_WORK)/break_scan.status)" = 1 && \
 	  grep "^FAIL scan slow: .*behind the delay cells" $(CLOCK_WORK)/break_scan.log
+
+# Hold the core reset release's band to the interface's 4 ns, at slow and fast on sign-off's parasitics
+.PHONY: reset-band reset-band-fails
+RESET_BAND_WORK = build/reset_band
+RESET_BAND_ARGS = BAND_DB=$(ECO_RESULTS)/6_final.odb BAND_LIMIT=4.0
+reset-band:
+	@mkdir -p $(RESET_BAND_WORK); rm -f $(RESET_BAND_WORK)/summary.txt; status=0; \
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  $(RESET_BAND_ARGS) BAND_CORNER=$${pair%%:*} BAND_SPEF=$(CLOCK_PARASITICS)/$${pair#*:}.spef \
+	    BAND_SUMMARY=$(RESET_BAND_WORK)/summary.txt openroad -exit -no_init scripts/reset_band.tcl || status=1; \
+	done; \
+	cat $(RESET_BAND_WORK)/summary.txt; exit $$status
+
+# Make the data cells twice as slow and expect the band's late edge to fail at slow
+reset-band-fails:
+	@mkdir -p $(RESET_BAND_WORK)
+	{ $(RESET_BAND_ARGS) BAND_CORNER=slow BAND_SPEF=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef BAND_BREAK=2.0 \
+	    openroad -exit -no_init scripts/reset_band.tcl; echo $$? > $(RESET_BAND_WORK)/break.status; } \
+	  | tee $(RESET_BAND_WORK)/break.log
+	test "$$(cat $(RESET_BAND_WORK)/break.status)" = 1 && \
+	  grep -q "^FAIL reset band slow: a ring_clk edge [0-9.]* ns after the release may be missed" $(RESET_BAND_WORK)/break.log
 
 # Shift through every chain and leave scan mode
 scan-sim: $(PLACED_DB)

@@ -180,6 +180,11 @@ Checks of the final netlist and layout
        clock pin that ``adc_clk`` reaches, in each of the four modes, at slow and at fast
      - ``clock-report-fails`` puts four delay cells ahead of one register clock in functional mode, and
        ``clock-report-fails-scan`` puts them ahead of one ring register, which only scan mode may fail on
+   * - ``reset-band``
+     - the band after the core reset release in which a ``ring_clk`` edge may or may not be counted: its late
+       edge under the interface's 4 ns and its early edge above 0, at slow and at fast (section Reset release
+       band below)
+     - ``reset-band-fails`` makes the data cells' late delays twice as long, and the late edge must fail at slow
    * - ``fill-coupling``
      - sign-off's setup and hold slack less the slack lost to grounded metal fill, every mode at slow and fast
      - ``fill-coupling-fails`` takes +0.001 ns for every sign-off slack
@@ -279,6 +284,28 @@ in scan mode only. The func, link and bist sessions must still pass, and the sca
 register as the latest pin. ``clock-report-fails-parasitics`` gives the session the slow corner's file of the
 routed database before the timing round, whose netlist lacks the round's buffers, and the session must fail on
 the partly annotated drivers.
+
+Reset release band
+~~~~~~~~~~~~~~~~~~
+
+The interface (section Core reset release) numbers the ``ring_clk`` edges from 1 after the ``adc_clk`` edge at
+which the core leaves reset, and lets an edge that comes less than 4 ns after that edge go uncounted. ``make
+reset-band`` holds the final layout to that band with ``scripts/reset_band.tcl``, one session a corner, on the
+sign-off command's parasitics of the corner and with the constraints' derating of 5% either way. The release
+travels from ``u_core.reset_register`` (``adc_clk``) to the asynchronous resets of both flops of the ring side's
+core reset synchronizer (``ring_clk``). The script sets both clocks to one period and phase, outside scan, with no
+exception on the crossing, so that the timer's checks give the band between the pins:
+
+- the late edge is the period less the worst recovery slack against the next ``ring_clk`` edge. A ``ring_clk``
+  edge at least this late after the ``adc_clk`` edge counts. It must lie under 4 ns.
+- the early edge is the least removal slack against the same edge. A ``ring_clk`` edge at most this late does
+  not count yet. It must lie above 0, so that no edge at or before the ``adc_clk`` edge counts.
+
+Both flops count, although only the first one's release decides which edge is counted, so the band is wider
+than the design's by the second flop's figures. On release 1.2's layout (run band-1) the band is 1.866 to
+3.297 ns at slow and 0.749 to 1.319 ns at fast, the same on release 1.1's layout. The bench's release sweep
+(run ``resets``) accepts either outcome for a lead that falls within 4 ns, which the band now backs at the pins.
+The clock jitter and the board's skew between the two clock pins are not in the figure.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

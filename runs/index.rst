@@ -319,3 +319,13 @@ macros.
      - 0 (deck), LVS clean
      - 566,604
      - :doc:`signoff-8`
+   * - band-1
+     - c463bcd
+     - the core reset release band on the layouts of releases 1.2 and 1.1, own check with its negative run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`band-1`

@@ -142,9 +142,10 @@ finished on the release 1.2 GDS (run decks-1). The weaknesses below stay.
   which the ir check leaves out. The pad ring's own supplies (IOVDD, IOVSS) are not analysed.
 - Mutants 16 and 92 survive. They are argued equivalent at the pins in the verification page, section Mutant
   survivors, since the sign-off command cannot use the interface's rules on mode changes and resets.
-- The interface's band of 4 ns for a `ring_clk` edge after the core reset release is an estimate from the
-  signoff-6 timing reports (about 3.1 ns at slow), not a timing check of its own, and release 1.1's bench still
-  expects the one trial inside it (lead 15) executed.
+- The band after the core reset release in which a `ring_clk` edge may go uncounted is checked at the pins by
+  `make reset-band` (run `band-1`: 1.866 to 3.297 ns at slow, under the interface's 4 ns), but without clock jitter
+  or the board's skew between the two clock pins. Release 1.1's bench still expects the one trial inside it
+  (lead 15) executed.
 - The ECO's new registers take their scan neighbours from release 1.1's chains: header flag 14 sits 135 um from
   the flop it feeds in chain 0, since chain 0 had to take one of them to keep the chains within one flop. Its
   shift paths meet hold, since sign-off's worst hold slack (+0.080 ns at fast) is still on release 1.1's path.
@@ -198,7 +199,8 @@ runs the sign-off command's parasitics and slack checks on the routed database) 
 fills its layout (`make clipped-layout`), runs the whole sign-off of `signoff/anafi_lar_clipped.toml` and then the
 project's own checks on the ECO layout, each with the negative runs that must fail: the floorplan check on the
 placed and the routed database, the scan shift simulation on the final netlist, the four-state simulation in
-every mode, the clock report in every mode on sign-off's parasitics, the pinout and the fill-coupling bound.
+every mode, the clock report in every mode on sign-off's parasitics, the core reset release band (added after
+release 1.2, run `band-1`), the pinout and the fill-coupling bound.
 In run `release-3` the command's release run and the own checks took 75 minutes on eight threads, after a build
 from an empty folder (see its record). Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. After `make signoff`, `make views` writes
 the hand-off views of the ECO layout on its parasitics and `make views-check` reads them back. `make signoff-1.1`
