@@ -147,7 +147,7 @@ least 3 ``adc_clk`` cycles wide. The record of a captured shot leaves the east p
 cycle, 8 + 8W beats for a gate of W words, and the next gate must open after the record's last beat to be
 captured. With the full 1,024-word gate that allows one captured shot about every 9,300 cycles (93 us). Shots
 that come faster are still processed (servo, history, tracker) but are not captured, and the skipped-capture
-counter in COUNTERS counts them.
+counter in COUNTERS counts those with capture enabled, whether their readout is enabled or not.
 
 Clocks
 ------

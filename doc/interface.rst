@@ -202,8 +202,12 @@ Register ring
 The ring is a 64-bit shift register between ``ring_din`` and ``ring_dout``. On each rising edge of ``ring_clk``
 with ``ring_frame`` high, the register shifts one place towards its most significant bit and takes ``ring_din``
 into bit 0. ``ring_dout`` shows bit 63, so the reply to the previous command leaves the chip most significant
-bit first while the next command enters. The command is the last 64 bits shifted in. It is taken at the first
-rising edge with ``ring_frame`` low after a frame.
+bit first while the next command enters. The command is the last 64 bits shifted in, so a frame of fewer than 64
+bits makes a command of the bits already in the shift register and the bits shifted in. The command's take is the
+first rising edge of ``ring_clk`` with ``ring_frame`` low after its frame. Wherever this page says that a command
+is taken, it means this edge. The chip judges the command at its take from its state before that edge: whether
+the core is in reset as the ring side sees it (section Core reset release), and whether the previous command is
+outstanding. In scan mode the ring registers run from ``adc_clk``, so the take is an ``adc_clk`` edge there.
 
 Command and reply
 ~~~~~~~~~~~~~~~~~
@@ -230,18 +234,29 @@ Command and reply
      - write data
      - read data, zero for a write or a refused command
 
-When a command is taken, the shift register is loaded with the reply {busy, space, address, 0}. When the core
+At the take the shift register is loaded with the first reply: {none, space, address, 0} for an operation none,
+{refused, space, address, 0} for a command refused at its take, and {busy, space, address, 0} for a command that
+goes to the core. When the core
 has executed the command and ``ring_frame`` is still low, the shift register is loaded with the final reply.
 Leave at least 8 ``ring_clk`` cycles between frames, so that the final reply is in place before the next frame
 starts. A frame that starts earlier shifts out the busy reply.
 
-Only one command is outstanding. A command taken while the previous one has not been answered yet is refused.
-A command of operation none is answered with status none and is not passed to the core.
+Only one command is outstanding. A command that goes to the core is outstanding from its take up to the rising
+edge of ``ring_clk`` at which its final reply is loaded, or would be loaded if ``ring_frame`` were low. A take at
+that edge or later finds no command outstanding, even when a frame kept the final reply from being loaded and the
+busy reply was shifted out instead. A take before that edge is refused. Since the final reply is in place within
+the 8 cycles above, a frame of 64 bits is always taken after that edge, and only a shorter frame can be refused
+this way. A command of operation none is answered with status none and is not passed to the core.
+
+A take that is refused because the previous command is outstanding, and a take of an operation none, replace the
+reply that the previous command waits for. The previous command still executes, but its final reply is never
+shifted out.
 
 A command is refused, and never executed later, when:
 
 - it is taken while the core is in reset (``rst_n`` low, or its release not yet seen by the ring side, section
-  Core reset release),
+  Core reset release). A command taken within four ``adc_clk`` cycles after ``rst_n`` falls can first show the
+  busy reply, and its final reply is refused,
 - a core reset clears it before it has been executed,
 - it is taken while the previous command is outstanding,
 - it writes the history or reaches space 3 or an unused configuration address,
@@ -254,7 +269,9 @@ window entry. Every other command can simply be repeated.
 
 A ring reset clears the shift register to the reply none (0xC000_0000_0000_0000) and clears the held command.
 A command that the core had already taken when the ring reset arrived can still execute, and its reply is lost.
-Frames shifted while ``ring_rst_n`` is low are ignored.
+Frames shifted while ``ring_rst_n`` is low are ignored. The ring side leaves reset two ``ring_clk`` edges after
+``ring_rst_n`` rises, so start the first frame after those edges: a frame that is still shifting then is taken at
+its end, as a command of the reset value and the bits shifted after the release.
 
 Configuration registers (space 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +369,8 @@ write applies from the next shot. CONTROL bit 0 acts at once.
      - COUNTERS
      - RO
      - 0
-     - [15:0] ignored shot markers, [31:16] skipped captures (both saturate)
+     - [15:0] ignored shot markers, [31:16] skipped captures: shots with capture enabled whose gate opened while
+       a readout ran, with readout on or off (section Collisions). Both saturate
 
 Window table (space 1)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -392,6 +410,11 @@ Shot record stream
 After each captured shot, with readout enabled, the chip sends the shot record as one beat per ``out_clk``
 cycle, with ``out_valid`` high for every beat and ``out_last`` high with the final one. There is no back-pressure.
 
+A shot is captured when CONTROL bit 1 was set at its start and no readout ran when its gate opened (section
+Collisions). CONTROL bit 2 at the shot start decides only whether a captured shot is sent. A shot with readout off
+is captured or skipped in the same way, and counted as a skipped capture when it is skipped, but no record is sent
+for it, so it never keeps a later gate from being captured.
+
 .. list-table::
    :header-rows: 1
 
@@ -406,8 +429,8 @@ cycle, with ``out_valid`` high for every beat and ``out_last`` high with the fin
    * - 3
      - gate width W, words
    * - 4
-     - [5:0] detected flag per filter, [10:8] best filter, [14] clipped gate of this record's shot (from
-       release 1.2, section Clipped gate), [15] gate came from the tracker
+     - [5:0] detected flag per filter, [7:6] reserved, [10:8] best filter, [13:11] reserved, [14] clipped gate
+       of this record's shot (from release 1.2, section Clipped gate), [15] gate came from the tracker
    * - 5
      - leading edge of the best filter, samples into the gate (0xFFFF with no detection)
    * - 6, 7
@@ -419,6 +442,9 @@ cycle, with ``out_valid`` high for every beat and ``out_last`` high with the fin
 A record of width W is 8 + 8W beats long. Raw codes of word c are the codes of word G + c, sample 0 in bits [7:0]
 of beat j = 0. The per-cycle peak of filter f is the largest of its four outputs at the samples of word G + c,
 sign-extended to 16 bits. For fewer than six filters the missing peaks are zero.
+
+The reserved bits of beat 4 read 0. This is the design's choice, and a later release may use them. For fewer than
+six filters the flags of the missing filters read 0. With no detection, the best filter reads 0.
 
 Clipped gate
 ------------
@@ -447,7 +473,8 @@ Where two shots overlap:
 - A gate that opens while the previous record streams out: the record keeps its own shot's flag in beat 4, while
   STATUS bit 6 already belongs to the new shot, and is set by that shot's clipped gate words even though its capture
   is skipped. A skipped shot has no record, so its flag is seen only in STATUS, until the next accepted shot starts.
-- A capture or a readout that CONTROL disables: STATUS bit 6 is set as for any other shot.
+- A capture or a readout that CONTROL disables: STATUS bit 6 is set as for any other shot. Such a shot has no
+  record, so its flag is seen only in STATUS, until the next accepted shot starts.
 - An ignored shot marker changes neither the shot number nor the flag.
 - The core reset clears the flag, and a record that had not started is never sent.
 
@@ -462,7 +489,8 @@ Collisions
      - outcome
    * - a gate opens while a readout runs
      - The running readout completes. The new shot is processed (detector, servo, history, tracker) but its
-       gate is not captured and not read out, and the skipped-capture counter counts it. A gate whose word G is
+       gate is not captured and not read out, and the skipped-capture counter counts it if capture was enabled at
+       its start, whether its readout is enabled or not. A shot with capture off is not counted. A gate whose word G is
        sampled at least 64 cycles after the previous record's last beat left the chip is captured. A gate whose
        word G is sampled before that beat left is skipped. In between, either outcome is allowed.
    * - a shot marker while a shot is in progress
