@@ -290,7 +290,8 @@ Reset release band
 
 The interface (section Core reset release) numbers the ``ring_clk`` edges from 1 after the ``adc_clk`` edge at
 which the core leaves reset, and lets an edge that comes less than 4 ns after that edge go uncounted. ``make
-reset-band`` holds the final layout to that band with ``scripts/reset_band.tcl``, one session a corner, on the
+reset-band`` holds the final layout to that band with ``scripts/reset_band.tcl`` (which shares its verdict and
+its reading of a corner's libraries with the clock report, in ``scripts/corner_check.tcl``), one session a corner, on the
 sign-off command's parasitics of the corner and with the constraints' derating of 5% either way. The release
 travels from ``u_core.reset_register`` (``adc_clk``) to the asynchronous resets of both flops of the ring side's
 core reset synchronizer (``ring_clk``). The script sets both clocks to one period and phase, outside scan, with no

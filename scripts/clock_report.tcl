@@ -3,47 +3,15 @@
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
 set clock_mux u_core.u_ring_clock_mux.u_cell
-set failures {}
-
-# Record a failed check
-proc fail {reason} {
-  puts "FAIL $::mode $::corner: $reason"
-  lappend ::failures $reason
-}
-
-# Write the summary line and leave
-proc finish {figures} {
-  set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
-  if {[info exists ::env(CLOCK_SUMMARY)]} {
-    set summary [open $::env(CLOCK_SUMMARY) a]
-    puts $summary "$::mode $::corner: $figures, $verdict"
-    close $summary
-  }
-  puts "$verdict $::mode $::corner"
-  exit [expr {$verdict eq "FAIL"}]
-}
-
-# Stop on a mode that cannot be set up
-proc give_up {reason} {
-  fail "cannot set up the mode, $reason"
-  finish "not measured"
-}
+set check_label "$mode $corner"
+set check_summary_label $check_label
+set check_summary [expr {[info exists ::env(CLOCK_SUMMARY)] ? $::env(CLOCK_SUMMARY) : ""}]
+set check_setup "cannot set up the mode"
+source [file join [file dirname [info script]] corner_check.tcl]
 
 # Read one corner's views
-if {![dict exists $views $corner]} {
-  give_up "no corner $corner"
-}
-lassign [dict get $views $corner] cells pads suffix
-read_liberty $platform/lib/$cells.lib
-read_liberty $platform/lib/$pads.lib
-foreach memory {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $memories/${memory}_$suffix.lib
-}
+read_corner_views $corner
 read_db $::env(CLOCK_DB)
 puts "corner $corner, mode $mode, [file tail $::env(CLOCK_DB)]"
 

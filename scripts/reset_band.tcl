@@ -17,44 +17,14 @@
 set corner $::env(BAND_CORNER)
 set limit $::env(BAND_LIMIT)
 set period 10.0
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-set failures {}
-
-proc fail {reason} {
-  puts "FAIL reset band $::corner: $reason"
-  lappend ::failures $reason
-}
-
-proc finish {figures} {
-  set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
-  if {[info exists ::env(BAND_SUMMARY)]} {
-    set summary [open $::env(BAND_SUMMARY) a]
-    puts $summary "$::corner: $figures, $verdict"
-    close $summary
-  }
-  puts "$verdict reset band $::corner"
-  exit [expr {$verdict eq "FAIL"}]
-}
-
-proc give_up {reason} {
-  fail "cannot measure, $reason"
-  finish "not measured"
-}
+set check_label "reset band $corner"
+set check_summary_label $corner
+set check_summary [expr {[info exists ::env(BAND_SUMMARY)] ? $::env(BAND_SUMMARY) : ""}]
+set check_setup "cannot measure"
+source [file join [file dirname [info script]] corner_check.tcl]
 
 # Read the corner's views, the layout and its parasitics
-if {![dict exists $views $corner]} {
-  give_up "no corner $corner"
-}
-lassign [dict get $views $corner] cells pads suffix
-read_liberty $platform/lib/$cells.lib
-read_liberty $platform/lib/$pads.lib
-foreach memory {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $memories/${memory}_$suffix.lib
-}
+read_corner_views $corner
 if {![file exists $::env(BAND_DB)]} {
   give_up "no database $::env(BAND_DB)"
 }
