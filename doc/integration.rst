@@ -623,8 +623,8 @@ What was not analysed
 - The order in which VDD and IOVDD come up, and the pads' state while only one of them is present, were not
   analysed.
 - The kit's extra DRC rules (latch-up and the like) are left out of every sign-off run, as a release leaves them
-  out above 10,000 cells. On the release 1.2 GDS (run decks-1) every part that finished found nothing, but one
-  part of 181 rules had not finished after 3 h 45 min.
+  out above 10,000 cells. On the release 1.2 GDS they found no marker in any part (run decks-2, 3 h 24 min with
+  the command's own split, flat on one thread a part).
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last

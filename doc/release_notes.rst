@@ -1,6 +1,25 @@
 ANAFI-LAR release notes
 =======================
 
+After release 1.2
+-----------------
+
+This is work on the main line since release 1.2, not a release. The layout, its GDS and the views are release
+1.2's.
+
+- The kit's extra DRC rules found no marker in any part on the release 1.2 GDS (run decks-2, 3 h 24 min), and
+  ``signoff/pending`` is empty again.
+- ``make signoff-1.1`` gave SIGNOFF PASS on release 1.1's configuration after the split of the shared settings,
+  with all 21 recorded figures unchanged and every own check passing (run signoff-8).
+- The band after the core reset release is an own check, ``make reset-band``, at slow and fast on sign-off's
+  parasitics: 1.866 to 3.297 ns at slow and 0.749 to 1.319 ns at fast, under the interface's 4 ns (run band-1).
+  ``make signoff`` runs it with its negative run.
+- The interface was corrected where it was silent or wrong against the chip's behaviour: a command's take and
+  when a command is outstanding (a command taken after an unanswered busy reply is executed, not refused), the
+  first replies, the dropped final reply of a refused take, readout-off shots in the skipped-capture count,
+  beat 4's reserved bits and its best filter with no detection, and the first frame after a ring reset. The
+  chip's behaviour did not change.
+
 Release 1.2
 -----------
 
@@ -26,7 +45,8 @@ Changes from release 1.1
   release.
 - The kit's extra DRC rules were run on the release 1.2 GDS (run decks-1). Every part that finished found no
   marker, the latch-up rules LU.c and LU.c1 among them after 3 h 20 min. One part of 181 rules (extra0) had not
-  finished after 3 h 45 min, so those rules have no result, and it stands in ``signoff/pending``.
+  finished after 3 h 45 min and stood in ``signoff/pending``. Run again after the release (run decks-2), every
+  part finished with no marker, the part of 181 rules after 3 h 14 min.
 - The RTL, bench and flow scripts of release 1.1 are unchanged, and ``make`` rebuilds its layout with the same
   final DEF, final netlist and synthesized netlist (``eco/release_1_1.sha256``, run release-3). The RTL and bench
   changes are ``eco/rtl.patch`` and ``eco/bench.patch``.
@@ -50,7 +70,7 @@ own records:
      - ``runs/ir/``, files that begin with ``signoff-7``
    * - run records
      - ``runs/clipped-1.rst``, ``runs/signoff-7.rst``, ``runs/views-3.rst``, ``runs/release-3.rst``,
-       ``runs/decks-1.rst``
+       ``runs/decks-1.rst``, and after the release ``runs/decks-2.rst``
 
 Release 1.1
 -----------

@@ -41,3 +41,6 @@ checked flat. No part that finished found a marker.
 The part extra0 had not finished when the session had to land, and a stop ends every run, so its 181 rules have no
 result on this layout. It stands in ``signoff/pending`` under the project's own key ``extra_drc_rules``. To finish
 it, run the command above alone, with nothing else beside it, and allow at least four hours.
+
+Run decks-2 repeated the command on the same GDS with nothing heavy beside it, and every part finished with no
+marker, extra0 after 3 h 14 min.

@@ -329,3 +329,13 @@ macros.
      - not run
      - not recorded
      - :doc:`band-1`
+   * - decks-2
+     - 6458422
+     - the kit's extra DRC rules on the release 1.2 GDS, every part finished (3 h 24 min), drc PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in every part, extra rules included
+     - not recorded
+     - :doc:`decks-2`

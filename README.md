@@ -18,8 +18,9 @@ flag** (STATUS bit 6 and record beat 4 bit 14, interface section Clipped gate) a
 `flow/eco_clipped.tcl` adds 19 cells to that database without moving a cell (run `clipped-1`). The RTL and bench
 changes are patches in `eco/`, applied to a copy. The sign-off command gives **SIGNOFF PASS** on the ECO's own
 configuration (run `signoff-7`), and the project's own checks pass with their negative runs on the ECO layout.
-`signoff/pending` holds one row of the project's own: part of the kit's extra DRC rules, which the sign-off leaves
-out, had not finished on the release 1.2 GDS (run `decks-1`).
+`signoff/pending` is empty. The kit's extra DRC rules, which a release's sign-off leaves out above 10,000 cells,
+were run with the same command on the release 1.2 GDS after the release and found no marker in any part (run
+`decks-2`, 3 h 24 min).
 
 **Release 1.1 is commit a3d6691**, signed off at its release bars in run `release-2`. `make signoff-1.1` runs its
 configuration and own checks, which now read the settings shared with the ECO from one file. After that split it
@@ -55,7 +56,7 @@ of the command's report again on the identical layout, and the same clock and fi
 | die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-7 |
 | line and branch coverage | at least 90% | 99.7%, 99.3% | signoff-7 |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff-7 |
-| DRC, the kit's extra rules | 0 | 0 in every part that finished; part extra0 (181 rules) not finished after 3 h 45 min | decks-1 |
+| DRC, the kit's extra rules | 0 | 0 in every part (the longest, 181 rules, 3 h 14 min flat on one thread) | decks-2 |
 | ECO: release cells moved or removed | 0 | 0 (frozen ports, pins, pin order, outline, placement, clock tree) | signoff-7 |
 | ECO: cells added | at most 52 (twice the resynthesized patch's 26) | 19 | signoff-7 |
 | ECO: nets rerouted | at most 99 | 99 | signoff-7 |
@@ -119,8 +120,9 @@ worst, runs signoff-6 and signoff-7); the per-macro BIST result shown by the ben
 check's utilization and TopMetal2 parts each seen to fail; the four-state simulation in every mode; the pinout
 generated from the layout and checked against the specification.
 
-Open: the row `extra_drc_rules` in `signoff/pending`, for the part of the kit's extra DRC rules that had not
-finished on the release 1.2 GDS (run decks-1). The weaknesses below stay.
+Closed after release 1.2: the kit's extra DRC rules on the release 1.2 GDS, every part with no marker (run
+decks-2), which empties `signoff/pending` again; `make signoff-1.1` after the configuration split (run
+signoff-8); the core reset release band, now an own check (run band-1). The weaknesses below stay.
 
 ## Known weaknesses
 
@@ -156,8 +158,8 @@ finished on the release 1.2 GDS (run decks-1). The weaknesses below stay.
 - The four-state simulation sends no shot or ring traffic, and the kit's SRAM models cannot show an unknown at a
   macro pin.
 - The kit's extra DRC rules are left out of every sign-off run, as a release leaves them out above 10,000 cells.
-  On the release 1.2 GDS (run decks-1) they took over three hours a part, flat on one thread, and the part of 181
-  rules did not finish before the session landed.
+  They were run once on the release 1.2 GDS (run decks-2) and need about 3 h 30 min, flat on one thread a part,
+  so a later layout change must run them again by hand (`-D decks=extra --only drc`).
 
 ## Layout of the repository
 
