@@ -246,7 +246,8 @@ edge of ``ring_clk`` at which its final reply is loaded, or would be loaded if `
 that edge or later finds no command outstanding, even when a frame kept the final reply from being loaded and the
 busy reply was shifted out instead. A take before that edge is refused. Since the final reply is in place within
 the 8 cycles above, a frame of 64 bits is always taken after that edge, and only a shorter frame can be refused
-this way. A command of operation none is answered with status none and is not passed to the core.
+this way. A command of operation none is answered with status none and is not passed to the core, even while
+the previous command is outstanding.
 
 A take that is refused because the previous command is outstanding, and a take of an operation none, replace the
 reply that the previous command waits for. The previous command still executes, but its final reply is never
