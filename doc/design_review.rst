@@ -6,7 +6,9 @@ it. Each finding below is a case that failed on the plan as it then stood. The p
 says, and the last column names the test or run that shows the fix. A later review of the plan added C1 to C4,
 and a review of the floorplan at the planned outline (the core sized for 53%) added C5 to C8, on the floorplan
 database built from the changed settings. A review of the clipped-gate change and its ECO plan for release 1.2
-added E1 to E9, on the interface text, the RTL patch and a trial run of the ECO script.
+added E1 to E9, on the interface text, the RTL patch and a trial run of the ECO script. After release 1.2, a
+reading of its RTL and bench against the interface, with one directed simulation at one clock phase, added I1 to
+I6; the fixes are text and bench changes, and the chip did not change.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,46 @@ added E1 to E9, on the interface text, the RTL patch and a trial run of the ECO 
      - minor
      - The interface's section Clipped gate says so, and that you see shot 0's start from ``st_busy``.
      - bench run test=saturation
+   * - I1
+     - The interface refused "a command taken while the previous one has not been answered yet". The chip
+       executes a command whose predecessor's busy reply was shifted out: what counts is the acknowledge, not
+       the reply at the pins. The bench's own case of that kind expects the command executed, and its refusal
+       test also accepted the previous command's final reply.
+     - moderate
+     - The interface defines the take and when a command is outstanding (section Command and reply). The
+       refusal test became three short-frame trials that accept only the allowed replies.
+     - bench run test=ring
+   * - I2
+     - The first reply was always busy on the page, but an operation none is answered none and a command refused
+       at its take is answered refused at once. A refused take or an operation none also drops the previous
+       command's final reply, while that command still executes.
+     - minor
+     - Both stated in section Command and reply, with the case of an operation none while a command is
+       outstanding (answered none).
+     - bench run test=ring (trials 2 and 3 show the previous command executed)
+   * - I3
+     - Whether a shot with readout off counts as a skipped capture was unstated. The chip counts it when its
+       capture is on and its gate opens during a record, and a readout-off shot never blocks a later capture. No
+       run made the counted case.
+     - minor
+     - Stated in sections Shot record stream and Collisions and in COUNTERS, and in the integration guide.
+     - bench run test=shot_collisions
+   * - I4
+     - Beat 4 bits 13:11 and 7:6 and the best filter with no detection were undefined, and the model masked bits
+       13:8 of records without a detection.
+     - minor
+     - The bits are reserved and read 0, and the best filter reads 0 with no detection. The model compares
+       every bit.
+     - bench run test=tracker (6 records without a detection)
+   * - I5
+     - A frame still shifting when the ring side leaves reset is taken at its end, as a command of the reset
+       value and the bits shifted after the release. The page said only that frames during the reset are
+       ignored.
+     - minor
+     - Section Register ring tells the sender to start the first frame after the two release edges.
+     - none: read from the RTL only, no bench run sends such a frame
+   * - I6
+     - The 4 ns band after the core reset release was an estimate from timing reports, not a check.
+     - minor
+     - An own check holds the band to 4 ns at slow and fast on sign-off's parasitics, with a negative run.
+     - make reset-band (run band-1)

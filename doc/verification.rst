@@ -2,7 +2,8 @@ Verification
 ============
 
 The testbench ``anafi_lar_tb`` drives the chip top ``anafi_lar`` at its pins and checks every output against a
-reference model written from the specification. Release 1.2's bench is release 1.1's with the ECO's bench patch
+reference model written from the specification. Every beat of every record is compared with the model in all
+16 bits, X included, beat 4's reserved bits and its best filter with no detection among them. Release 1.2's bench is release 1.1's with the ECO's bench patch
 (``eco/bench.patch``), which ``make eco-src`` applies to a copy in ``build/eco/src``, and the table gives it. It runs in Verilator, one simulation per test, and each test
 ends with ``BENCH PASS`` or with the list of its errors. The sign-off command builds and runs it on the RTL and on
 the netlists.
@@ -29,7 +30,11 @@ Tests
      - a miss streak to fallback and re-acquisition, and a window entry rewritten while the tracker falls back
        to it (R9)
    * - ``shot_collisions``
-     - a gate that opens while a readout runs, and a shot marker during a shot
+     - a gate that opens while a readout runs, and a shot marker during a shot. After release 1.2, also a shot
+       with capture on and readout off whose gate opens while a record streams, which must be counted in
+       COUNTERS [31:16] with no record, and a captured shot with readout off followed by a gate that must be
+       captured where its record would have streamed (:doc:`interface`, sections Shot record stream and
+       Collisions)
    * - ``link``
      - every single stuck line (both polarities, all 32 lines) and every adjacent bridge (wired-AND, wired-OR,
        dominant) injected outside the chip, with the pattern started at a random phase (C2)
@@ -54,7 +59,11 @@ Tests
      - entry to and exit from each ``test_mode`` value in the specified sequence, including scan to functional
        with shifted state (R7)
    * - ``ring``
-     - register map, window staging, history reads, refusals and the ring's collisions
+     - register map, window staging, history reads, refusals and the ring's collisions. After release 1.2, three
+       short-frame trials after a history read, a window commit and a GATE write (:doc:`interface`, section
+       Command and reply): each accepts only the replies that the interface allows, the previous command must
+       still execute, and its final reply must never leave the chip. The interface gives the final reply no
+       least latency, so no trial requires a refusal at a given edge
    * - ``saturation``
      - the clipped-gate flag (:doc:`interface`, section Clipped gate), from release 1.2: a code of 255 in each of
        the four lanes, at the gate's first and last word, in the words just before and after the gate (flag 0), a

@@ -155,6 +155,15 @@ signoff-8); the core reset release band, now an own check (run band-1). The weak
   14 minutes, and passed when run again. The cause was not traced, and the stage has no time-out.
 - The ECO script repeats the timing round's supply connection step, since the round's script is frozen with
   release 1.1.
+- The interface gives a ring command's final reply no least latency, so the bench's short-frame trials accept
+  either a refusal or an execution. On release 1.2 all three were refused or answered none; the executed branch
+  ran only on a faster variant of the RTL. The trial after a history read cannot show that the read still
+  executes, since a read leaves nothing at the pins.
+- A frame still shifting when the ring side leaves reset (interface, section Register ring) rests on reading the
+  RTL; no bench run sends one.
+- Beat 4 with no detection is compared in the six such records of the tracker run only. That the flags of missing
+  filters read 0 needs a build with fewer than six filters, which no run makes. A readout-off shot is skipped at
+  one distance only (100 cycles before the last beat), and the check that it sends no record has no negative run.
 - The four-state simulation sends no shot or ring traffic, and the kit's SRAM models cannot show an unknown at a
   macro pin.
 - The kit's extra DRC rules are left out of every sign-off run, as a release leaves them out above 10,000 cells.
