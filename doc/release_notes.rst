@@ -19,6 +19,10 @@ This is work on the main line since release 1.2, not a release. The layout, its 
   first replies, the dropped final reply of a refused take, readout-off shots in the skipped-capture count,
   beat 4's reserved bits and its best filter with no detection, and the first frame after a ring reset. The
   chip's behaviour did not change.
+- The bench follows the corrected interface: every bit of every record beat is compared, a readout-off shot is
+  skipped during a record and counted, and three short-frame trials check the outstanding rule and the dropped
+  final reply. On the same layout the ECO's configuration gives SIGNOFF PASS with every own check (run
+  signoff-9).
 
 Release 1.2
 -----------

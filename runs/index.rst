@@ -339,3 +339,13 @@ macros.
      - 0 in every part, extra rules included
      - not recorded
      - :doc:`decks-2`
+   * - signoff-9
+     - 9b8a481
+     - ECO configuration with the tightened bench, whole sign-off and own checks with the reset band, SIGNOFF PASS, record 21 of 21
+     - +0.505 (sign-off, st_bist_done)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 566,947
+     - :doc:`signoff-9`

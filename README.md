@@ -18,7 +18,9 @@ flag** (STATUS bit 6 and record beat 4 bit 14, interface section Clipped gate) a
 `flow/eco_clipped.tcl` adds 19 cells to that database without moving a cell (run `clipped-1`). The RTL and bench
 changes are patches in `eco/`, applied to a copy. The sign-off command gives **SIGNOFF PASS** on the ECO's own
 configuration (run `signoff-7`), and the project's own checks pass with their negative runs on the ECO layout.
-`signoff/pending` is empty. The kit's extra DRC rules, which a release's sign-off leaves out above 10,000 cells,
+After the release the bench was tightened to the corrected interface and the reset band became an own check; on
+the same layout the ECO's configuration gives SIGNOFF PASS again, with all 21 recorded figures unchanged and every
+own check passing (run `signoff-9`, commit 9b8a481). `signoff/pending` is empty. The kit's extra DRC rules, which a release's sign-off leaves out above 10,000 cells,
 were run with the same command on the release 1.2 GDS after the release and found no marker in any part (run
 `decks-2`, 3 h 24 min).
 
