@@ -202,8 +202,8 @@ This applies the ECO's patches to a copy of the RTL and bench (`make eco-src`) a
 lock, design, bench, coverage and mutants checks of release 1.2 on it, the flow through global placement of
 release 1.1, the sign-off command's early check of the constraints on the placed database, the floorplan check
 with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap), and the pinout
-check against the specification with its negative run (two pads swapped). It took 18 minutes (`.ci/run` in a clean clone of
-commit b50901f with an empty HOME, beside other runs). The goals wait for `make signoff`, since the die-area goal needs the layout.
+check against the specification with its negative run (two pads swapped). It took 21 minutes (`.ci/run` in a clean clone of
+commit 58bd779, with the tightened bench, and an empty HOME; 18 minutes at commit b50901f). The goals wait for `make signoff`, since the die-area goal needs the layout.
 
 `make signoff` builds release 1.1 at every stage to the GDS, including the timing round (`make eco`, which first
 runs the sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout
