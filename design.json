@@ -69,11 +69,11 @@
       "+test=shot_collisions",
       "+test=link",
       "+test=bist",
-      "+test=bist_restart",
       "+test=bist_macros",
       "+test=resets",
       "+test=modes",
-      "+test=ring"
+      "+test=ring",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -128,6 +128,7 @@ module anafi_core #(
     wire [8:0]               bist_fail;
     wire                     tracking;
     wire [7:0]               miss_count;
+    reg                      gate_clipped;
     wire [31:0]              range;
     wire [31:0]              rate;
     wire [15:0]              ignored_shots;
@@ -181,6 +182,7 @@ module anafi_core #(
         .bist_fail          (bist_fail),
         .tracking           (tracking),
         .miss_count         (miss_count),
+        .gate_clipped       (gate_clipped),
         .shot_number        (shot_number),
         .range              (range),
         .rate               (rate),
@@ -415,6 +417,23 @@ module anafi_core #(
             gate_codes <= filter_side[35:4];
     end
 
+    // Flag a clipped gate
+    // A gate word is clipped when any of its four raw codes is 255. The flag belongs to the shot whose number
+    // STATUS [31:16] shows: it clears with that number at the shot start and sets at the shot's first clipped
+    // gate word. The shot's record takes it at the readout start, after the last gate word.
+    wire [31:0] side_codes = filter_side[35:4];
+    wire        word_clipped = (&side_codes[7:0]) | (&side_codes[15:8]) | (&side_codes[23:16]) |
+                               (&side_codes[31:24]);
+
+    always @(posedge adc_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            gate_clipped <= 1'b0;
+        else if (shot_start)
+            gate_clipped <= 1'b0;
+        else if (functional_mode && filter_side[2] && word_clipped)
+            gate_clipped <= 1'b1;
+    end
+
     genvar f;
     generate
         for (f = 0; f < N_FILTERS; f = f + 1) begin : g_peak_word
@@ -487,7 +506,7 @@ module anafi_core #(
         .shot_number      (shot_number),
         .gate_start       (gate_start),
         .gate_width       (gate_width),
-        .flags            ({gate_from_tracker, 4'd0, best_filter, 2'd0, detected_flags}),
+        .flags            ({gate_from_tracker, gate_clipped, 3'd0, best_filter, 2'd0, detected_flags}),
         .leading_edge     ((|detected) ? {4'd0, best_edge} : 16'hFFFF),
         .range            (range),
         .busy             (readout_busy),

@@ -41,6 +41,7 @@ module config_regs #(
     input  [8:0]              bist_fail,
     input                     tracking,
     input  [7:0]              miss_count,
+    input                     gate_clipped,
     input  [15:0]             shot_number,
     input  [31:0]             range,
     input  [31:0]             rate,
@@ -164,7 +165,7 @@ module config_regs #(
                 config_writable = address_low;
                 config_read_data = {8'd0, miss_register, beta_register, alpha_register};
             end
-            5'h10: config_read_data = {shot_number, miss_count, 2'd0, tracking, |bist_fail, bist_done, link_fault, link_done, busy};
+            5'h10: config_read_data = {shot_number, miss_count, 1'b0, gate_clipped, tracking, |bist_fail, bist_done, link_fault, link_done, busy};
             5'h11: config_read_data = link_stuck0;
             5'h12: config_read_data = link_stuck1;
             5'h13: config_read_data = link_bridge;
