@@ -8,7 +8,11 @@ and a review of the floorplan at the planned outline (the core sized for 53%) ad
 database built from the changed settings. A review of the clipped-gate change and its ECO plan for release 1.2
 added E1 to E9, on the interface text, the RTL patch and a trial run of the ECO script. After release 1.2, a
 reading of its RTL and bench against the interface, with one directed simulation at one clock phase, added I1 to
-I6; the fixes are text and bench changes, and the chip did not change.
+I6; the fixes are text and bench changes, and the chip did not change. For release 2.0, a review of the spare
+cell plan (specification, section Spare cells) with the requirements, the interface and release 1.2's ECO record
+added S1 to S9. It worked fixes of release 1.2's size at the filter bank, the readout header and the register
+ring, a fix on ``ring_clk`` and a fix that must keep full scan, on the plan, the flow's hooks and a placed trial
+database. Its delay figures came from OpenSTA on short paths of spare cells at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +278,63 @@ I6; the fixes are text and bench changes, and the chip did not change.
      - minor
      - An own check holds the band to 4 ns at slow and fast on sign-off's parasitics, with a negative run.
      - make reset-band (run band-1)
+   * - S1
+     - With dont_touch on every spare, placement repair stopped: ``ODB-1211 Load pin 'spare_2_1_flop_1/SCD' is
+       dont_touch`` and ``RSZ-3006 Failed to insert buffer before loads`` on a filter's running sum net. The
+       scan enable net, with 98 spare scan enables on it, would need the same buffering.
+     - serious
+     - The spare flops stay free of dont_touch and are locked in place. The gates and ties keep dont_touch. The
+       spare-cell check holds the flops' cell, pins and place on the final database.
+     - make place in CI, make spare-check
+   * - S2
+     - Release 1.1 routed at 53.06%, and the 49 groups add 15,825 um2, 0.45 points, so the routed design would
+       read 53.51% against the 53.5% bar.
+     - serious
+     - The core grows from 1,895 to 1,914 um wide, into the west gap, for 53% with the spares in. The TopMetal1
+       straps keep their place on the die.
+     - make check-floorplan-final, utilization item
+   * - S3
+     - The spare-cell check asked for dont_touch on every spare, which the flops no longer have (S1).
+     - minor
+     - The check asks dont_touch of the gates and ties only, and for the flops checks cell, lock and place.
+     - make spare-check
+   * - S4
+     - Two pattern points (5_2 and 6_2) lie in the blocked gap between history 1 and captures 2 and 3, under no
+       macro, and have no free place within half a pitch, so the flow rightly leaves them empty while the plan
+       did not allow for it.
+     - minor
+     - The plan drops a point covered by a blocked gap as well as one under a macro.
+     - make spare-check, group count
+   * - S5
+     - A spare flop ended chain 2, with the scan output mux on its Q, and in 25 of 49 groups the two flops were
+       not neighbours in their chain.
+     - minor
+     - Each group's flops are stitched as one unit, flop 0 then flop 1, and a pair at a chain's end moves back in
+       front of the nearest unit of its clock branch.
+     - make spare-check, flop scan item, and the scan shift simulation
+   * - S6
+     - The plan put a 350 um hop at 0.3 ns. A drive 1 spare gate into it takes 0.65 to 0.91 ns at slow, so the
+       stated rule would admit a splice into ``st_busy`` (0.98 ns of slack) that then fails.
+     - minor
+     - The distance is 250 um, the worst register found at about 238 um. A hop there adds 0.27 to 0.53 ns, and
+       a spliced path needs about 1.1 ns of slack.
+     - make spare-hop, make spare-check distance item
+   * - S7
+     - The plan said a fix of release 1.2's size draws on four groups. Mapped onto the spare kinds it needs 22
+       NAND and 11 NOR, and 343 of 4,538 registers have only one or two groups within 350 um.
+     - minor
+     - The plan gives the counts and says that such a fix uses AOI, OAI and mux cells as NAND terms or reaches
+       further groups. The estimated set path of such a fix over two groups had 6.4 ns of slack at slow.
+     - none: no fix is made in this release
+   * - S8
+     - The plan moved a spare flop's reset to the nearest core reset net, which for the ring group is an unlisted
+       crossing into the ring domain that the sign-off command's crossings check fails.
+     - minor
+     - The ring group's flops take the ring domain's own reset nets.
+     - none: no fix is made in this release
+   * - S9
+     - The plan named the readout's data registers as furthest from a group. They are 46 to 86 um from one, and
+       the furthest registers lie in the filter field at about 238 um.
+     - minor
+     - The sentence is corrected.
+     - make spare-check, distance item

@@ -137,11 +137,12 @@ G + 9W + 80 words, since the readout takes 8W + 8 cycles and must end before the
 Clipped gate flag
 ~~~~~~~~~~~~~~~~~
 
-From release 1.2 a register in the core flags each shot whose gate holds a raw code of 255. It is set from the
-raw codes and the gate bit at the filter bank's side output, the stage that the capture word register takes,
-so it sees exactly the words that capture writes. It clears at each shot start, and it reaches STATUS bit 6 and,
-through the readout's header, beat 4 bit 14 of the record (:doc:`interface`, section Clipped gate). Release 1.2
-is release 1.1's layout with this register and its 17 gates added by an ECO, and release 1.1's RTL stays frozen.
+A register in the core flags each shot whose gate holds a raw code of 255. It is set from the raw codes and the
+gate bit at the filter bank's side output, the stage that the capture word register takes, so it sees exactly the
+words that capture writes. It clears at each shot start, and it reaches STATUS bit 6 and, through the readout's
+header, beat 4 bit 14 of the record (:doc:`interface`, section Clipped gate). Release 1.2 added it to release
+1.1's layout as an ECO. From release 2.0 it is part of the RTL and is placed, clocked and scan-ordered with the
+other registers.
 
 Memories
 --------
@@ -285,14 +286,16 @@ Derived sizes and margins
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that registers the configuration read data and the status pins. From here an RTL
-change needs a reason from a report, a review or a failing test.
+Release 2.0 is a respin. Its RTL is release 1.2's function, with the clipped gate flag in the RTL and the
+interface unchanged, and N_FILTERS stays 6. This is the RTL freeze of release 2.0: from here an RTL change needs
+a reason from a report, a review or a failing test.
 
-At freeze the routed design holds 31,081 standard cells (564,375 um2, without fill) and 1.291 mm2 of macros.
-At 53% utilization after routing that asks for a core of 3.50 mm2, which with the 1,850 um that the memory
-column needs is 1,895 um wide. The die is set apart from the core: the south edge's pinout needs a die at least
-2,730 um wide, so the die stays at 2,750 x 2,650 um (aspect 1.04), and the core of 1,895 x 1,850 um sits inside
-it with the spare width in the west gap (section Floorplan).
+Release 1.1's routed design held 31,081 standard cells (564,375 um2, without fill) and 1.291 mm2 of memories. At
+53% utilization after routing that asks for a core of 3.50 mm2, which with the 1,850 um that the memory column
+needs is 1,895 um wide. The die is set apart from the core: the south edge's pinout needs a die at least 2,730 um
+wide, so the die stays at 2,750 x 2,650 um (aspect 1.04), and the core of 1,895 x 1,850 um sits inside it with
+the spare width in the west gap (section Floorplan). Release 2.0 keeps this outline with its spare cells in
+(section Spare cells).
 
 Pinout
 ------
@@ -384,3 +387,125 @@ on the four status pads in scan mode. The chains are balanced within one flop. T
 together at the end of one chain behind a lockup latch (sg13g2_dllrq_1), and a lockup latch also separates every
 other change of clock branch along a chain. No chain ends on a synchronizer's first stage. The flops' scan enable
 comes straight from the ``scan_en`` pin, so ``scan_en`` must be held low outside scan mode.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a late fix can be made in metal alone, with the base layers of the
+release unchanged. The spares sit in groups of 18 logic cells and six tie cells each, laid out in a regular
+pattern over the standard-cell area, and one more group sits beside the ring registers. A fix takes cells from
+the nearest groups and rewires their pins in metal.
+
+Group contents
+~~~~~~~~~~~~~~
+
+The mix follows the fixes that this design is likely to need. Release 1.2's clipped gate flag, a change of the
+size that a later fix can have, took two scan flops with reset, an 8-input AND of each of four raw codes, an OR
+of the four, a set and clear term for the flag, and a mux into a read path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - reason
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a new state bit or a retimed signal, with reset, in the same scan flop that every register uses
+   * - sg13g2_nand2_1
+     - 4
+     - two-input terms, and wide AND and OR reductions as trees of NAND and NOR
+   * - sg13g2_nor2_1
+     - 4
+     - as NAND, for the other polarity
+   * - sg13g2_inv_1
+     - 2
+     - polarity of a term, an enable or a reset
+   * - sg13g2_a21oi_1
+     - 1
+     - the set and clear term of a flag register, or a gated hold, in one cell
+   * - sg13g2_o21ai_1
+     - 1
+     - as AOI, for the other polarity
+   * - sg13g2_mux2_1
+     - 2
+     - a new source into a read path (a STATUS or record field), or a bypass
+   * - sg13g2_xor2_1
+     - 1
+     - a polarity or compare fix, and parity
+   * - sg13g2_buf_4
+     - 1
+     - a longer wire back to a far register, or a fanout split off a full net
+   * - sg13g2_tielo
+     - 5
+     - the group's own low tie, at most seven inputs each
+   * - sg13g2_tiehi
+     - 1
+     - the group's own high tie, for the flops' resets
+
+Release 1.2's fix, mapped onto these kinds, needs about 22 NAND, 11 NOR, 3 AOI, 3 inverters, a mux and the two
+flops. A group holds four NAND and four NOR, so such a fix draws on five or six groups, or uses the AOI, OAI and
+mux cells of fewer groups as NAND and AND terms. A register in the filter field has about four groups within the
+distance below, and a register near the macros can have only one or two, so a fix of that size there takes cells
+from groups further off, over longer hops.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and each spare flop's D input is tied low, and each spare flop's ``RESET_B`` is tied
+high. Each group has its own tie cells, and no tie net leaves its group, so a tie net is about 40 um long and a
+fix that frees one input cuts no other group's tie. Every gate output is left open. A spare flop's Q drives only
+the next scan cell's scan input.
+
+Placement and distance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The groups stand on a square pattern at a pitch of 240 um, centred on the core, eight by eight points. A group
+occupies two rows, 43.2 um wide and 7.56 um high. Where a macro with its 12 um halo, or a blocked gap between
+macros, covers a point, the group moves to the nearest free place within half a pitch (Manhattan), and where there
+is none that point of the pattern has no group. The groups are placed after global placement and locked, and
+detailed placement moves the other cells around them.
+
+Every register lies within 250 um (Manhattan, centre to centre) of a full group. A fix's path runs from a
+register to a group and back. A 250 um wire adds about 43 fF, which costs a drive 1 spare cell 0.27 to 0.53 ns at
+the slow corner (``make spare-hop``), so a fix's own path of two hops and three gates stays under 3 ns of the
+10 ns period. A gate spliced into an existing path needs that path to have about 1.1 ns of setup slack at slow
+for its two hops, or the group's buffer drives the longer hop. The registers furthest from a group lie in the
+filter field, at the centres of the pattern's cells.
+
+Flops, clock and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix can add no clock buffer, so each spare flop is already a sink of the clock tree: the main
+groups' flops hang on ``adc_clk`` and the tree builder balances them with the core's registers. They are scan
+flops in the four chains, stitched by location with the rest, so a fix that uses a spare flop moves its D input
+from the tie to its logic and takes Q, and the chip stays fully scanned with no change to the chains. The chains
+carry the spare flops, so they are longer than release 1.2's by the spare flops' count.
+
+Each group's two flops are stitched next to each other, flop 0 before flop 1, and never at the end of a chain,
+so that no spare flop drives a scan output mux.
+
+A fix that needs a reset moves the flop's ``RESET_B`` from the tie to the nearest core reset net that has a load
+to spare under the fanout limit of 8, or behind the group's buffer. The core reset is asynchronous and timed by
+recovery and removal, which the sign-off command checks after the fix.
+
+A ``ring_clk`` fix uses the ring group, whose two flops hang on the ring clock behind the clock mux and sit in
+the ring's part of its chain, behind the lockup latch, with the ring registers. Their resets must come from the
+ring domain's own reset nets (the ring reset synchronizer's output, or the handshake reset for handshake state),
+never from the core reset, whose only crossing into the ring domain is its own synchronizer. The ring domain has
+no more than these two spare flops, so a ring fix that needs a third register, or one on ``out_clk``, is not a
+metal-only fix.
+
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+The spares are added after global placement, before the chains are stitched, with their places locked. The
+gates and ties are also dont_touch, so no repair, resize, buffer removal or filler step takes, moves or deletes
+one, and the timing round does not use them. The flops cannot be dont_touch, because the tree builder moves their
+clock pins onto its leaf nets and repair buffers the chain nets into their scan inputs, which a dont_touch pin
+refuses. No step resizes them in practice, and the spare-cell check holds their cell, pins and place on the final
+database. The spares count as placed cells, so core utilization is held to 53% with them in. The
+floorplan check gives utilization with and without them, and an own spare-cell check on the final database counts
+each kind against this section, checks every tie and open output, and measures each register's distance to the
+nearest full group. The sign-off command needs no entry for the spares.

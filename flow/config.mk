@@ -54,9 +54,11 @@ export DONT_BUFFER_PORTS = 1
 # Placement
 export PLACE_DENSITY = 0.55
 
-# Stitch the scan chains once the cells have places
+# Add the spare cells and stitch the scan chains once the cells have places
 # With every pin on a pad the flow skips its pin-blind placement, so the hook follows the timing-driven one.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# SPARE_PITCH is the pattern's pitch in um.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export SPARE_PITCH = 240
 
 # Connect and check supplies after detailed placement
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl

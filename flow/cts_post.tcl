@@ -177,22 +177,38 @@ detailed_placement
 
 # Part clock buffers stacked across a shared rail
 # Padding acts within a row, while two buffers in neighbouring rows draw on the rail between them. The upper one
-# of each such pair moves east by its own width and the padding, and is legalized again.
-proc rail_pairs {names} {
+# of each such pair moves along its row to the nearest place, east or west, where no clock buffer stands in the
+# rows above and below, and is legalized again. Legalization can make new pairs, so the rounds go on until none is
+# left, and the count is taken after the last legalization.
+proc rail_rows {names} {
   set block [ord::get_db_block]
-  set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
-  set gap [expr {round(2.4 * [$block getDbUnitsPerMicron])}]
   set rows [dict create]
   foreach name $names {
     set box [[$block findInst $name] getBBox]
     dict lappend rows [$box yMin] [list $name [$box xMin] [$box xMax]]
   }
+  return $rows
+}
+proc rail_clear {rows y x0 x1 gap skip} {
+  set row_height [expr {round(3.78 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach row [list [expr {$y - $row_height}] [expr {$y + $row_height}]] {
+    if {![dict exists $rows $row]} continue
+    foreach other [dict get $rows $row] {
+      if {[lindex $other 0] ne $skip && [lindex $other 1] < $x1 + $gap && [lindex $other 2] > $x0 - $gap} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc rail_pairs {names} {
+  set row_height [expr {round(3.78 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set gap [expr {round(2.4 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set rows [rail_rows $names]
   set pairs {}
   dict for {y lower} $rows {
     set above [expr {$y + $row_height}]
-    if {![dict exists $rows $above]} {
-      continue
-    }
+    if {![dict exists $rows $above]} continue
     foreach low $lower {
       foreach high [dict get $rows $above] {
         if {[lindex $high 1] < [lindex $low 2] + $gap && [lindex $high 2] > [lindex $low 1] - $gap} {
@@ -203,19 +219,74 @@ proc rail_pairs {names} {
   }
   return $pairs
 }
-for {set round 0} {$round < 3} {incr round} {
-  set pairs [rail_pairs $clock_buffers]
-  puts "clock buffer pairs across a rail: [llength $pairs]"
-  if {[llength $pairs] == 0} {
-    break
-  }
+set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+set gap [expr {5 * $site}]
+set pairs [rail_pairs $clock_buffers]
+puts "clock buffer pairs across a rail: [llength $pairs]"
+for {set round 0} {$round < 3 && [llength $pairs] > 0} {incr round} {
+  set rows [rail_rows $clock_buffers]
   foreach pair $pairs {
     set inst [$block findInst [lindex $pair 1]]
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + [[$inst getBBox] getDX] + round(2.4 * [$block getDbUnitsPerMicron])}] $y
+    set width [[$inst getBBox] getDX]
+    for {set step 1} {$step <= 40} {incr step} {
+      set shift [expr {($step + 1) / 2 * ($width + $gap) * ($step % 2 ? 1 : -1)}]
+      if {[rail_clear $rows $y [expr {$x + $shift}] [expr {$x + $shift + $width}] $gap [$inst getName]]} {
+        $inst setLocation [expr {$x + $shift}] $y
+        break
+      }
+    }
   }
   detailed_placement
+  set pairs [rail_pairs $clock_buffers]
+  puts "clock buffer pairs across a rail after round [expr {$round + 1}]: [llength $pairs]"
 }
+
+# Swap each buffer still in a pair with a logic cell of its width
+# Where the rows are full the legalizer puts a moved buffer back beside its neighbour. A logic cell of the same
+# width within 50 um whose place is clear of clock buffers above and below trades places with it, and the
+# legalizer then only clears the buffer's padding.
+set buffer_names [dict create]
+foreach name $clock_buffers {
+  dict set buffer_names $name 1
+}
+set reach [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
+set by_width [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$inst isFixed] || [$inst isDoNotTouch] || [dict exists $buffer_names [$inst getName]]} continue
+  if {[string match sg13g2_fill* [$master getName]]} continue
+  dict lappend by_width [$master getWidth] $inst
+}
+set swapped 0
+foreach pair $pairs {
+  set rows [rail_rows $clock_buffers]
+  set inst [$block findInst [lindex $pair 1]]
+  lassign [$inst getLocation] x y
+  set width [[$inst getBBox] getDX]
+  if {![dict exists $by_width [[$inst getMaster] getWidth]]} continue
+  set best {}
+  foreach other [dict get $by_width [[$inst getMaster] getWidth]] {
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance > $reach || ($best ne {} && $distance >= [lindex $best 0])} continue
+    if {[rail_clear $rows $oy $ox [expr {$ox + $width}] $gap [$inst getName]]} {
+      set best [list $distance $other]
+    }
+  }
+  if {$best eq {}} continue
+  set other [lindex $best 1]
+  lassign [$other getLocation] ox oy
+  set orient [$inst getOrient]
+  $inst setOrient [$other getOrient]
+  $other setOrient $orient
+  $other setLocation $x $y
+  $inst setLocation $ox $oy
+  incr swapped
+}
+detailed_placement
+set pairs [rail_pairs $clock_buffers]
+puts "clock buffers swapped with logic cells: $swapped, pairs across a rail left: [llength $pairs]"
 check_placement -verbose
 
 # Restore the stream ports for the written constraints

@@ -17,7 +17,7 @@ PD_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/base
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/anafi_lar.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.mk flow/pad.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_pads.tcl flow/scan.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/place_finish.tcl
+PLACE_INPUTS = flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_finish.tcl flow/supplies.tcl
 CTS_INPUTS = flow/cts.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/groute.tcl flow/antennas.tcl
 

@@ -27,9 +27,13 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 # Metal5 stays free for the capture bus. The TopMetal1 offset keeps every strap at least
 # 2.6 um clear of a memory's west or east edge: a strap across an edge stacks its row vias
 # down to Metal1 beside the memory grid's Metal5 vias, closer than TV1.b and M5.b allow.
-# The offsets count from the core's snapped west and south edges (455.04 and 400.68 um). TopMetal1 keeps the
-# lattice that the memories' edges were cleared against, with VDD centred at x = 10.32 um modulo 100.
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 -offset 55.28 \
+# The offsets count from the core's snapped west and south edges. TopMetal1 keeps the lattice that the
+# memories' edges were cleared against, with the VDD strap's west edge at x = 10.32 um modulo 100 on the die,
+# wherever the core's west edge lies.
+set block [ord::get_db_block]
+set core_left [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
+set strap_offset [expr {fmod(10.32 - $core_left + 1000.0, 100.0)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 44.0 -pitch 100.0 -offset $strap_offset \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 40.0 -pitch 100.0 -offset 20.0 \
   -extend_to_core_ring

@@ -186,10 +186,13 @@ foreach inst [$block getInsts] {
       lassign $shape a0 b0 a1 b1
       if {$a1 - $a0 < 1000 * $dbu} { lappend own_straps $shape }
     }
+    # A pad beyond the rail's end gets no stub, since its cuts would stand on no rail. The pad ring's own
+    # supply rails join it to its neighbours.
     set stub {}
     foreach offset [concat $offsets $::fallback_offsets] {
       set x0 [expr {[$box xMin] + $offset * $dbu}]
       if {$x0 + $stub_width > [$box xMax] - 4 * $dbu} continue
+      if {$x0 < [lindex $rail 0] || $x0 + $stub_width > [lindex $rail 2]} continue
       set candidate [list $x0 $y0 [expr {$x0 + $stub_width}] $y1]
       if {![touches $candidate [supply_boxes $other $layer] [expr {5 * $dbu}]] &&
           ![leaves_gap $candidate $own_straps [expr {5 * $dbu}]]} {

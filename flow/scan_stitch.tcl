@@ -197,6 +197,21 @@ dict for {inst branch} $branch_of {
 }
 puts "synchronizer pairs: [dict size $second_of]"
 
+# Keep each spare group's two flops together
+# They are stitched as one unit, flop 0 then flop 1, like a synchronizer pair.
+set spare_pairs 0
+dict for {inst branch} $branch_of {
+  if {[regexp {^spare_(.+)_flop_0$} [$inst getName] -> group]} {
+    set partner [$block findInst spare_${group}_flop_1]
+    if {$partner eq "NULL" || ![dict exists $branch_of $partner]} {
+      utl::error FLW 907 "spare group $group has no second scan flop"
+    }
+    dict set second_of $inst $partner
+    incr spare_pairs
+  }
+}
+puts "spare flop pairs: $spare_pairs"
+
 # Build units of one flop or one pair
 proc scan_units {flops second_of} {
   set seconds [dict values $second_of]
@@ -288,6 +303,38 @@ foreach segment $best_segments {
   lset chains $best_pad $segment
   set free_pads [lsearch -all -inline -not -exact $free_pads $best_pad]
 }
+
+# Keep spare flops off the chain ends
+# A fix that takes a spare flop must not find the scan output mux on its Q. A spare pair at a tail moves back in
+# front of the nearest unit of its own clock branch.
+proc scan_spare {inst} {
+  return [string match spare_*_flop_* [$inst getName]]
+}
+set moved_spares 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  while {[scan_spare [lindex $chain end]]} {
+    set pair [lrange $chain end-1 end]
+    set chain [lrange $chain 0 end-2]
+    set branch [dict get $branch_of [lindex $pair 0]]
+    set place -1
+    for {set i [expr {[llength $chain] - 1}]} {$i > 0} {incr i -1} {
+      set before [lindex $chain [expr {$i - 1}]]
+      if {[dict get $branch_of $before] eq $branch && [dict get $branch_of [lindex $chain $i]] eq $branch &&
+          ![dict exists $second_of $before] && ![scan_spare [lindex $chain $i]]} {
+        set place $i
+        break
+      }
+    }
+    if {$place < 0} {
+      utl::error FLW 908 "no place in chain $k for spare flops [[lindex $pair 0] getName]"
+    }
+    set chain [linsert $chain $place {*}$pair]
+    incr moved_spares
+  }
+  lset chains $k $chain
+}
+puts "spare pairs moved off a chain end: $moved_spares"
 
 # Check the balance
 set lengths [lmap chain $chains {llength $chain}]

@@ -158,6 +158,8 @@ foreach inst [$block getInsts] {
 # signoff-4). Placement only predicts the routed figure, so a placed design is held to 51% within 1 point.
 set fill_cells [setting FILL_CELLS]
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 set fill_count 0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -166,7 +168,12 @@ foreach inst $cells {
     continue
   }
   set box [$inst getBBox]
-  set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+  set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
 }
 set memory_area 0.0
 foreach inst $memories {
@@ -181,6 +188,12 @@ check utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.2f%% (cells %.3f mm2 without %d fill, memories %.3f mm2, core %.3f mm2, %s bar %.1f to %.1f%%)" \
     $utilization [expr {$cell_area / 1e6}] $fill_count [expr {$memory_area / 1e6}] [expr {$core_area / 1e6}] \
     $stage $low $high]
+
+# Report the spares' share
+# The bar holds with the spares in. The figure without them is for comparison with release 1.2.
+set bare_utilization [expr {100.0 * ($cell_area - $spare_area + $memory_area) / $core_area}]
+puts [format "utilization without the spares: %.2f%% (%d spare cells, %.4f mm2)" \
+  $bare_utilization $spare_count [expr {$spare_area / 1e6}]]
 
 # Pad sides and order
 set pinout {
