@@ -1,24 +1,24 @@
 # ANAFI-LAR build
 
-RELEASE_CONFIG = signoff/anafi_lar.toml
-SIGNOFF_CONFIG = signoff/anafi_lar_clipped.toml
-SIGNOFF_NAME = anafi_lar-clipped
+SIGNOFF_CONFIG = signoff/anafi_lar.toml
+SIGNOFF_NAME = anafi_lar
 PLACED_DB = build/pd/results/ihp-sg13g2/anafi_lar/base/3_place.odb
 
-.PHONY: ci bench early signoff signoff-1.1 scan-sim scan-sim-fails views eco layout clock-report clock-report-fails \
+.PHONY: ci bench early signoff scan-sim scan-sim-fails views eco layout clock-report clock-report-fails \
         four-state-sim four-state-sim-fails scan-sim-final
 
 include flow/flow.mk
-include eco/eco.mk
+include scripts/io_current.mk
+include scripts/views.mk
 
-# Check the sources and the bench of release 1.2, on the patched copy
+# Check the sources and the bench
 # The goals wait for the whole run, since the die-area goal needs the layout.
-bench: eco-src
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Judge constraints on the placed design
 early: $(PLACED_DB)
-	signoff run $(RELEASE_CONFIG) --early $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
 $(PLACED_DB):
 	$(MAKE) place
@@ -45,7 +45,7 @@ eco: final
 	  rm -f $(PD_WORK)/stamps/$(ECO_VARIANT) $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  (echo "set anafi_mode func"; cat constraints/anafi_lar.sdc) > $(ECO_RESULTS)/6_0_routed.sdc && \
-	  { signoff run $(RELEASE_CONFIG) --only parasitics,slack -D results=$(PD_RESULTS) --out $(ECO_PARASITICS) || true; } && \
+	  { signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -D results=$(PD_RESULTS) --out $(ECO_PARASITICS) || true; } && \
 	  test -f $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef && test -f $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef && \
 	  $(PD_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
@@ -69,26 +69,21 @@ layout: eco
 	fi
 
 # Build everything and run the whole sign-off and the project's own checks
-# Release 1.2 is release 1.1's layout, rebuilt and checked against its checksums, with the clipped-gate ECO on it.
-# The project's own checks run on the ECO layout even when the sign-off command fails, and the target fails if
-# either did. signoff-1.1 judges release 1.1 alone.
+# The project's own checks run even when the sign-off command fails, and the target fails if either did.
 OWN_CHECKS = check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
-  check-floorplan-fails-tm2 scan-sim-final scan-sim-final-fails four-state-sim four-state-sim-fails clock-report \
-  clock-report-fails clock-report-fails-scan clock-report-fails-parasitics reset-band reset-band-fails pinout \
-  pinout-fails fill-coupling fill-coupling-fails
-CLIPPED_CHECK_ARGS = ECO_VARIANT=$(CLIPPED_VARIANT) CLOCK_PARASITICS=build/signoff/$(SIGNOFF_NAME)/parasitics \
-  SIGNOFF_REPORT=build/signoff/$(SIGNOFF_NAME)/report.json
-signoff: clipped-layout release-check
+  check-floorplan-fails-tm2 spare-check spare-check-fails scan-sim-final scan-sim-final-fails four-state-sim \
+  four-state-sim-fails clock-report clock-report-fails clock-report-fails-scan clock-report-fails-parasitics \
+  reset-band reset-band-fails pinout pinout-fails fill-coupling fill-coupling-fails io-current io-current-fails
+signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(CLIPPED_CHECK_ARGS) $(OWN_CHECKS) || status=1; \
-	exit $$status
-
-signoff-1.1: layout
-	@status=0; \
-	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Time a hop to a spare group at the spare distance
+.PHONY: spare-hop
+spare-hop:
+	HOP_WORK=build/spare_hop HOP_DISTANCE=250 openroad -exit -no_init scripts/spare_hop.tcl
 
 # Shift through every chain of the final netlist and leave scan mode
 scan-sim-final:
@@ -187,19 +182,6 @@ scan-sim-fails: $(PLACED_DB)
 scan-sim-final-fails:
 	! python3 scripts/scan_shift_sim.py $(ECO_RESULTS)/6_final.odb --work build/scan_sim_final_broken --break-chain 0
 
-# Write the hand-off views of release 1.2, one corner a session, each with the sign-off command's parasitics of
-# that corner
-FINAL_DB = $(CLIPPED_RESULTS)/6_final.odb
-VIEW_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
-views: clipped-layout
-	mkdir -p build/views
-	rm -f build/views/anafi_lar.spef
-	for pair in slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	  VIEW_CORNER=$${pair%%:*} VIEW_DIR=build/views VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(VIEW_PARASITICS)/$${pair#*:}.spef \
-	    openroad -exit -no_init -threads 4 scripts/write_views.tcl || exit 1; \
-	done
-	cp $(CLIPPED_RESULTS)/6_final.gds build/views/anafi_lar.gds
-
 # Write the pinout from the final database and hold it to the specification
 .PHONY: pinout pinout-check pinout-fails
 PINOUT_CSV = doc/pinout.csv
@@ -237,21 +219,3 @@ fill-coupling-fails:
 	  > $(FILL_WORK)/fails.log; \
 	  status=$$?; cat $(FILL_WORK)/fails.log; \
 	  test $$status -eq 1 && grep -q "^FAIL fill coupling: setup func slow: sign-off +0.0010 ns" $(FILL_WORK)/fails.log
-
-# Read the hand-off views back
-# Each corner's netlist and SPEF are timed in functional mode and must give the slack of the same session on the
-# final database, with the same SPEF, within VIEWS_TOLERANCE (ns).
-.PHONY: views-check
-VIEWS_DIR ?= build/views
-VIEWS_CHECK = build/views_check
-VIEWS_TOLERANCE ?= 0.001
-views-check:
-	@mkdir -p $(VIEWS_CHECK)
-	VIEW_CHECK=models VIEW_DIR=$(VIEWS_DIR) openroad -exit -no_init scripts/read_views.tcl
-	for corner in slow fast; do \
-	  rm -f $(VIEWS_CHECK)/$$corner.slack; \
-	  VIEW_CHECK=timing VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_DB=$(FINAL_DB) \
-	    VIEW_RESULT=$(VIEWS_CHECK)/$$corner.slack openroad -exit -no_init -threads 4 scripts/read_views.tcl || exit 1; \
-	  VIEW_CHECK=timing VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_REFERENCE=$(VIEWS_CHECK)/$$corner.slack \
-	    VIEW_TOLERANCE=$(VIEWS_TOLERANCE) sta -no_splash -threads 4 -exit scripts/read_views.tcl || exit 1; \
-	done

@@ -2,27 +2,30 @@
 
 set views $::env(VIEW_DIR)
 set check $::env(VIEW_CHECK)
+set label $check
+set modes {func link bist scan}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set libraries [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
   typical {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+set conditions [dict create slow {1.08 125} typical {1.20 25} fast {1.32 -40}]
 set failures 0
 
 # Record a failed check
 proc fail {reason} {
-  puts "FAIL $::check: $reason"
+  puts "FAIL $::label: $reason"
   incr ::failures
 }
 
 # Leave with the verdict
 proc finish {} {
   if {$::failures} {
-    puts "read_views: $::check, $::failures failed checks"
+    puts "read_views: $::label, $::failures failed checks"
     exit 1
   }
-  puts "read_views: $::check, PASS"
+  puts "read_views: $::label, PASS"
   exit 0
 }
 
@@ -76,50 +79,100 @@ proc check_models {} {
     [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}] \
     $signal_pins $supply_pins]
 
-  foreach corner {slow typical fast} {
-    set path [view anafi_lar_$corner.lib]
-    read_or_stop read_liberty $path
-    set library [sta::find_liberty anafi_lar_$corner]
-    if {$library eq "NULL"} {
-      fail "$path holds no library anafi_lar_$corner"
-      continue
-    }
-    set cell [$library find_liberty_cell anafi_lar]
-    if {$cell eq "NULL"} {
-      fail "$path holds no cell anafi_lar"
-      continue
-    }
-
-    # Count the pins bit by bit
-    # The model lists the supply pins as plain inputs, so they are counted with the LEF's supply pins.
-    set bits 0
-    foreach pin [get_lib_pins -quiet anafi_lar_$corner/anafi_lar/*] {
-      if {![$pin is_bus]} {
-        incr bits
-      }
-    }
-
-    # Count the arcs by role
-    set roles [dict create]
-    foreach arc_set [$cell timing_arc_sets] {
-      dict incr roles [$arc_set role]
-    }
-    set summary [lmap {role count} $roles {format "%d %s" $count $role}]
-    puts "Liberty $corner: cell anafi_lar, $bits pins, [llength [$cell timing_arc_sets]] arcs ([join $summary {, }])"
-    if {$bits != $signal_pins + $supply_pins} {
-      fail "$corner model has $bits pins, the LEF [expr {$signal_pins + $supply_pins}]"
-    }
-    foreach role {setup hold {Reg Clk to Q}} {
-      if {![dict exists $roles $role]} {
-        fail "$corner model has no $role arc"
-      }
+  # Read every model into one session
+  # The reader compares each model with the first one read and warns (STA-1111) for every arc that the modes do
+  # not share, such as scan_en's in scan. These warnings are expected.
+  foreach mode $::modes {
+    foreach corner {slow typical fast} {
+      check_model $mode $corner [expr {$signal_pins + $supply_pins}]
     }
   }
 }
 
-# Time functional mode on the netlist or the database
+# Read one mode's model at one corner
+proc check_model {mode corner lef_pins} {
+  set name anafi_lar_${mode}_$corner
+  set path [view $name.lib]
+  read_or_stop read_liberty $path
+  set library [sta::find_liberty $name]
+  if {$library eq "NULL"} {
+    fail "$path holds no library $name"
+    return
+  }
+  set cell [$library find_liberty_cell anafi_lar]
+  if {$cell eq "NULL"} {
+    fail "$path holds no cell anafi_lar"
+    return
+  }
+
+  # Check the corner that the model was written at
+  # A renamed copy of another corner's model keeps that corner's nominal voltage and temperature.
+  set content [text $path]
+  if {![regexp {nom_voltage\s*:\s*([-0-9.]+)} $content -> voltage] ||
+      ![regexp {nom_temperature\s*:\s*([-0-9.]+)} $content -> temperature]} {
+    fail "$path gives no nominal voltage and temperature"
+    return
+  }
+  lassign [dict get $::conditions $corner] expected_voltage expected_temperature
+  if {abs($voltage - $expected_voltage) > 0.001 || abs($temperature - $expected_temperature) > 0.1} {
+    fail [format "%s %s model is characterized at %g V and %g C, not %g V and %g C" $mode $corner \
+      $voltage $temperature $expected_voltage $expected_temperature]
+  }
+
+  # Count the pins bit by bit
+  # The model lists the supply pins as plain inputs, so they are counted with the LEF's supply pins.
+  set bits 0
+  foreach pin [get_lib_pins -quiet $name/anafi_lar/*] {
+    if {![$pin is_bus]} {
+      incr bits
+    }
+  }
+
+  # Count the arcs by role
+  set roles [dict create]
+  foreach arc_set [$cell timing_arc_sets] {
+    dict incr roles [$arc_set role]
+  }
+  set summary [lmap {role count} $roles {format "%d %s" $count $role}]
+  puts "Liberty $mode $corner: cell anafi_lar, $bits pins, [llength [$cell timing_arc_sets]] arcs\
+    ([join $summary {, }]), $voltage V, $temperature C"
+  if {$bits != $lef_pins} {
+    fail "$mode $corner model has $bits pins, the LEF $lef_pins"
+  }
+  foreach role {setup hold {Reg Clk to Q}} {
+    if {![dict exists $roles $role]} {
+      fail "$mode $corner model has no $role arc"
+    }
+  }
+
+  # Check that scan_en is timed in scan alone
+  # The other modes hold it at 0, so a model with arcs on it, or a scan model without, is of another mode.
+  set scan_arcs 0
+  foreach arc_set [$cell timing_arc_sets] {
+    set to [$arc_set to]
+    if {$to ne "NULL" && [$to name] eq "scan_en"} {
+      incr scan_arcs
+    }
+  }
+  if {($mode eq "scan") != ($scan_arcs > 0)} {
+    fail "$mode $corner model has $scan_arcs arcs on scan_en"
+  }
+}
+
+# Time one mode on the netlist or the database
 proc check_timing {} {
+  set source $::env(VIEW_SOURCE)
+  set mode $::env(VIEW_MODE)
   set corner $::env(VIEW_CORNER)
+  set ::label "timing $mode $corner"
+  if {$source ni {database netlist}} {
+    fail "no source $source"
+    finish
+  }
+  if {$mode ni $::modes} {
+    fail "no mode $mode"
+    finish
+  }
   if {![dict exists $::libraries $corner]} {
     fail "no corner $corner"
     finish
@@ -131,34 +184,37 @@ proc check_timing {} {
     read_liberty $::memories/${memory}_$suffix.lib
   }
 
-  # Read the design
-  if {[info exists ::env(VIEW_DB)]} {
-    set source database
+  # Read the design and pick the parasitics
+  # The database session takes the sign-off command's file and reads no view, so that it stays the reference.
+  if {$source eq "database"} {
     read_or_stop read_db $::env(VIEW_DB)
+    set spef $::env(VIEW_SPEF)
   } else {
-    set source netlist
     read_or_stop read_verilog [view anafi_lar.v]
     if {[catch {link_design anafi_lar} message]} {
       fail "anafi_lar.v does not link: $message"
       finish
     }
+    set spef [view anafi_lar_$corner.spef]
+
+    # The mode file sources constraints/anafi_lar.sdc, so the view must be that file unchanged.
+    set constraints [view anafi_lar.sdc]
+    if {[text $constraints] ne [text constraints/anafi_lar.sdc]} {
+      fail "$constraints differs from constraints/anafi_lar.sdc"
+    }
   }
-  puts "$source, corner $corner"
+  puts "$source, mode $mode, corner $corner, [file tail $spef]"
 
   # Read the constraints
-  # The mode file sources constraints/anafi_lar.sdc, so the view must be that file unchanged.
-  set constraints [view anafi_lar.sdc]
-  if {[text $constraints] ne [text constraints/anafi_lar.sdc]} {
-    fail "$constraints differs from constraints/anafi_lar.sdc"
-  }
-  if {[catch {read_sdc constraints/anafi_lar_func.sdc} message]} {
-    fail "constraints/anafi_lar_func.sdc: $message"
+  set constraints constraints/anafi_lar_$mode.sdc
+  if {[catch {read_sdc $constraints} message]} {
+    fail "$constraints: $message"
     finish
   }
   set_propagated_clock [all_clocks]
 
   # Read the parasitics
-  read_or_stop read_spef [view anafi_lar_$corner.spef]
+  read_or_stop read_spef $spef
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [split [sta::redirect_string_end] "\n"]
@@ -195,7 +251,11 @@ proc check_timing {} {
   }
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  puts [format "slack %s %s: setup %.3f hold %.3f" $source $corner $setup $hold]
+  if {$setup > 1e6 || $hold > 1e6} {
+    fail "no constrained setup or hold path"
+    finish
+  }
+  puts [format "slack %s %s %s: setup %.4f hold %.4f" $source $mode $corner $setup $hold]
 
   # Write the figures for a later session
   if {[info exists ::env(VIEW_RESULT)]} {
@@ -215,7 +275,7 @@ proc check_timing {} {
     foreach {check slack} [list setup $setup hold $hold] {
       set expected [dict get $reference $check]
       set difference [expr {$slack - $expected}]
-      puts [format "%s slack %.3f, reference %.3f, difference %+.4f ns" $check $slack $expected $difference]
+      puts [format "%s slack %.4f, reference %.4f, difference %+.4f ns" $check $slack $expected $difference]
       if {abs($difference) > $tolerance} {
         fail [format "%s slack differs from the reference by %+.4f ns (at most %s)" $check $difference $tolerance]
       }

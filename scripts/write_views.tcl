@@ -1,16 +1,26 @@
 # Hand-off views
 
 # Read the final layout and one corner's libraries
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_db $::env(VIEW_DB)
+set constraints constraints/anafi_lar_$mode.sdc
+if {![file exists $constraints]} {
+    puts "write_views: no mode $mode ($constraints)"
+    exit 1
+}
 switch $corner {
     slow {
         set stdcell_lib sg13g2_stdcell_slow_1p08V_125C
         set io_lib sg13g2_io_slow_1p08V_3p0V_125C
         set sram_corner slow_1p08V_125C
+    }
+    typical {
+        set stdcell_lib sg13g2_stdcell_typ_1p20V_25C
+        set io_lib sg13g2_io_typ_1p2V_3p3V_25C
+        set sram_corner typ_1p20V_25C
     }
     fast {
         set stdcell_lib sg13g2_stdcell_fast_1p32V_m40C
@@ -18,11 +28,11 @@ switch $corner {
         set sram_corner fast_1p32V_m55C
     }
     default {
-        set stdcell_lib sg13g2_stdcell_typ_1p20V_25C
-        set io_lib sg13g2_io_typ_1p2V_3p3V_25C
-        set sram_corner typ_1p20V_25C
+        puts "write_views: no corner $corner"
+        exit 1
     }
 }
+read_db $::env(VIEW_DB)
 read_liberty $platform/lib/$stdcell_lib.lib
 read_liberty $platform/lib/$io_lib.lib
 foreach macro {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
@@ -47,9 +57,8 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
     puts "write_views: $spef is not of this layout: $annotation"
     exit 1
 }
-file copy -force $spef $views/anafi_lar_$corner.spef
 
-# Source the functional constraints without a drive on the clock ports
+# Source the mode's constraints without a drive on the clock ports
 # write_timing_model keeps the input drives, so the board driver's delay would be added to the clock latency
 # behind every arc. The parent design times its own driver into the clock pin.
 rename set_driving_cell set_driving_cell_sdc
@@ -66,19 +75,26 @@ proc set_driving_cell {args} {
     }]
     set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
 }
-set anafi_mode func
-source constraints/anafi_lar.sdc
+source $constraints
 rename set_driving_cell {}
 rename set_driving_cell_sdc set_driving_cell
 
 # Write the timing view
 set_propagated_clock [all_clocks]
-write_timing_model -library_name anafi_lar_$corner $views/anafi_lar_$corner.lib
+set library anafi_lar_${mode}_$corner
+write_timing_model -library_name $library $views/$library.lib
+puts "write_views: $views/$library.lib"
 
-# Write the corner-free views once
-if {$corner eq "typical"} {
-    write_verilog $views/anafi_lar.v
-    write_abstract_lef $views/anafi_lar.lef
-    file copy -force constraints/anafi_lar.sdc $views/anafi_lar.sdc
+# Write the mode-free views once
+# The functional session of each corner copies its SPEF, and the typical one writes the netlist, LEF and SDC.
+if {$mode eq "func"} {
+    file copy -force $spef $views/anafi_lar_$corner.spef
+    puts "write_views: $views/anafi_lar_$corner.spef"
+    if {$corner eq "typical"} {
+        write_verilog $views/anafi_lar.v
+        write_abstract_lef $views/anafi_lar.lef
+        file copy -force constraints/anafi_lar.sdc $views/anafi_lar.sdc
+        puts "write_views: $views/anafi_lar.v, anafi_lar.lef and anafi_lar.sdc"
+    }
 }
-puts "write_views: $corner views in $views"
+puts "write_views: $mode $corner done"
