@@ -10,6 +10,7 @@ PLACED_DB = build/pd/results/ihp-sg13g2/anafi_lar/base/3_place.odb
 include flow/flow.mk
 include scripts/io_current.mk
 include scripts/views.mk
+include tb/bench.mk
 
 # Check the sources and the bench
 # The goals wait for the whole run, since the die-area goal needs the layout.
@@ -24,7 +25,7 @@ $(PLACED_DB):
 	$(MAKE) place
 
 # Run what every landing must pass
-ci: bench place early check-floorplan check-floorplan-fails check-floorplan-fails-utilization \
+ci: bench bench-filters4 place early check-floorplan check-floorplan-fails check-floorplan-fails-utilization \
     check-floorplan-fails-tm2 pinout-check pinout-fails
 
 # Repair hold, slew and capacitance on the routed database
@@ -73,12 +74,21 @@ layout: eco
 OWN_CHECKS = check-floorplan check-floorplan-final check-floorplan-fails check-floorplan-fails-utilization \
   check-floorplan-fails-tm2 spare-check spare-check-fails scan-sim-final scan-sim-final-fails four-state-sim \
   four-state-sim-fails clock-report clock-report-fails clock-report-fails-scan clock-report-fails-parasitics \
-  reset-band reset-band-fails pinout pinout-fails fill-coupling fill-coupling-fails io-current io-current-fails
+  reset-band reset-band-fails pinout pinout-fails fill-coupling fill-coupling-fails io-current io-current-fails \
+  bench-filters4-fails
 signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Draw the layout with the spare groups marked, for runs/
+.PHONY: spare-picture
+spare-picture:
+	@mkdir -p build/pictures
+	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_FILE=build/pictures/spares.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/spare_picture.tcl < /dev/null
+	python3 scripts/shrink_picture.py build/pictures/spares.png runs/pictures/spares.png 2
 
 # Time a hop to a spare group at the spare distance
 .PHONY: spare-hop

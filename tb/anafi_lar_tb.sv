@@ -160,6 +160,7 @@ module anafi_lar_tb;
   } echo_t;
   echo_t echoes[$];
   int echo_shape[ECHO_LENGTH] = '{1, 3, 6, 8, 6, 3, 1};
+  longint full_scale_samples[$];
   logic [31:0] virus_words[VIRUS_WORDS];
   int virus_next = 0;
 
@@ -195,9 +196,11 @@ module anafi_lar_tb;
         end
         if (value < 0) value = 0;
         if (value > 255) value = 255;
+        foreach (full_scale_samples[i]) if (full_scale_samples[i] == sample) value = 255;
         word[8 * s +: 8] = value[7:0];
       end
       while (echoes.size() > 0 && echoes[0].first_sample + ECHO_LENGTH < 4 * edge_index) void'(echoes.pop_front());
+      while (full_scale_samples.size() > 0 && full_scale_samples[0] < 4 * edge_index) void'(full_scale_samples.pop_front());
     end
     while (marker_edges.size() > 0 && marker_edges[0] + MARKER_WIDTH <= edge_index) void'(marker_edges.pop_front());
     marker = (marker_edges.size() > 0 && marker_edges[0] <= edge_index);
@@ -249,6 +252,30 @@ module anafi_lar_tb;
     if (stream_faults <= 10) bench_error(message);
   endtask
 
+  // Hold beat 4 to the filters that the design has
+  // The model compares the same bits, but this check holds whatever the candidate histories expect.
+  int unsigned flag_records = 0;
+  int unsigned flag_detections = 0;
+  int unsigned best_counts[8] = '{default: 0};
+
+  task automatic check_record_flags(input logic [15:0] shot, input logic [15:0] flags);
+    logic [5:0] detected;
+    int best;
+    detected = flags[5:0];
+    best = int'(flags[10:8]);
+    flag_records++;
+    if (detected != 0) begin
+      flag_detections++;
+      best_counts[best]++;
+    end
+    if ((detected >> N_FILTERS) != 0)
+      stream_fault($sformatf("record of shot %0d flags %b with %0d filters", shot, detected, N_FILTERS));
+    if (detected == 0 && best != 0)
+      stream_fault($sformatf("record of shot %0d names best filter %0d with no detection", shot, best));
+    if (detected != 0 && (best >= N_FILTERS || !detected[best]))
+      stream_fault($sformatf("record of shot %0d names best filter %0d, flags %b", shot, best, detected));
+  endtask
+
   // Sample the stream mid-cycle, one beat per edge
   task automatic observe_stream();
     if (rst_n !== 1'b1) begin
@@ -271,6 +298,7 @@ module anafi_lar_tb;
       record_beats.push_back(out_data);
       last_valid_edge = edge_count;
       if (out_last === 1'b1) begin
+        if (record_beats.size() > 4) check_record_flags(record_beats[1], record_beats[4]);
         record_offsets.push_back(records.size());
         foreach (record_beats[b]) records.push_back(record_beats[b]);
         record_lengths.push_back(record_beats.size());
@@ -602,11 +630,13 @@ module anafi_lar_tb;
     index = 0;
     foreach (rows[r]) begin
       logic [31:0] seen[N_FILTERS];
-      for (int f = 0; f < N_FILTERS; f++) seen[f] = replies[index++][31:0];
-      $display("%s: history row %0d, noise/threshold %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d", label, rows[r],
-               seen[0][31:16], $signed(seen[0][15:0]), seen[1][31:16], $signed(seen[1][15:0]), seen[2][31:16],
-               $signed(seen[2][15:0]), seen[3][31:16], $signed(seen[3][15:0]), seen[4][31:16], $signed(seen[4][15:0]),
-               seen[5][31:16], $signed(seen[5][15:0]));
+      string pairs;
+      pairs = "";
+      for (int f = 0; f < N_FILTERS; f++) begin
+        seen[f] = replies[index++][31:0];
+        pairs = {pairs, $sformatf(" %0d/%0d", seen[f][31:16], $signed(seen[f][15:0]))};
+      end
+      $display("%s: history row %0d, noise/threshold%s", label, rows[r], pairs);
       compare_history_row(rows[r] % HISTORY_ROWS, seen);
     end
     foreach (addresses[a])
@@ -631,17 +661,24 @@ module anafi_lar_tb;
   endtask
 
   task automatic wait_shot(input longint start_edge, input string label);
+    string thresholds;
     wait_model(start_edge);
+    thresholds = "";
+    for (int f = 0; f < N_FILTERS; f++) thresholds = {thresholds, $sformatf(" %0d", primary().threshold_used[f])};
     if (!primary().shot_active || primary().shot_start != start_edge)
       bench_error($sformatf("%s: marker at edge %0d started no shot in the model", label, start_edge));
     else
-      $display("%s: shot %0d at edge %0d, gate %0d words from %0d, %s, thresholds %0d %0d %0d %0d %0d %0d%s", label,
+      $display("%s: shot %0d at edge %0d, gate %0d words from %0d, %s, thresholds%s%s", label,
                primary().shot_count - 1, start_edge, primary().gate_width, primary().gate_start,
-               primary().gate_from_tracker ? "tracked" : "from the window table", primary().threshold_used[0],
-               primary().threshold_used[1], primary().threshold_used[2], primary().threshold_used[3],
-               primary().threshold_used[4], primary().threshold_used[5],
+               primary().gate_from_tracker ? "tracked" : "from the window table", thresholds,
                (candidates.size() > 1) ? $sformatf(" (first of %0d candidates)", candidates.size()) : "");
   endtask
+
+  // Pick a filter's threshold from a list over the widths 2, 4, 8, 16, 32 and 64
+  // With six filters this is the list in order, and with fewer each filter keeps the value of its width.
+  function automatic int threshold_by_width(input int thresholds[RECORD_FILTERS], input int f);
+    return thresholds[$clog2(filter_width(f)) - 1];
+  endfunction
 
   // Wait for the stream to start a record
   task automatic wait_record_start(input int limit, output longint first_edge);
@@ -706,13 +743,22 @@ module anafi_lar_tb;
     if (record_beats.size() > 0) bench_error($sformatf("a record of %0d beats never ended", record_beats.size()));
     $display("%s: %0d records seen, %0d matched, %0d history rows matched, %0d candidate histories left", label,
              records_seen, primary().matched_records, primary().matched_rows, candidates.size());
+    $display("%s: %0d matched records had no detection, beat 4 compared in all 16 bits", label,
+             primary().matched_undetected);
+    begin
+      string bests;
+      bests = "";
+      for (int f = 0; f < N_FILTERS; f++) bests = {bests, $sformatf(" %0d", best_counts[f])};
+      $display("%s: beat 4 of %0d records held to %0d filters, %0d with a detection, best filter counts%s", label,
+               flag_records, N_FILTERS, flag_detections, bests);
+    end
   endtask
 
   function automatic int range_samples_of(anafi_model model);
     return (model.range + model.rate) / 256;
   endfunction
 
-  `include "tb/control_tests.svh"
+  `include "control_tests.svh"
 
   // Sustained workload
   task automatic run_workload();
@@ -722,7 +768,7 @@ module anafi_lar_tb;
     localparam int ENTRY_START = 8580;
     localparam int STEADY_FIRST = 1;
     localparam int STEADY_LAST = 11;
-    int thresholds[N_FILTERS] = '{15, 21, 30, 42, 60, 85};
+    int thresholds[RECORD_FILTERS] = '{15, 21, 30, 42, 60, 85};
     logic [63:0] commands[$];
     longint start;
     longint gate_last;
@@ -761,7 +807,8 @@ module anafi_lar_tb;
       // Tighten the thresholds and slow the servo after shot 0, capture nothing on the final shot
       commands.delete();
       if (shot == 0) begin
-        for (int f = 0; f < N_FILTERS; f++) commands.push_back(write_command(0, REGISTER_THRESHOLD + f, thresholds[f]));
+        for (int f = 0; f < N_FILTERS; f++)
+          commands.push_back(write_command(0, REGISTER_THRESHOLD + f, threshold_by_width(thresholds, f)));
         commands.push_back(write_command(0, REGISTER_SERVO, 32'h0002_0004));
       end
       if (shot == CAPTURED_SHOTS - 1) commands.push_back(write_command(0, REGISTER_CONTROL, 32'h0000_000D));
@@ -840,7 +887,7 @@ module anafi_lar_tb;
     $display("FIGURE pv_window_end_ns %0.1f", edge_time(gate_last) + period_ns);
 
     wait_model(gate_last + 1);
-    if (primary().detected_flags() != 6'h3F)
+    if (primary().detected_flags() != 6'((1 << N_FILTERS) - 1))
       bench_error($sformatf("power_virus: detected flags %b, every filter should be over threshold", primary().detected_flags()));
     wait_model(gate_last + 140);
     wait_quiet(12000);
@@ -853,7 +900,7 @@ module anafi_lar_tb;
   // High background with noise
   task automatic run_sunlit();
     localparam int SHOTS = 6;
-    int thresholds[N_FILTERS] = '{24, 32, 45, 64, 90, 128};
+    int thresholds[RECORD_FILTERS] = '{24, 32, 45, 64, 90, 128};
     logic [63:0] commands[$];
     longint start;
     longint gate_last;
@@ -871,7 +918,8 @@ module anafi_lar_tb;
     // Narrow tracked gates, the widest background window, a slow servo and thresholds near the noise
     commands = {write_command(0, REGISTER_GATE, 32'h0008_0020), write_command(0, REGISTER_BACKGROUND, 32'h0000_000A),
                 write_command(0, REGISTER_SERVO, 32'h0004_0008)};
-    for (int f = 0; f < N_FILTERS; f++) commands.push_back(write_command(0, REGISTER_THRESHOLD + f, thresholds[f]));
+    for (int f = 0; f < N_FILTERS; f++)
+      commands.push_back(write_command(0, REGISTER_THRESHOLD + f, threshold_by_width(thresholds, f)));
     ring_commands(commands);
 
     start = edge_count + 8;
@@ -919,7 +967,7 @@ module anafi_lar_tb;
   // Tracker, fallback and window rewrites
   task automatic run_tracker();
     localparam int RACES = 8;
-    int thresholds[N_FILTERS] = '{20, 28, 40, 55, 80, 110};
+    int thresholds[RECORD_FILTERS] = '{20, 28, 40, 55, 80, 110};
     int race_offsets[RACES] = '{-20, 10, 13, 16, 19, 22, 25, 35};
     longint commit_delay;
     logic [63:0] commands[$];
@@ -952,7 +1000,8 @@ module anafi_lar_tb;
     // Short tracked gates, quick gains, fallback after three misses, thresholds held far above the noise
     commands = {write_command(0, REGISTER_GATE, 32'h0006_0010), write_command(0, REGISTER_TRACKER, 32'h0003_40C0),
                 write_command(0, REGISTER_SERVO, 32'h0000_0004)};
-    for (int f = 0; f < N_FILTERS; f++) commands.push_back(write_command(0, REGISTER_THRESHOLD + f, thresholds[f]));
+    for (int f = 0; f < N_FILTERS; f++)
+      commands.push_back(write_command(0, REGISTER_THRESHOLD + f, threshold_by_width(thresholds, f)));
     ring_commands(commands);
 
     // Acquire, track, coast through misses, fall back, re-acquire at the minimum gate, fall back again
@@ -1046,7 +1095,8 @@ module anafi_lar_tb;
     // One-word tracked gates with no lead, the longest miss limit, no capture
     commands = {write_command(0, REGISTER_GATE, 32'h0000_0001), write_command(0, REGISTER_TRACKER, 32'h00FF_40C0),
                 write_command(0, REGISTER_SERVO, 32'h0000_0004), write_command(0, REGISTER_CONTROL, 32'h0000_0009)};
-    for (int f = 0; f < N_FILTERS; f++) commands.push_back(write_command(0, REGISTER_THRESHOLD + f, thresholds[f]));
+    for (int f = 0; f < N_FILTERS; f++)
+      commands.push_back(write_command(0, REGISTER_THRESHOLD + f, threshold_by_width(thresholds, f)));
     ring_commands(commands);
 
     // Acquire, then miss 255 times to fallback and once more at the saturated count
@@ -1084,6 +1134,8 @@ module anafi_lar_tb;
     longint gate_last;
     longint first_beat;
     longint record_end;
+    int skipped_before;
+    int records_before;
     int offsets[3] = '{70, 20, -10};
 
     begin_run("shot_collisions");
@@ -1092,12 +1144,13 @@ module anafi_lar_tb;
     power_up();
 
     // Long records on even shots, short gates on odd shots
+    // Entries 10 to 13 serve the shots with readout off; entries 14 and 15 serve the final marker check.
     commands.delete();
-    for (int entry = 0; entry <= 11; entry++) begin
+    for (int entry = 0; entry <= 15; entry++) begin
       int gate_start;
       int gate_width;
-      gate_start = (entry % 2 == 0 || entry == 9) ? 88 : (entry == 1 ? 100 : 300);
-      gate_width = (entry == 8) ? 2 * LONG_WIDTH : (entry % 2 == 0) ? LONG_WIDTH : 8;
+      gate_start = (entry % 2 == 0 || entry inside {9, 11, 13}) ? 88 : (entry == 1 ? 100 : 300);
+      gate_width = (entry inside {8, 10}) ? 2 * LONG_WIDTH : (entry % 2 == 0) ? LONG_WIDTH : 8;
       commands.push_back(entry_start_command(entry, gate_start, gate_width));
       commands.push_back(entry_slope_command(entry, entry * 256));
     end
@@ -1178,6 +1231,108 @@ module anafi_lar_tb;
     end
     ring_commands({write_command(0, REGISTER_CONTROL, 32'h0000_0007)});
 
+    // Open a gate with capture on and readout off during a readout
+    // ANAFI-LAR interface, sections Shot record stream and Collisions, and register COUNTERS: the shot is a skipped
+    // capture and counts in COUNTERS [31:16] although its readout is off, and no record is sent for it. The CONTROL
+    // write is taken after the start of shot 10, whose record is long, so only shot 11 runs with readout off.
+    wait_quiet(4000);
+    for (int waited = 0; waited < 4000 && candidates.size() > 1; waited++) @(negedge adc_clk);
+    skipped_before = primary().skipped_captures;
+    records_before = records_seen;
+    start = edge_count + 200;
+    launch_shot(start);
+    add_echo(start, 4 * 100, 90);
+    fork
+      ring_commands({write_command(0, REGISTER_CONTROL, 32'h0000_0003)});
+      wait_record_start(2000, first_beat);
+    join
+    if (frame_end_edges[0] < start)
+      bench_error($sformatf("shot_collisions: CONTROL frame ended at edge %0d, before shot 10 started at edge %0d",
+                            frame_end_edges[0], start));
+    if (first_beat < 0) bench_error("shot_collisions: no record from shot 10");
+    else begin
+      record_end = first_beat + 8 + 16 * LONG_WIDTH - 1;
+      start = record_end - 88 - 100;
+      launch_shot(start);
+      add_echo(start, 4 * 90, 90);
+      wait_shot(start, "shot_collisions");
+      $display("shot_collisions: gate of shot 11 opens with capture on and readout off, %s",
+               "100 cycles before the last beat of shot 10");
+      gate_last = primary().gate_last_edge();
+      wait_model(gate_last + 140);
+      wait_quiet(3000);
+      if (primary().skipped_captures != skipped_before + 1)
+        bench_error($sformatf("shot_collisions: model counts %0d skipped captures after shot 11, expected %0d",
+                              primary().skipped_captures, skipped_before + 1));
+      read_and_compare('{11}, '{REGISTER_COUNTERS, REGISTER_STATUS}, "after shot 11");
+      if (records_seen != records_before + 1)
+        bench_error($sformatf("shot_collisions: %0d records after shot 10 started, expected only the record of shot 10",
+                              records_seen - records_before));
+      for (int index = records_before; index < records_seen; index++)
+        if (records[record_offsets[index] + 1] == 16'd11)
+          bench_error("shot_collisions: a record of shot 11 left the chip with readout off");
+      $display("shot_collisions: shot 11 skipped with readout off, %0d skipped captures in the model, %0d %s",
+               primary().skipped_captures, records_seen - records_before, "record since shot 10");
+    end
+
+    // A captured shot with readout off keeps no later gate from being captured
+    // Shot 12 is captured with readout off. CONTROL turns readout on after its start, and shot 13 opens its gate
+    // where a record of shot 12 would still stream out. The interface requires the capture of shot 13
+    // (section Shot record stream), so the model expects its record, and the skipped count stays.
+    wait_quiet(4000);
+    for (int waited = 0; waited < 4000 && candidates.size() > 1; waited++) @(negedge adc_clk);
+    skipped_before = primary().skipped_captures;
+    records_before = records_seen;
+    start = edge_count + 8;
+    launch_shot(start);
+    add_echo(start, 4 * 100, 90);
+    wait_shot(start, "shot_collisions");
+    gate_last = primary().gate_last_edge();
+    begin
+      logic [63:0] reply;
+      logic [63:0] command;
+      longint second_start;
+
+      // The write has executed once the gap after its frame has passed, before the reply is shifted out,
+      // so the model takes it there (section Command and reply)
+      command = write_command(0, REGISTER_CONTROL, 32'h0000_0007);
+      ring_frame_transfer(command, reply);
+      foreach (candidates[i]) candidates[i].write_register(REGISTER_CONTROL, 32'h0000_0007);
+      second_start = edge_count + 8;
+      if (second_start <= gate_last + PROGRESS_TAIL)
+        bench_error($sformatf("shot_collisions: shot 13 planned at edge %0d, inside shot 12 up to edge %0d",
+                              second_start, gate_last + PROGRESS_TAIL));
+      if (second_start + 88 >= gate_last + LONG_RECORD)
+        bench_error($sformatf("shot_collisions: gate of shot 13 at edge %0d would open after a record of shot 12",
+                              second_start + 88));
+      launch_shot(second_start);
+      add_echo(second_start, 4 * 90, 90);
+      wait_shot(second_start, "shot_collisions");
+      $display("shot_collisions: gate of shot 13 opens %0d cycles after the last gate word of shot 12 (readout off)",
+               second_start + 88 - gate_last);
+      gate_last = primary().gate_last_edge();
+      ring_frame_transfer(64'h0, reply);
+      settle_command(command, reply, -1, 0);
+    end
+    wait_model(gate_last + 140);
+    wait_quiet(4000);
+    read_and_compare('{12, 13}, '{REGISTER_COUNTERS, REGISTER_STATUS}, "after shot 13");
+    if (primary().skipped_captures != skipped_before)
+      bench_error("shot_collisions: model skipped a capture after a shot with readout off");
+    begin
+      bit seen12;
+      bit seen13;
+      seen12 = 0;
+      seen13 = 0;
+      for (int index = records_before; index < records_seen; index++) begin
+        if (records[record_offsets[index] + 1] == 16'd12) seen12 = 1;
+        if (records[record_offsets[index] + 1] == 16'd13) seen13 = 1;
+      end
+      if (seen12) bench_error("shot_collisions: a record of shot 12 left the chip with readout off");
+      if (!seen13) bench_error("shot_collisions: no record of shot 13 after a captured shot with readout off");
+      else $display("shot_collisions: shot 13 captured after shot 12 with readout off, no record of shot 12");
+    end
+
     // A marker 60 cycles after the last gate word, inside the open margin
     wait_quiet(4000);
     start = edge_count + 8;
@@ -1190,6 +1345,244 @@ module anafi_lar_tb;
     wait_quiet(8000);
     read_and_compare('{}, '{REGISTER_COUNTERS, REGISTER_STATUS, REGISTER_RANGE, REGISTER_RATE}, "final");
     end_run("shot_collisions");
+  endtask
+
+  // Clipped gate run
+  task automatic clip_word(input longint edge_index, input logic [3:0] lanes);
+    for (int s = 0; s < 4; s++) if (lanes[s]) full_scale_samples.push_back(4 * edge_index + s);
+    full_scale_samples.sort();
+  endtask
+
+  // Fire a shot with full-scale words at gate words offset from G, and hold the model to the expected flag
+  task automatic clipped_shot(input longint start, input int words[$], input logic [3:0] lanes[$], input bit expected,
+                              input string label, output longint gate_last, input int marker_word = -1);
+    longint gate_first;
+    gate_first = start + primary().next_start;
+    foreach (words[i]) clip_word(gate_first + words[i], lanes[i]);
+    launch_shot(start);
+    if (marker_word >= 0) launch_shot(gate_first + marker_word);
+    wait_shot(start, "saturation");
+    gate_last = primary().gate_last_edge();
+    if (start + primary().gate_start != gate_first)
+      bench_error($sformatf("saturation: %s opens its gate at edge %0d, planned %0d", label,
+                            start + primary().gate_start, gate_first));
+    wait_model(gate_last + 1);
+    $display("saturation: shot %0d, %s, model flag %0d", primary().last_shot_number, label, primary().clipped);
+    if (primary().clipped != expected)
+      bench_error($sformatf("saturation: model flags shot %0d (%s) %0d, expected %0d", primary().last_shot_number,
+                            label, primary().clipped, expected));
+  endtask
+
+  // Read registers once the shot's update has ended and compare them with the model
+  task automatic check_after_shot(input longint gate_last, input int addresses[$], input string label);
+    wait_model(gate_last + 140);
+    read_and_compare('{}, addresses, label);
+    $display("saturation: registers %s compared, model shot %0d flag %0d", label, primary().last_shot_number,
+             primary().clipped);
+  endtask
+
+  // Restart the model after a mode change
+  // The new model starts at the record count of the stream, because records are indexed from the run's start.
+  task automatic restart_model();
+    anafi_model first;
+    word_queue.delete();
+    environment = new();
+    first = new(environment, "model");
+    first.records_checked = records_seen;
+    candidates.delete();
+    candidates.push_back(first);
+    model_on = 1;
+  endtask
+
+  // Confirm that markers start nothing in a test mode
+  task automatic markers_ignored(input string mode_name);
+    for (int marker = 0; marker < 3; marker++) begin
+      launch_shot(edge_count + 8);
+      for (int cycle = 0; cycle < 300; cycle++) begin
+        @(negedge adc_clk);
+        if (st_busy !== 1'b0) begin
+          bench_error($sformatf("saturation: st_busy rose after a marker in %s mode", mode_name));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_saturation();
+    localparam int SHORT_WIDTH = 8;
+    localparam int LONG_WIDTH = 160;
+    localparam int NEAR_START = 200;
+    localparam int FAR_START = 1200;
+    localparam int SKIP_START = 300;
+    localparam int SKIP_WIDTH = 16;
+    logic [63:0] commands[$];
+    longint start;
+    longint gate_last;
+    int records_before;
+    int cycles;
+
+    begin_run("saturation");
+    measure_clocks();
+    stimulus_background = 20;
+    stimulus_noise = 2;
+    power_up();
+
+    // One window entry per shot number
+    for (int entry = 0; entry < 16; entry++) begin
+      int gate_start;
+      int gate_width;
+      gate_start = NEAR_START;
+      gate_width = SHORT_WIDTH;
+      if (entry == 6) gate_start = FAR_START;
+      if (entry == 9 || entry == 11) gate_width = LONG_WIDTH;
+      if (entry == 10 || entry == 12) begin
+        gate_start = SKIP_START;
+        gate_width = SKIP_WIDTH;
+      end
+      commands.push_back(entry_start_command(entry, gate_start, gate_width));
+      commands.push_back(entry_slope_command(entry, 0));
+    end
+    ring_commands(commands);
+    core_reset(40);
+    wait_adc(40);
+
+    // Tracker off so every gate comes from the table, thresholds held where a single full-scale sample detects
+    commands = {write_command(0, REGISTER_CONTROL, 32'h0000_0007), write_command(0, REGISTER_SERVO, 32'h0000_0004)};
+    for (int f = 0; f < N_FILTERS; f++) commands.push_back(write_command(0, REGISTER_THRESHOLD + f, 100));
+    ring_commands(commands);
+
+    // Clean shot, then a clipped middle word in lane 0, then clean again
+    start = edge_count + 8;
+    clipped_shot(start, '{}, '{}, 0, "clean gate", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after clean shot 0");
+    clipped_shot(edge_count + 8, '{3}, '{4'b0001}, 1, "lane 0 of gate word 3", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 1");
+    clipped_shot(edge_count + 8, '{}, '{}, 0, "clean gate after a clipped one", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 2");
+
+    // First and last gate words, each lane once
+    clipped_shot(edge_count + 8, '{0}, '{4'b0010}, 1, "lane 1 of the first gate word", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 3");
+    clipped_shot(edge_count + 8, '{SHORT_WIDTH - 1}, '{4'b0100}, 1, "lane 2 of the last gate word", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 4");
+
+    // A marker inside the gate is ignored and leaves the shot number and the flag alone
+    clipped_shot(edge_count + 8, '{5}, '{4'b1000}, 1, "lane 3 of gate word 5, marker in the gate", gate_last, 2);
+    check_after_shot(gate_last, '{REGISTER_STATUS, REGISTER_COUNTERS}, "after shot 5 and its ignored marker");
+
+    // Full-scale words just outside the gate; STATUS read before the gate shows the new shot with the flag clear
+    start = edge_count + 8;
+    clip_word(start + FAR_START - 1, 4'b1111);
+    clip_word(start + FAR_START + SHORT_WIDTH, 4'b1111);
+    launch_shot(start);
+    wait_shot(start, "saturation");
+    read_and_compare('{}, '{REGISTER_STATUS}, "shot 6 before its gate");
+    if (edge_count + 8 >= start + FAR_START - 1) bench_error("saturation: STATUS read ran into the gate of shot 6");
+    else $display("saturation: STATUS of shot 6 read %0d cycles before its gate", start + FAR_START - edge_count);
+    gate_last = primary().gate_last_edge();
+    wait_model(gate_last + 1);
+    $display("saturation: shot 6, full-scale words G-1 and G+W, model flag %0d", primary().clipped);
+    if (primary().clipped) bench_error("saturation: model flags shot 6, whose full-scale words lie outside the gate");
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 6");
+
+    // Capture off: the flag still sets
+    ring_commands({write_command(0, REGISTER_CONTROL, 32'h0000_0005)});
+    records_before = records_seen;
+    clipped_shot(edge_count + 8, '{2}, '{4'b0001}, 1, "lane 0 of gate word 2, capture off", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS, REGISTER_COUNTERS}, "after shot 7");
+    if (records_seen != records_before) bench_error("saturation: a record left the chip with capture off");
+    ring_commands({write_command(0, REGISTER_CONTROL, 32'h0000_0007)});
+
+    // A strong echo that clips its own peak
+    start = edge_count + 8;
+    add_echo(start, 4 * (NEAR_START + 3) + 1, 250);
+    clipped_shot(start, '{}, '{}, 1, "echo clipped at its peak", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 8");
+
+    // Clipped long record, then a clean gate opening while it streams
+    wait_quiet(4000);
+    clipped_shot(edge_count + 8, '{100}, '{4'b0100}, 1, "lane 2 of gate word 100, long record", gate_last);
+    start = gate_last + 140;
+    clipped_shot(start, '{}, '{}, 0, "clean gate during the clipped record", gate_last);
+    if (primary().skipped_captures != 1) bench_error("saturation: model did not skip the capture of shot 10");
+    wait_model(gate_last + 12);
+    $display("saturation: STATUS read starts with %0d beats of the record of shot 9 out", record_beats.size());
+    read_and_compare('{}, '{REGISTER_STATUS, REGISTER_COUNTERS}, "shot 10, skipped during the record of shot 9");
+
+    // Clean long record, then a clipped gate opening while it streams
+    wait_quiet(4000);
+    clipped_shot(edge_count + 8, '{}, '{}, 0, "clean long record", gate_last);
+    start = gate_last + 140;
+    clipped_shot(start, '{0, SKIP_WIDTH - 1}, '{4'b0010, 4'b1000}, 1, "first and last gate words during the clean record",
+                 gate_last);
+    if (primary().skipped_captures != 2) bench_error("saturation: model did not skip the capture of shot 12");
+    wait_model(gate_last + 12);
+    $display("saturation: STATUS read starts with %0d beats of the record of shot 11 out", record_beats.size());
+    read_and_compare('{}, '{REGISTER_STATUS, REGISTER_COUNTERS}, "shot 12, skipped during the record of shot 11");
+
+    // The next accepted shot clears the skipped shot's flag
+    wait_quiet(4000);
+    clipped_shot(edge_count + 8, '{}, '{}, 0, "clean gate after a skipped clipped one", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 13");
+
+    // A core reset clears the flag
+    clipped_shot(edge_count + 8, '{4}, '{4'b0001}, 1, "lane 0 of gate word 4, before a core reset", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 14");
+    wait_quiet(4000);
+    core_reset(40);
+    wait_adc(40);
+    read_and_compare('{}, '{REGISTER_STATUS}, "after the core reset");
+
+    // Link check mode: every code 255, markers ignored
+    wait_quiet(4000);
+    model_on = 0;
+    stimulus_background = 255;
+    stimulus_noise = 0;
+    records_before = records_seen;
+    enter_mode(2'b01);
+    wait_adc(200);
+    markers_ignored("link check");
+    check_register(SPACE_CONFIG, ADDRESS_LINK_STUCK1, 32'hFFFF_FFFF, "LINK_STUCK1 with every code 255");
+    check_register(SPACE_CONFIG, ADDRESS_STATUS, 32'h0000_0006, "STATUS in link check mode with every code 255");
+    $display("saturation: link check mode with every code 255 checked");
+
+    // Memory BIST mode: every code 255, markers ignored
+    enter_mode(2'b10);
+    fork
+      wait_bist_done(mode_released, 30000, "BIST with every code 255", cycles);
+      markers_ignored("memory BIST");
+    join
+    check_bist_result("BIST with every code 255");
+    if (records_seen != records_before) bench_error("saturation: a record left the chip in a test mode");
+    $display("saturation: memory BIST mode with every code 255 checked");
+
+    // Back in functional mode: the BIST cleared the window table, so write entries 0 and 1 again
+    stimulus_background = 20;
+    stimulus_noise = 2;
+    enter_mode(2'b00);
+    restart_model();
+    wait_adc(40);
+    ring_commands({entry_start_command(0, NEAR_START, SHORT_WIDTH), entry_slope_command(0, 0),
+                   entry_start_command(1, NEAR_START, SHORT_WIDTH), entry_slope_command(1, 0)});
+    core_reset(40);
+    wait_adc(40);
+    commands = {write_command(0, REGISTER_CONTROL, 32'h0000_0007), write_command(0, REGISTER_SERVO, 32'h0000_0004)};
+    for (int f = 0; f < N_FILTERS; f++) commands.push_back(write_command(0, REGISTER_THRESHOLD + f, 100));
+    ring_commands(commands);
+    read_and_compare('{}, '{REGISTER_STATUS}, "functional mode after the test modes");
+    clipped_shot(edge_count + 8, '{1}, '{4'b1000}, 1, "lane 3 of gate word 1, after the test modes", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS}, "after shot 0 of the new mode");
+
+    // Readout off with capture on: the flag still sets and no record leaves
+    ring_commands({write_command(0, REGISTER_CONTROL, 32'h0000_0003)});
+    wait_quiet(4000);
+    records_before = records_seen;
+    clipped_shot(edge_count + 8, '{6}, '{4'b0100}, 1, "lane 2 of gate word 6, readout off", gate_last);
+    check_after_shot(gate_last, '{REGISTER_STATUS, REGISTER_COUNTERS}, "after shot 1 of the new mode");
+    if (records_seen != records_before || record_beats.size() > 0)
+      bench_error("saturation: a record left the chip with readout off");
+    else $display("saturation: no record with readout off");
+    end_run("saturation");
   endtask
 
   // Watchdog
@@ -1218,8 +1611,10 @@ module anafi_lar_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
     drive_delay_ns = (period_ns / 4.0 < 2.0) ? period_ns / 4.0 : 2.0;
+    $display("bench: model built for %0d filters", N_FILTERS);
+    if (N_FILTERS < 4 || N_FILTERS > RECORD_FILTERS) bench_error($sformatf("model built for %0d filters", N_FILTERS));
     run_known = test_name inside {"workload", "power_virus", "sunlit", "tracker", "shot_collisions", "link", "bist",
-                                  "resets", "modes", "ring", "bist_restart", "bist_macros"};
+                                  "resets", "modes", "ring", "bist_macros", "saturation"};
     clocks_ready = 1;
     run_started = 1;
     if (!run_known) begin
@@ -1280,6 +1675,9 @@ module anafi_lar_tb;
     wait (run_started);
     if (test_name == "bist") begin
       run_bist();
+
+      // Restart checks, from a mode entry of their own
+      run_bist_restart();
       finish_run();
     end
   end
@@ -1288,14 +1686,6 @@ module anafi_lar_tb;
     wait (run_started);
     if (test_name == "bist_macros") begin
       run_bist_macros();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "bist_restart") begin
-      run_bist_restart();
       finish_run();
     end
   end
@@ -1320,6 +1710,14 @@ module anafi_lar_tb;
     wait (run_started);
     if (test_name == "ring") begin
       run_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "saturation") begin
+      run_saturation();
       finish_run();
     end
   end

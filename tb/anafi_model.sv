@@ -22,7 +22,13 @@ endpackage
 
 package anafi_model_pkg;
 
-  localparam int N_FILTERS = 6;
+  // Filter count of the design under test
+  // A bench build for another count defines ANAFI_N_FILTERS, because a package parameter cannot be overridden.
+`ifndef ANAFI_N_FILTERS
+`define ANAFI_N_FILTERS 6
+`endif
+  localparam int N_FILTERS = `ANAFI_N_FILTERS;
+  localparam int RECORD_FILTERS = 6;
   localparam int HISTORY_ROWS = 512;
   localparam int WINDOW_ENTRIES = 1024;
   localparam int MAX_GATE = 1024;
@@ -198,6 +204,7 @@ package anafi_model_pkg;
     int leading_edge[N_FILTERS];
     int peak[N_FILTERS];
     bit capturing;
+    bit clipped;
     logic [31:0] capture_raw[MAX_GATE];
     logic [15:0] capture_peak[N_FILTERS][MAX_GATE];
 
@@ -244,6 +251,7 @@ package anafi_model_pkg;
     longint first_shot_edge;
     longint checked_last_edge;
     int matched_records;
+    int matched_undetected;
     int matched_rows;
 
     function new(anafi_environment shared, string label);
@@ -259,6 +267,7 @@ package anafi_model_pkg;
       first_shot_edge = -1;
       checked_last_edge = -1;
       matched_records = 0;
+      matched_undetected = 0;
       matched_rows = 0;
       shot_serial = 0;
       clear_core();
@@ -311,6 +320,7 @@ package anafi_model_pkg;
       gate_from_tracker = 0;
       gate_slope = 0;
       capturing = 0;
+      clipped = 0;
       last_detected = 0;
       last_best = 0;
       last_range = 0;
@@ -372,7 +382,7 @@ package anafi_model_pkg;
         REGISTER_SERVO: value = servo;
         REGISTER_TRACKER: value = tracker;
         REGISTER_STATUS: begin
-          value = {last_shot_number[15:0], misses[7:0], 2'b00, tracking, 5'b00000};
+          value = {last_shot_number[15:0], misses[7:0], 1'b0, clipped, tracking, 5'b00000};
           mask = 32'hFFFF_FFFE;
         end
         REGISTER_RANGE: value = range;
@@ -575,6 +585,7 @@ package anafi_model_pkg;
       gate_slope = next_slope;
       window_sum = 0;
       capturing = 0;
+      clipped = 0;
       last_shot_number = shot_count;
       if (first_shot_edge < 0) first_shot_edge = edge_index;
       serial_width[shot_serial] = gate_width;
@@ -638,6 +649,7 @@ package anafi_model_pkg;
           capture_peak[f][gate_word] = cycle_peak[15:0];
         end
         capture_raw[gate_word] = word;
+        foreach (codes[s]) if (codes[s] == 255) clipped = 1;
         if (shot_word == gate_start + gate_width - 1) used |= finish_shot(edge_index, choice);
       end
       return used;
@@ -665,6 +677,7 @@ package anafi_model_pkg;
           best_margin = peak[f] - threshold_used[f];
         end
       end
+      // With no detection the best filter reads 0 (ANAFI-LAR interface, section Shot record stream)
       last_detected = (best >= 0);
       last_best = (best >= 0) ? best : 0;
       measured = (best >= 0) ? 4 * gate_start + leading_edge[best] : 0;
@@ -725,14 +738,16 @@ package anafi_model_pkg;
         expected_beats.push_back(number[15:0]);
         expected_beats.push_back(gate_start[15:0]);
         expected_beats.push_back(gate_width[15:0]);
-        expected_beats.push_back({gate_from_tracker, 4'b0000, last_best[2:0], 2'b00, detected_flags()});
+        // Beat 4: bits 7:6 and 13:11 are reserved and read 0, flags of missing filters read 0
+        expected_beats.push_back({gate_from_tracker, clipped, 3'b000, last_best[2:0], 2'b00, detected_flags()});
         expected_beats.push_back(last_detected ? leading_edge[best][15:0] : 16'hFFFF);
         expected_beats.push_back(range[31:16]);
         expected_beats.push_back(range[15:0]);
         for (int c = 0; c < gate_width; c++) begin
           expected_beats.push_back(capture_raw[c][15:0]);
           expected_beats.push_back(capture_raw[c][31:16]);
-          for (int f = 0; f < N_FILTERS; f++) expected_beats.push_back(capture_peak[f][c]);
+          for (int f = 0; f < RECORD_FILTERS; f++)
+            expected_beats.push_back((f < N_FILTERS) ? capture_peak[f][c] : 16'h0000);
         end
         expected_lengths.push_back(8 + 8 * gate_width);
         expected_serials.push_back(shot_serial - 1);
@@ -760,10 +775,11 @@ package anafi_model_pkg;
     endfunction
 
     // Compare one observed record; returns the number of differing beats
+    // Every beat is compared in all 16 bits, beat 4 too, with or without a detection: the interface fixes its
+    // reserved bits and the best filter of a shot that detected nothing (section Shot record stream).
     function int compare_record(ref logic [15:0] beats[$], input int first, int length, ref string report[$]);
       int expected_length;
       int differences;
-      logic [15:0] mask;
       expected_length = expected_lengths[0];
       differences = 0;
       if (length != expected_length) begin
@@ -772,9 +788,7 @@ package anafi_model_pkg;
         differences++;
       end
       for (int b = 0; b < expected_length && b < length; b++) begin
-        mask = 16'hFFFF;
-        if (b == 4 && !expected_detected[0]) mask = 16'h80FF;
-        if (((beats[first + b] ^ expected_beats[b]) & mask) != 0) begin
+        if (beats[first + b] !== expected_beats[b]) begin
           if (differences < 8)
             report.push_back($sformatf("record of shot %0d beat %0d (%s): seen %04h, expected %04h",
                                        expected_beats[1], b, beat_name(b), beats[first + b], expected_beats[b]));
@@ -787,7 +801,9 @@ package anafi_model_pkg;
     // Drop the oldest expected record and credit its samples
     function void retire_record(bit matched);
       int serial;
+      bit undetected;
       serial = expected_serials[0];
+      undetected = !expected_detected[0];
       for (int b = 0; b < expected_lengths[0]; b++) void'(expected_beats.pop_front());
       void'(expected_lengths.pop_front());
       void'(expected_serials.pop_front());
@@ -798,6 +814,7 @@ package anafi_model_pkg;
       if (matched) begin
         checked_samples += 4 * serial_width[serial];
         matched_records++;
+        if (undetected) matched_undetected++;
       end
     endfunction
 

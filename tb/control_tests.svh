@@ -51,7 +51,7 @@ realtime link_watch_from = 0;
 int unsigned link_watch_window = 0;
 int unsigned link_watch_failed_window = 0;
 int unsigned link_watch_failures = 0;
-int filter_count = 6;
+int filter_count = N_FILTERS;
 logic [31:0] window_words [int];
 logic [31:0] staged_word0 = 0;
 
@@ -873,6 +873,8 @@ task automatic find_filter_count();
       bench_error($sformatf("THRESHOLD %0d answers %s after %0d filters", f, status_name(replies[f][63:62]),
                             filter_count));
   if (filter_count < 4 || filter_count > 6) bench_error($sformatf("%0d THRESHOLD registers", filter_count));
+  if (filter_count != N_FILTERS)
+    bench_error($sformatf("%0d THRESHOLD registers, the model has %0d filters", filter_count, N_FILTERS));
   $display("control: %0d filters answer on the ring", filter_count);
 endtask
 
@@ -1007,8 +1009,7 @@ endtask
 
 // Operations, busy replies, refusals
 task automatic ring_operations();
-  logic [63:0] command, reply, first, second, busy_reply, expected_done;
-  logic [127:0] seen;
+  logic [63:0] command, reply, busy_reply, expected_done;
   int first_final;
   bit final_seen;
 
@@ -1062,23 +1063,129 @@ task automatic ring_operations();
   check_register(SPACE_CONFIG, ADDRESS_GATE, 32'h0200_0123, "GATE written after a busy reply");
   write_register(SPACE_CONFIG, ADDRESS_GATE, GATE_RESET);
 
-  // Take a second command two ring cycles after a history read, before its answer
-  first = command_word(OP_READ, SPACE_HISTORY, 12'h001, 0);
-  busy_reply = reply_word(REPLY_BUSY, SPACE_HISTORY, 12'h001, 0);
-  second = {busy_reply[62:0], 1'b1};
-  expected_done = reply_word(REPLY_DONE, SPACE_HISTORY, 12'h001, 0);
+  // Short frames taken while a command may be outstanding
+  outstanding_trials();
+endtask
+
+// Outstanding commands (ANAFI-LAR interface, section Command and reply)
+// A command that goes to the core is outstanding from its take up to the ring_clk edge at which its final reply is
+// loaded, or would be loaded with ring_frame low. A take before that edge is refused, and a take at that edge or
+// later is judged as usual. The interface bounds that edge from above only (the final reply is in place within the
+// 8 cycles between frames) and gives no minimum latency for the final reply. So a take one to three ring edges
+// after the previous take is not required to be refused at any given edge: each trial below accepts both outcomes
+// that the text allows, and checks what each one implies. What the text fixes in every outcome is required:
+// - the short frame shifts out the first reply of the previous command, {busy, space, address, 0},
+// - the final reply of the previous command is never shifted out, since a refused take or an operation none
+//   replaces it and an executed command loads its own replies,
+// - the previous command still executes, and a refused command is never executed later.
+// The short frame makes its command of the bits already in the shift register, the first reply, and the bits
+// shifted in (section Register ring).
+
+// Compose the command that a short frame makes from the first reply of a command
+function automatic logic [63:0] short_frame_command(input logic [63:0] previous, input int length,
+                                                    input logic [127:0] bits);
+  logic [63:0] first_reply;
+  logic [63:0] command;
+  first_reply = reply_word(REPLY_BUSY, previous[61:60], previous[59:48], 0);
+  command = first_reply;
+  for (int i = length - 1; i >= 0; i--) command = {command[62:0], bits[i]};
+  return command;
+endfunction
+
+// Send a command, then a frame of `length` bits at the first falling edge after the command's take, and collect
+// the reply that the next full frame shifts out 8 cycles later. outcome: 0 refused, 1 executed, 2 none, -1 other.
+task automatic short_frame_trial(input string label, input logic [63:0] first, input int length,
+                                 input logic [127:0] bits, output logic [63:0] second, output int outcome);
+  logic [63:0] reply, first_reply;
+  logic [127:0] seen;
+  first_reply = reply_word(REPLY_BUSY, first[61:60], first[59:48], 0);
+  second = short_frame_command(first, length, bits);
+
+  // The take of the first command is the first ring edge with ring_frame low; the short frame shifts from the next
   exchange(first, reply, 1);
-  shift_frame({127'h0, 1'b1}, 1, seen);
+  shift_frame(bits, length, seen);
+  for (int i = 0; i < length; i++)
+    if (seen[length - 1 - i] !== first_reply[63 - i])
+      bench_error($sformatf("%s: bit %0d of the first reply shifts out as %b, expected %b of %h", label, 63 - i,
+                            seen[length - 1 - i], first_reply[63 - i], first_reply));
   repeat (8) ring_posedge();
-  exchange(command_word(OP_READ, SPACE_CONFIG, ADDRESS_BACKGROUND, 0), reply);
-  if (reply[63:62] === REPLY_REFUSED)
-    expect_reply("command taken while one is outstanding", second, reply, REPLY_REFUSED);
-  else if (reply[63:32] !== expected_done[63:32])
-    bench_error($sformatf("after a command taken while one was outstanding, %h shifts out", reply));
   exchange(64'h0, reply);
-  expect_reply("BACKGROUND after a refused write", command_word(OP_READ, SPACE_CONFIG, ADDRESS_BACKGROUND, 0), reply,
-               REPLY_DONE, 1, BACKGROUND_RESET);
-  $display("control: %0t command %h taken while one was outstanding, refused", $time, second);
+
+  // Accept only the replies the text allows for the second take
+  outcome = -1;
+  if (second[63:62] == OP_NONE || second[63:62] == OP_NONE_HIGH) begin
+    // An operation none is answered none and replaces the waiting reply. The same section also says that a take
+    // before the final reply's edge is refused, and does not say which rule wins, so a refusal is accepted too.
+    if (reply === reply_word(REPLY_NONE, second[61:60], second[59:48], 0)) outcome = 2;
+    else if (reply === reply_word(REPLY_REFUSED, second[61:60], second[59:48], 0)) outcome = 0;
+  end else begin
+    if (reply === reply_word(REPLY_REFUSED, second[61:60], second[59:48], 0)) outcome = 0;
+    else if (second[63:62] == OP_WRITE && reply === reply_word(REPLY_DONE, second[61:60], second[59:48], 0))
+      outcome = 1;
+  end
+  if (outcome < 0) begin
+    if (reply[63:62] !== REPLY_BUSY && reply[61:48] === first[61:48] && reply[61:48] !== second[61:48])
+      bench_error($sformatf("%s: the final reply %h of the first command %h shifted out after a take of %h", label,
+                            reply, first, second));
+    else
+      bench_error($sformatf("%s: a %0d-bit frame taken after %h makes %h, and the next frame shifts out %h, %s",
+                            label, length, first, second, reply, "neither a refusal nor an allowed answer to it"));
+  end
+  $display("control: %0t %s: %0d-bit frame taken %0d ring edges after the take of %h makes %h, %s", $time, label,
+           length, length + 1, first, second,
+           outcome == 0 ? "refused" : outcome == 1 ? "executed" : outcome == 2 ? "answered none" : "not allowed");
+endtask
+
+task automatic outstanding_trials();
+  logic [63:0] first, second, reply;
+  logic [31:0] held, word0, word1;
+  int outcome;
+
+  // Trial 1: a 1-bit frame two edges after a history read's take makes a write of 1 to BACKGROUND.
+  // Refused: BACKGROUND keeps its value. Executed: BACKGROUND reads 1. The history read's execution cannot be seen
+  // at the pins, which trial 2 covers with a write.
+  first = command_word(OP_READ, SPACE_HISTORY, 12'h001, 0);
+  if (short_frame_command(first, 1, 128'h1) !== command_word(OP_WRITE, SPACE_CONFIG, ADDRESS_BACKGROUND, 32'h1))
+    bench_error("trial 1 does not make a write of BACKGROUND");
+  access(command_word(OP_READ, SPACE_CONFIG, ADDRESS_BACKGROUND, 0), reply);
+  held = reply[31:0];
+  short_frame_trial("history read, then a 1-bit frame", first, 1, 128'h1, second, outcome);
+  if (outcome == 0) check_register(SPACE_CONFIG, ADDRESS_BACKGROUND, held, "BACKGROUND after a refused write");
+  else if (outcome == 1) begin
+    check_register(SPACE_CONFIG, ADDRESS_BACKGROUND, 32'h1, "BACKGROUND after an executed write");
+    write_register(SPACE_CONFIG, ADDRESS_BACKGROUND, held);
+  end
+
+  // Trial 2: a 2-bit frame three edges after the take of a window commit (entry 0, word 1) makes a write of 3 to
+  // SERVO. Whatever the outcome, the commit executes, so entry 0 reads the staged word 0 and the new slope.
+  // Refused: SERVO keeps its value. Executed: SERVO reads 3.
+  word0 = window_words.exists(0) ? window_words[0] ^ 32'h5A5A_A5A5 : 32'h0040_0155;
+  word1 = window_words.exists(1) ? window_words[1] ^ 32'h5A5A_A5A5 : 32'hFFFF_F3A0;
+  first = command_word(OP_WRITE, SPACE_WINDOW, 12'h001, word1);
+  if (short_frame_command(first, 2, 128'h3) !== command_word(OP_WRITE, SPACE_CONFIG, ADDRESS_SERVO, 32'h3))
+    bench_error("trial 2 does not make a write of SERVO");
+  access(command_word(OP_READ, SPACE_CONFIG, ADDRESS_SERVO, 0), reply);
+  held = reply[31:0];
+  write_register(SPACE_WINDOW, 12'h000, word0);
+  short_frame_trial("window commit, then a 2-bit frame", first, 2, 128'h3, second, outcome);
+  window_words[0] = word0;
+  window_words[1] = word1;
+  check_register(SPACE_WINDOW, 12'h000, word0, "window word 0 committed before a short frame");
+  check_register(SPACE_WINDOW, 12'h001, word1, "window word 1 committed before a short frame");
+  if (outcome == 0) check_register(SPACE_CONFIG, ADDRESS_SERVO, held, "SERVO after a refused write");
+  else if (outcome == 1) begin
+    check_register(SPACE_CONFIG, ADDRESS_SERVO, 32'h3, "SERVO after an executed write");
+    write_register(SPACE_CONFIG, ADDRESS_SERVO, held);
+  end
+
+  // Trial 3: a 1-bit frame two edges after the take of a GATE write makes an operation none. Its take replaces the
+  // reply that the write waits for, and the write still executes, so GATE reads the value written.
+  first = command_word(OP_WRITE, SPACE_CONFIG, ADDRESS_GATE, 32'h0300_0155);
+  if (short_frame_command(first, 1, 128'h0) !== command_word(OP_NONE, SPACE_CONFIG, 12'h006, 32'h0))
+    bench_error("trial 3 does not make an operation none");
+  short_frame_trial("GATE write, then a 1-bit frame", first, 1, 128'h0, second, outcome);
+  check_register(SPACE_CONFIG, ADDRESS_GATE, 32'h0300_0155, "GATE written before an operation none");
+  write_register(SPACE_CONFIG, ADDRESS_GATE, GATE_RESET);
 endtask
 
 // Shots with known gates
@@ -1686,7 +1793,7 @@ task automatic reset_in_history_write(input int delay, input logic [15:0] base, 
   string label;
   label = $sformatf("core reset %0d cycles after the last gate word", delay);
 
-  // Give filters 0, 2 and 4 new thresholds, one in each history macro
+  // Give the even filters new thresholds, one in each history macro
   for (int f = 0; f < N_FILTERS; f++) fresh[f] = {16'h0, f % 2 == 0 ? base + 16'(f) : THRESHOLD_RESET[15:0]};
   for (int f = 0; f < N_FILTERS; f += 2)
     commands.push_back(command_word(OP_WRITE, SPACE_CONFIG, ADDRESS_THRESHOLD + 12'(f), fresh[f]));
@@ -1715,9 +1822,12 @@ task automatic reset_in_history_write(input int delay, input logic [15:0] base, 
   end
   old_seen = seen == row;
   new_seen = seen == fresh;
-  if (!old_seen && !new_seen)
-    bench_error($sformatf("%s: history row 0 is %h %h %h %h %h %h, neither whole old nor whole new", label, seen[0],
-                          seen[1], seen[2], seen[3], seen[4], seen[5]));
+  if (!old_seen && !new_seen) begin
+    string words;
+    words = "";
+    foreach (seen[f]) words = {words, $sformatf(" %h", seen[f])};
+    bench_error($sformatf("%s: history row 0 is%s, neither whole old nor whole new", label, words));
+  end
   if (new_seen) written_count++;
   row = seen;
 endtask
@@ -1847,11 +1957,16 @@ task automatic traffic_resets();
 endtask
 
 // Release the core reset a set number of adc cycles before the take of an ID read
-// The core leaves reset at the fourth adc_clk edge after rst_n rises, and the ring side sees that through two
-// ring_clk flops, so a command taken at the third ring_clk edge after it is the first to be executed.
+// rst_n rises 0.3 periods after an adc_clk edge, clear of the 2 ns band, so the core leaves reset at the fourth edge
+// after it. Ring edges are numbered from that release, and a take at edge 1 or 2 is refused, at edge 3 or later
+// executed. A first ring edge less than 4 ns after the release may not count yet, so a trial whose verdict hangs on
+// that edge accepts either status.
 task automatic release_trial(input int lead, output int edges, output bit executed);
+  localparam realtime RING_BAND_NS = 4.0;
   logic [63:0] command, reply;
-  realtime take, core_released;
+  realtime take, core_released, first_edge;
+  int lowest;
+  string label;
   command = command_word(OP_READ, SPACE_CONFIG, ADDRESS_ID, 0);
   @(posedge adc_clk);
   #((adc_period * 0.3) * 1ns);
@@ -1876,15 +1991,25 @@ task automatic release_trial(input int lead, output int edges, output bit execut
 
   // Count the ring edges from the core's release to the take
   edges = take > core_released ? int'($floor((take - core_released) / ring_period)) + 1 : 0;
+  first_edge = take - (edges - 1) * ring_period - core_released;
+  lowest = (edges > 0 && first_edge < RING_BAND_NS) ? edges - 1 : edges;
+  label = $sformatf("read taken %0d ring edges after the core release, first edge %0.1f ns after it", edges,
+                    first_edge);
   repeat (8) ring_posedge();
   exchange(64'h0, reply);
   executed = reply[63:62] == REPLY_DONE;
-  if (edges >= 3)
-    expect_reply($sformatf("read taken %0d ring edges after the core release", edges), command, reply, REPLY_DONE, 1,
-                 ID_VALUE);
-  else
-    expect_reply($sformatf("read taken %0d ring edges after the core release", edges), command, reply,
-                 REPLY_REFUSED);
+
+  // Expect only what the release numbering decides
+  if (lowest >= 3) begin
+    expect_reply(label, command, reply, REPLY_DONE, 1, ID_VALUE);
+  end else if (edges <= 2) begin
+    expect_reply(label, command, reply, REPLY_REFUSED);
+  end else begin
+    $display("control: %0t lead %0d, %s: either status allowed, %s seen", $time, lead, label,
+             status_name(reply[63:62]));
+    if (executed) expect_reply(label, command, reply, REPLY_DONE, 1, ID_VALUE);
+    else expect_reply(label, command, reply, REPLY_REFUSED);
+  end
 endtask
 
 task automatic release_sweep();
