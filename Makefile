@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/io_current.mk
 include scripts/views.mk
 include tb/bench.mk
+include scripts/spare_check.mk
 
 # Check the sources and the bench
 # The goals wait for the whole run, since the die-area goal needs the layout.

@@ -472,7 +472,7 @@ register to a group and back. A 250 um wire adds about 43 fF, which costs a driv
 the slow corner (``make spare-hop``), so a fix's own path of two hops and three gates stays under 3 ns of the
 10 ns period. A gate spliced into an existing path needs that path to have about 1.1 ns of setup slack at slow
 for its two hops, or the group's buffer drives the longer hop. The registers furthest from a group lie in the
-filter field, at the centres of the pattern's cells.
+cell field, near the centres of the pattern's cells, about 240 um from the nearest group.
 
 Flops, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~
