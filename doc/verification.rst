@@ -3,9 +3,9 @@ Verification
 
 The testbench ``anafi_lar_tb`` drives the chip top ``anafi_lar`` at its pins and checks every output against a
 reference model written from the specification. Every beat of every record is compared with the model in all
-16 bits, X included, beat 4's reserved bits and its best filter with no detection among them. Release 1.2's bench is release 1.1's with the ECO's bench patch
-(``eco/bench.patch``), which ``make eco-src`` applies to a copy in ``build/eco/src``, and the table gives it. It runs in Verilator, one simulation per test, and each test
-ends with ``BENCH PASS`` or with the list of its errors. The sign-off command builds and runs it on the RTL and on
+16 bits, X included, beat 4's reserved bits and its best filter with no detection among them. Release 2.0's
+bench is release 1.2's, folded into ``tb/``, and the table gives it. It runs in Verilator, one simulation per
+test, and each test ends with ``BENCH PASS`` or with the list of its errors. The sign-off command builds and runs it on the RTL and on
 the netlists.
 
 Tests
@@ -42,8 +42,8 @@ Tests
      - memory BIST on all nine macros, and a restart by CONTROL bit 4 after the run. Then, from a fresh memory
        BIST entry, a write of CONTROL bit 4 while the BIST runs, which must start it again, and the same write
        after the run. Counted from its write, the run that follows the cut must end exactly 4 cycles later than
-       the one started from idle (:doc:`interface`, section Memory BIST). Release 1.1's bench runs this second
-       part as the run ``bist_restart``, since release 1.2's bench needs the run for ``saturation`` within the
+       the one started from idle (:doc:`interface`, section Memory BIST). Release 1.1's bench ran this second
+       part as a run of its own, ``bist_restart``, whose place the run ``saturation`` took within the
        command's limit of 12 runs
    * - ``bist_macros``
      - a stuck read bit in each of the nine macros in turn, planted by the memory models, with the BIST register
@@ -54,7 +54,7 @@ Tests
        whose take is swept in ``adc_clk`` steps across the core reset release (:doc:`interface`, section Core reset
        release). A read taken at the third ``ring_clk`` edge after the release or later must be executed, and one
        taken earlier refused. A trial whose first ``ring_clk`` edge comes less than 4 ns after the release (lead
-       15, at 3.0 ns) accepts either outcome, and release 1.1's bench expected it executed
+       15, at 3.0 ns) accepts either outcome, as the interface allows
    * - ``modes``
      - entry to and exit from each ``test_mode`` value in the specified sequence, including scan to functional
        with shifted state (R7)
@@ -65,12 +65,31 @@ Tests
        still execute, and its final reply must never leave the chip. The interface gives the final reply no
        least latency, so no trial requires a refusal at a given edge
    * - ``saturation``
-     - the clipped-gate flag (:doc:`interface`, section Clipped gate), from release 1.2: a code of 255 in each of
+     - the clipped-gate flag (:doc:`interface`, section Clipped gate): a code of 255 in each of
        the four lanes, at the gate's first and last word, in the words just before and after the gate (flag 0), a
        clean shot after a clipped one, a clipped record streaming out while the next gate opens and is skipped,
        and the reverse, an ignored marker, capture off, readout off, a core reset, and codes of 255 in link check
        and memory BIST mode (flag 0). STATUS bit 6 with STATUS [31:16] and beat 4 bit 14 are compared with the
        model
+
+Four filters
+------------
+
+The specification accepts 4 to 6 filters, and the sign-off command runs the bench at the RTL's 6 only, since its
+bench may not override a parameter. ``make bench-filters4`` (in CI) builds the same bench in Verilator with the
+core at ``N_FILTERS`` 4, set by a one-line ``defparam`` in a copy of the top in ``build/bench_filters4``, and the
+model at 4 through the define ``ANAFI_N_FILTERS``, whose default is 6. It runs ``tracker``, ``sunlit`` and
+``shot_collisions``, which give records with and without a detection and move the best filter over 1, 2 and 3.
+Every record is compared with the model in all 16 bits, and a check of its own holds beat 4 to the interface:
+the flags of missing filters read 0, the best filter reads 0 with no detection, and otherwise it is a present
+filter whose flag is set. Each run's thresholds are the six-filter values taken by filter width.
+
+The negative run ``make bench-filters4-fails`` builds the core and the model at different counts, 4 and 6 both
+ways, and every run must fail. It fails on the record's flags, and with the core at 6 on the beat 4 check too.
+
+The runs ``workload``, ``power_virus``, ``ring``, ``modes``, ``resets``, ``link``, ``bist``, ``bist_macros`` and
+``saturation`` do not run at 4 filters, and best filter 0 is never chosen in the three that do. What a history
+read of a missing filter returns is not given in the interface, and no run reads one.
 
 Sample rate
 -----------
