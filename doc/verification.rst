@@ -444,6 +444,49 @@ its item on the last line of the log, ``check_floorplan: failed items:``. The lo
 Note that a moved macro fails several other items too (orientation, channel, halo, memories fixed). The other
 two faults fail their item only.
 
+Spare cells
+~~~~~~~~~~~
+
+``make spare-check`` reads the final database and holds the spares to the specification (section Spare cells).
+It prints one line per item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - what it holds
+   * - spare names, group contents
+     - every ``spare_*`` instance follows the naming pattern, and every group holds the specification's cells of
+       each kind
+   * - group count, group places
+     - a group stands at every pattern point that no macro, halo or blocked gap covers, within half a pitch of
+       the point, plus the ring group
+   * - ties
+     - every gate input and flop D input is tied low, and every flop reset high, by a tie cell of its own group
+       with at most seven loads, and no tie net leaves its group
+   * - open outputs
+     - no spare gate output has a load
+   * - flop scan, flop clock
+     - each spare flop's Q drives exactly one scan input, flop 0 comes before flop 1 of its group, its scan
+       enable is the chains' enable, and its clock is an ``adc_clk`` leaf or, for the ring group, the ring
+       clock behind the clock mux
+   * - locked
+     - every spare is inside the core and locked, and every gate and tie is dont_touch
+   * - register distance
+     - every register lies within 250 um (Manhattan, centre to centre) of a full group, with a histogram in
+       50 um steps
+
+Two negative runs plant a fault in memory and must fail on the named items (``make spare-check-fails``). One
+removes the group whose loss leaves a register furthest from the rest, which must fail the group count and the
+register distance, and one cuts one gate input from its tie, which must fail the ties item alone.
+
+On the placed database of release 2.0 every item passed: 49 groups of 24 cells (1,176 spare cells, 1,813 tied
+inputs on 294 tie cells, 784 open outputs, 98 flops), the largest move from a pattern point 92.2 um, and the worst
+register 238.8 um from a full group (``u_core.u_ingest.window_last[15]``). Removing group 1_6 left a register
+350.3 um from the nearest group and failed the group count, the chain (the removed flops' neighbour then drives
+nothing) and the distance, and the cut input failed the ties item alone.
+
 Fill coupling
 ~~~~~~~~~~~~~
 
