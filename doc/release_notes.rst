@@ -1,11 +1,43 @@
 ANAFI-LAR release notes
 =======================
 
-After release 1.2
------------------
+Release 2.0
+-----------
 
-This is work on the main line since release 1.2, not a release. The layout, its GDS and the views are release
-1.2's.
+Release 2.0 is a respin of ANAFI-LAR that carries spare cells, so that a later fix can be made in metal alone.
+Its function is release 1.2's, with the clipped gate flag now in the RTL, and what you see at the pins is
+unchanged: the interface, the pinout, the die and the pad ring are those of release 1.2. Commit, sign-off run and
+figures are in the README's table of releases and targets.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clipped gate flag is part of the RTL, which is release 2.0's RTL freeze, and its registers are placed,
+  clocked and scan-ordered with the rest. Release 1.2's patches and ECO script are gone from the main line.
+- 49 groups of spare cells stand on a 240 um pattern over the cell field, with one group beside the ring
+  registers: 882 logic cells (two scan flops with reset, four NAND, four NOR, two inverters, an AOI, an OAI, two
+  muxes, an XOR and a buffer each) and 294 tie cells. Every register has a full group within 250 um. The spare
+  flops are on the clock tree and in the scan chains, so a fix that takes one keeps full scan. The specification
+  (section Spare cells) gives the plan, and the review's findings S1 to S9 are in :doc:`design_review`.
+- The core is 1,914 um wide, 19 um more than release 1.2's, so that utilization stays at 53% with the spares in.
+  The die, the pads and the memories' places are unchanged, and the spare 36 um lie in the west gap.
+- The floorplan hook draws no pad stub beyond its ring rail's end, so the timing round no longer removes any, and
+  the supply connection is one step that the placement and the timing round share.
+- Clock buffers that share a Metal1 rail across two rows are parted until few are left (31 pairs, against 138 in
+  release 1.1).
+- The density fill's stage has a time-out that fails the build.
+- The hand-off timing models cover every mode (functional, link check, memory BIST and scan shift) at each corner.
+- The bench runs at four filters too (``make bench-filters4``), which shows the flags and best filter of missing
+  filters for the first time.
+- An own estimate of the pad ring's IOVDD and IOVSS currents is added (``make io-current``). The kit rates only
+  the ring rails, and gives no figure for the supply pads.
+
+Releases 1.1 and 1.2 stay buildable from their own commits with the command that their release runs used.
+
+Between releases 1.2 and 2.0
+----------------------------
+
+This was work on the main line between releases 1.2 and 2.0, on release 1.2's layout.
 
 - The kit's extra DRC rules found no marker in any part on the release 1.2 GDS (run decks-2, 3 h 24 min), and
   ``signoff/pending`` is empty again.
