@@ -70,6 +70,18 @@ Every output is timed into a 10 pF board load. Into that load the 16 mA pad's tr
 slow corner and the 30 mA pad's about 2.5 ns. The pads' timing tables reach 15 pF for the 16 mA pad and 30 pF for
 the 30 mA pad, but the margins in section Timing at the pins hold for 10 pF.
 
+The output pads draw their current from IOVDD and IOVSS, whose rails pass through every pad cell around the ring
+and are fed by the four pairs of supply pads. ``make io-current`` estimates each supply pad's current with every
+output at its highest toggle rate into 10 pF: ``out_clk`` at 100 MHz, the stream at 50 MHz, and ``ring_dout`` and
+the status outputs at the 12.5 MHz of scan shift, with the pads' own switching energy from their Liberty tables.
+At the fast corner (3.6 V) the ring draws at most 45 mA in all. Most of it flows through the east pair beside the
+stream, up to 43 mA on average, and 344 mA (IOVDD) or 383 mA (IOVSS) for the moment when every east output
+switches at once. The kit rates the ring rails at 1.07 A (IOVDD) and 1.24 A (IOVSS) of average current, from
+the current densities of the SG13G2 process specification (section Maximum Current Densities) over the rails'
+narrowest cross-section. It gives no rating for the supply pads themselves, the bond wires or simultaneous
+switching, so the peak figure is held against the rail's average rating only. Bond all eight IO supply pads and
+place decoupling close to the east pair.
+
 Pinout
 ~~~~~~
 
