@@ -83,6 +83,12 @@ signoff: layout
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
+# Shrink the final report's layout picture, for runs/
+.PHONY: route-picture
+route-picture:
+	python3 scripts/shrink_picture.py $(PD_WORK)/reports/ihp-sg13g2/anafi_lar/$(ECO_VARIANT)/final_all.webp.png \
+	  runs/pictures/route.png 2
+
 # Draw the layout with the spare groups marked, for runs/
 .PHONY: spare-picture
 spare-picture:

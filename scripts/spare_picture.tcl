@@ -21,5 +21,13 @@ puts "spare_picture: $count cells highlighted"
 # Show the cells and the macros only
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
-save_image -width 1600 $::env(PICTURE_FILE)
-puts "spare_picture: wrote $::env(PICTURE_FILE)"
+set picture [file normalize $::env(PICTURE_FILE)]
+file delete -force $picture
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1600 $picture
+if {![file exists $picture]} {
+  puts "spare_picture: no picture written to $picture"
+  exit 1
+}
+puts "spare_picture: wrote $picture"
