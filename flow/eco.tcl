@@ -128,8 +128,35 @@ proc upsize_driver {pin_name} {
       return 1
     }
   }
-  return 0
+
+  # Split the net with a buffer where the driver has no stronger size
+  # A nand4_1 drove 520 um to its load at 2.71 ns of slew at slow, over the 2.51 ns limit. The buffer stands
+  # halfway between the driver and the loads' centre, so each part carries about half the wire.
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==input"]
+  set sum_x 0
+  set sum_y 0
+  foreach load_iterm [$net getITerms] {
+    if {[$load_iterm isInputSignal]} {
+      lassign [$load_iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $loads] == 0 || [dict exists $::split_nets [$net getName]]} {
+    return 0
+  }
+  dict set ::split_nets [$net getName] 1
+  lassign [$driver getLocation] driver_x driver_y
+  set name eco_split_[dict size $::split_nets]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_out \
+    -net [get_nets -of_objects [get_pins $pin_name]] -load_pins $loads]]
+  $buffer rename $name
+  $buffer setLocation [expr {($driver_x + $sum_x / [llength $loads]) / 2}] [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name sg13g2_buf_4 splits [$net getName] for $pin_name"
+  return 1
 }
+set ::split_nets [dict create]
 # The capacitance check uses 285 fF in place of the cells' 300 fF, to leave room for the fill's coupling.
 set upsized 0
 foreach pin [limit_violators -max_slew] {

@@ -253,7 +253,8 @@ module anafi_lar_tb;
   endtask
 
   // Hold beat 4 to the filters that the design has
-  // The model compares the same bits, but this check holds whatever the candidate histories expect.
+  // The model compares the same bits, but this check holds whatever the candidate histories expect. It holds only
+  // where the stream is checked at all, since a mode change into scan shifts the stream registers' contents out.
   int unsigned flag_records = 0;
   int unsigned flag_detections = 0;
   int unsigned best_counts[8] = '{default: 0};
@@ -298,7 +299,7 @@ module anafi_lar_tb;
       record_beats.push_back(out_data);
       last_valid_edge = edge_count;
       if (out_last === 1'b1) begin
-        if (record_beats.size() > 4) check_record_flags(record_beats[1], record_beats[4]);
+        if (stream_checks && record_beats.size() > 4) check_record_flags(record_beats[1], record_beats[4]);
         record_offsets.push_back(records.size());
         foreach (record_beats[b]) records.push_back(record_beats[b]);
         record_lengths.push_back(record_beats.size());
