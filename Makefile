@@ -76,7 +76,7 @@ OWN_CHECKS = check-floorplan check-floorplan-final check-floorplan-fails check-f
   check-floorplan-fails-tm2 spare-check spare-check-fails scan-sim-final scan-sim-final-fails four-state-sim \
   four-state-sim-fails clock-report clock-report-fails clock-report-fails-scan clock-report-fails-parasitics \
   reset-band reset-band-fails pinout pinout-fails fill-coupling fill-coupling-fails io-current io-current-fails \
-  bench-filters4-fails
+  bench-filters4-fails fill-timeout-fails
 signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -96,6 +96,17 @@ spare-picture:
 	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_FILE=build/pictures/spares.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/spare_picture.tcl < /dev/null
 	python3 scripts/shrink_picture.py build/pictures/spares.png runs/pictures/spares.png 2
+
+# Stop the density fill after one second and expect the stage to fail with no filled layout
+.PHONY: fill-timeout-fails
+FILL_TIMEOUT_WORK = build/fill_timeout
+fill-timeout-fails:
+	@rm -rf $(FILL_TIMEOUT_WORK) && mkdir -p $(FILL_TIMEOUT_WORK)
+	ln -s $(abspath $(ECO_RESULTS))/6_final.def $(abspath $(ECO_RESULTS))/6_1_merged.gds $(FILL_TIMEOUT_WORK)/
+	FILL_TIMEOUT=1 flow/finish.sh anafi_lar $(FILL_TIMEOUT_WORK) > $(FILL_TIMEOUT_WORK)/finish.log 2>&1; \
+	  status=$$?; tail -n 2 $(FILL_TIMEOUT_WORK)/finish.log; \
+	  test $$status -eq 1 && test ! -e $(FILL_TIMEOUT_WORK)/6_3_filled.gds && \
+	  grep -q "^ERROR: density fill stopped after 1 s (FILL_TIMEOUT)" $(FILL_TIMEOUT_WORK)/finish.log
 
 # Time a hop to a spare group at the spare distance
 .PHONY: spare-hop

@@ -1,9 +1,19 @@
 # Density fill
 
+import concurrent.futures
+import ctypes
 import multiprocessing
+import os
+import queue
+import signal
 import time
 
 import pya
+
+# Restore the default action of SIGTERM
+# KLayout's Ruby interpreter catches SIGTERM and carries on, and forked workers inherit its handler. Python stops
+# workers with SIGTERM and the stage time-out stops the fill with it, so it must end the process.
+signal.signal(signal.SIGTERM, signal.SIG_DFL)
 
 start = time.time()
 
@@ -271,15 +281,49 @@ def plan(found):
     return target, {tile: choice for tile, (choice, _) in picks.items()}
 
 
+def follow_parent(parent):
+    # Have the kernel kill this worker when the parent dies
+    # Siblings hold the task queue open, so a worker of a killed parent would otherwise wait on it forever.
+    ctypes.CDLL(None, use_errno=True).prctl(1, signal.SIGKILL)  # PR_SET_PDEATHSIG
+    if os.getppid() != parent:
+        os._exit(1)
+
+
+def run(function, tasks, verb):
+    finished = queue.SimpleQueue()
+    for task in tasks:
+        executor.submit(function, task).add_done_callback(finished.put)
+    results = {}
+    try:
+        while len(results) < len(tasks):
+            try:
+                future = finished.get(timeout=tile_timeout)
+            except queue.Empty:
+                left = len(tasks) - len(results)
+                raise TimeoutError(f"no tile {verb} within {tile_timeout:g} s, {left} left") from None
+            tile, *result = future.result()
+            results[tile] = result
+            if len(results) % 500 == 0 or len(results) == len(tasks):
+                log(f"{verb} {len(results)} of {len(tasks)} tiles")
+    except BaseException as error:
+        log(f"stopping the workers: {error!r}")
+        for process in multiprocessing.active_children():
+            process.kill()
+        executor.shutdown(wait=False, cancel_futures=True)
+        raise
+    return results
+
+
+# Start the workers
+# The executor forks every worker at the first submit, while the main thread is the only one, so the workers
+# share the layout read above and inherit no lock held by another thread. A worker that dies breaks the executor
+# and fails the run, where a pool would wait for its tiles forever.
+executor = concurrent.futures.ProcessPoolExecutor(workers, mp_context=multiprocessing.get_context("fork"),
+                                                  initializer=follow_parent, initargs=(os.getpid(),))
+tile_timeout = float(globals().get("tile_timeout", 300))
+
 # Survey every tile
-# The workers are forked after the layout is read, so all of them share it.
-context = multiprocessing.get_context("fork")
-surveyed = {}
-with context.Pool(workers) as pool:
-    for done, (tile, found) in enumerate(pool.imap_unordered(survey, tiles, chunksize=4), 1):
-        surveyed[tile] = found
-        if done % 500 == 0 or done == len(tiles):
-            log(f"surveyed {done} of {len(tiles)} tiles")
+surveyed = {tile: found for tile, (found,) in run(survey, tiles, "surveyed").items()}
 area = {tile: surveyed[tile]["area"] for tile in tiles}
 
 # Pick a metal square size for every tile
@@ -294,20 +338,22 @@ for name in metals:
     log(f"{name}: drawn {total:.1%}, windows {low[0]:.1%} to {high[0]:.1%}, tile target from {target:.0%}")
 
 # Fill every tile
+filled = run(fill, [(tile, sizes[tile]) for tile in tiles], "filled")
+executor.shutdown()
+
+# Collect the shapes in tile order
+# The order of the shapes in the GDS then does not depend on which worker finished first.
 names = [*front, *metals]
 added = {name: [] for name in names}
 amounts = {name: {tile: surveyed[tile][name][0] for tile in tiles} for name in names}
 dropped = {name: 0 for name in metals}
-with context.Pool(workers) as pool:
-    for done, (tile, shapes, areas, faults) in enumerate(
-            pool.imap_unordered(fill, [(tile, sizes[tile]) for tile in tiles], chunksize=4), 1):
-        for name in shapes:
-            added[name].extend(shapes[name])
-            amounts[name][tile] += areas[name]
-        for name in faults:
-            dropped[name] += faults[name]
-        if done % 500 == 0 or done == len(tiles):
-            log(f"filled {done} of {len(tiles)} tiles")
+for tile in tiles:
+    shapes, areas, faults = filled[tile]
+    for name in shapes:
+        added[name].extend(shapes[name])
+        amounts[name][tile] += areas[name]
+    for name in faults:
+        dropped[name] += faults[name]
 
 def breaches(name, total, low, high):
     global_low, global_high, window_low, window_high = limits[name]

@@ -22,9 +22,24 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$die_height" -rd heig
 
 # Fill every layer up to the density rules
 # The kit's filler leaves the metals under 25% over the core and needs hours for active and poly fill on this die.
-echo "density fill"
-klayout -b -r "$flow/fill.py" -rd design="$design" -rd input="$results/6_2_sealed.gds" \
-  -rd output="$results/6_3_filled.gds"
+# The fill takes about 4 minutes with its 8 workers and 7 with 4 (FILL_THREADS), so a run past FILL_TIMEOUT
+# seconds has stalled and is stopped to fail the build.
+fill_timeout=${FILL_TIMEOUT:-1200}
+echo "density fill, time-out ${fill_timeout} s"
+fill_start=$SECONDS
+status=0
+timeout --kill-after=30 "$fill_timeout" klayout -b -r "$flow/fill.py" -rd design="$design" \
+  -rd input="$results/6_2_sealed.gds" -rd output="$results/6_3_filled.gds" \
+  ${FILL_THREADS:+-rd threads="$FILL_THREADS"} || status=$?
+if [ "$status" -ne 0 ]; then
+  rm -f "$results/6_3_filled.gds"
+  if [ "$status" -eq 124 ] || [ $((SECONDS - fill_start)) -ge "$fill_timeout" ]; then
+    echo "ERROR: density fill stopped after ${fill_timeout} s (FILL_TIMEOUT), no filled layout written" >&2
+  else
+    echo "ERROR: density fill failed with exit code $status" >&2
+  fi
+  exit 1
+fi
 
 # Move the seal ring into the top cell
 # The layout may add shapes to the design's top cell but no cell that the database lacks.
