@@ -360,7 +360,8 @@ pads carry ``scan_out[3:0]``.
      - ``scan_in[3]``
      - ``st_bist_fail``
 
-The chains are balanced within one flop and hold 1,134, 1,135, 1,135 and 1,135 flops. ``make scan-sim-final`` traces
+The chains are balanced within one flop and hold 1,160, 1,160, 1,159 and 1,160 flops, the 98 spare flops
+among them. ``make scan-sim-final`` traces
 every chain from its ``scan_in`` pad in the final layout and prints its length and first flop. The ring-domain
 registers sit together at the end of one chain behind a lockup latch, and lockup latches also separate the other
 changes of clock branch along the chains.
@@ -509,11 +510,10 @@ signoff-5 for release 1.0). To draw them again after a sign-off run:
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views/``. For release 1.2 the final layout is the
-flow variant ``clipped``: release 1.1's routed database after its timing round (``flow/eco.tcl``, flow variant
-``eco``) with the clipped-gate ECO (``flow/eco_clipped.tcl``), and the kit's seal ring and the project's density
-fill added to its GDS. The target depends on ``make clipped-layout``, so in a clean clone it builds every stage
-first.
+``make views`` writes the views of the final layout into ``build/views/``. The final layout is the routed
+database after its timing round (``flow/eco.tcl``, flow variant ``eco``), with the kit's seal ring and the
+project's density fill added to its GDS. Run ``make signoff`` first, since the views take the sign-off command's
+parasitics of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +524,9 @@ first.
      - the sealed and filled layout
    * - ``anafi_lar.lef``
      - abstract of the die
-   * - ``anafi_lar_slow.lib``, ``anafi_lar_typical.lib``, ``anafi_lar_fast.lib``
-     - timing model of functional mode, one per corner (libraries ``anafi_lar_slow`` and so on, cell ``anafi_lar``)
+   * - ``anafi_lar_MODE_CORNER.lib``
+     - timing model of each mode (``func``, ``link``, ``bist``, ``scan``) at each corner (``slow``, ``typical``,
+       ``fast``), twelve in all, each a library of its file's name with the cell ``anafi_lar``
    * - ``anafi_lar.v``
      - netlist of the final layout, with the filler cells
    * - ``anafi_lar_slow.spef``, ``anafi_lar_typical.spef``, ``anafi_lar_fast.spef``
@@ -534,12 +535,13 @@ first.
    * - ``anafi_lar.sdc``
      - the shared constraints
 
-Each corner is written by ``scripts/write_views.tcl`` in an OpenROAD session of its own, with only that corner's
-libraries loaded, because a session with several corners would give every view the slow corner's
-clock-to-output. The session reads the final database and the corner's parasitics from the sign-off run of the
-same layout (``build/signoff/anafi_lar-clipped/parasitics/``), copies that file into the views, and writes the Liberty
-model of functional mode with propagated clocks. The typical session also writes the netlist, the LEF and the
-SDC. Run ``make signoff`` first: a session stops when the file is missing or partly annotates any driver, which a
+Each mode and corner is written by ``scripts/write_views.tcl`` in an OpenROAD session of its own, with only that
+corner's libraries loaded, because a session with several corners would give every view the slow corner's
+clock-to-output. The session reads the final database, the mode's constraints and the corner's parasitics from
+the sign-off run of the same layout (``build/signoff/anafi_lar/parasitics/``), and writes the Liberty model with
+propagated clocks. The functional session of each corner copies that corner's parasitics into the views, and the
+functional typical session also writes the netlist, the LEF and the SDC. The scan models are timed at the 40 ns
+shift period and have ``scan_en`` arcs, which the other modes' models lack. Run ``make signoff`` first: a session stops when the file is missing or partly annotates any driver, which a
 file of another layout does.
 
 .. list-table::
@@ -575,7 +577,7 @@ was delivered, which gave 0.2 ns more setup slack at the slow corner than sign-o
 Timing model
 ~~~~~~~~~~~~
 
-The models are written from the functional constraints (``anafi_mode`` set to ``func``) with no driving cell on
+Each model is written from its mode's constraints (``constraints/anafi_lar_MODE.sdc``) with no driving cell on
 ``adc_clk`` and ``ring_clk``. The model generator keeps input drives, so a driving cell on a clock port would add
 the board driver's delay to the clock latency behind every arc, and your own timing of the board driver would
 count it twice. The data inputs keep the constraints' ``sg13g2_buf_4`` driver. The supply pins appear in the
@@ -590,19 +592,20 @@ Checking the views
 
 ``make views-check`` reads every view back with the tool that uses it (``scripts/read_views.tcl``):
 
-- OpenROAD reads the LEF on the kit's technology LEF and each corner's Liberty model. The LEF must hold the macro
-  ``anafi_lar``, and each model must hold the cell with as many pins as the LEF and with setup, hold and
-  clock-to-output arcs.
-- OpenSTA reads the netlist with the slow and then the fast libraries, ``constraints/anafi_lar_func.sdc`` and
-  that corner's SPEF, with propagated clocks. Every driven net must carry parasitics, except the pad nets to the
+- OpenROAD reads the LEF on the kit's technology LEF and all twelve Liberty models. The LEF must hold the macro
+  ``anafi_lar``, and each model must hold the cell with as many pins as the LEF, with setup, hold and
+  clock-to-output arcs, its corner's voltage and temperature, and ``scan_en`` arcs in the scan models only.
+- OpenSTA reads the netlist with the slow and then the fast libraries, each mode's constraints and that corner's
+  SPEF, with propagated clocks. Every driven net must carry parasitics, except the pad nets to the
   ports and the outputs of the clock tree's dummy loads, which have no wire. ``anafi_lar.sdc`` must equal
   ``constraints/anafi_lar.sdc``.
 - The same timing session is run on the final database with the same SPEF. The worst setup and hold slack of the
   netlist, output and recovery and removal checks included, must match the database's within
   ``VIEWS_TOLERANCE`` (0.001 ns).
 
-The target stops with a failure on the first view that is missing, empty or cannot be read. Set ``VIEWS_DIR`` to
-check views written elsewhere.
+The target fails on any view that is missing, empty or cannot be read. Set ``VIEWS_DIR`` to check views written
+elsewhere. ``make views-check-fails`` swaps the scan model at fast for the slow one and the slow SPEF for the fast
+one, and both must be found.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +633,7 @@ What was not analysed
 ---------------------
 
 - IOVDD and IOVSS are not analysed for drop. The drop analysis covers VDD and VSS only and leaves out the pads'
-  own current.
+  own current, and the IO supply estimate (section Supplies and pads) gives currents only.
 - Current density in the supply grid is not judged.
 - The order in which VDD and IOVDD come up, and the pads' state while only one of them is present, were not
   analysed.
