@@ -2,7 +2,7 @@ signoff-10: first sign-off of release 2.0, two failures
 =======================================================
 
 The first layout of release 2.0 (commit cd9f12a, the spare cells of run place-5, routed and through the timing
-round) was judged by ``signoff run signoff/anafi_lar.toml --record``. The command ran every check in 50 minutes
+round) was judged by ``signoff run signoff/anafi_lar.toml --record``. The command ran every check in 69 minutes (19:45 to 20:54)
 beside a clean-clone build, and two failed::
 
     PASS  equiv        6 of 6 items passed, 71 s
