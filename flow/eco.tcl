@@ -78,6 +78,212 @@ foreach mode {func link bist scan} {
   report_corners routed $mode
 }
 
+# Balance the clock gates' branches on sign-off's parasitics
+# The tree step moves each gate's clock input up the tree by placement estimates. In run signoff-11 the
+# arithmetic gate's 272 registers came 0.38 ns after the other adc_clk registers, which took the skew to
+# 0.69 ns at slow. A branch that still misses the mean by over 0.15 ns has its gate's clock input moved to the
+# net of the tree above it whose arrival corrects it best, before any repair, so that hold is repaired against
+# the new arrivals.
+proc gate_branch_pins {driver} {
+  set pins {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_property [get_cells -of_objects $load] liberty_cell]
+    if {[get_property $load is_register_clock]} {
+      lappend pins $load
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      lappend pins {*}[gate_branch_pins [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : "none"}]
+}
+set ::moved_nets {}
+foreach mode {func link bist} {
+  set_mode $mode
+  report_worst_slack -max
+  set ungated [mean_arrival [gate_branch_pins [get_pins adc_clk_tap/X]]]
+  foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set gate_name [get_full_name $gate]
+    set branch [mean_arrival [gate_branch_pins [get_pins $gate_name/GCLK]]]
+    if {$branch eq "none"} continue
+    set late [expr {$branch - $ungated}]
+    puts [format "eco: %s clock gate %s branch %+.3f ns from the ungated mean %.3f ns" $mode $gate_name $late $ungated]
+    if {abs($late) <= 0.15} continue
+    set clock_pin [get_pins $gate_name/CLK]
+    set target [expr {[get_property $clock_pin arrival_max_rise] - $late}]
+    set best {}
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    while {$driver ne "" && [get_property [get_property [get_cells -of_objects $driver] liberty_cell] is_buffer]} {
+      set error [expr {abs([get_property $driver arrival_max_rise] - $target)}]
+      if {$best eq {} || $error < [lindex $best 0]} {
+        set best [list $error [get_full_name [get_nets -of_objects $driver]]]
+      }
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+    set old_net [[sta::sta_to_db_pin $clock_pin] getNet]
+    set new_net [$block findNet [lindex $best 1]]
+    if {$best eq {} || $new_net eq $old_net} continue
+    set iterm [[$block findInst $gate_name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend ::moved_nets $old_net $new_net
+    puts "eco: clock gate $gate_name clock input moved from [$old_net getName] to [$new_net getName]"
+  }
+}
+
+# End every scan chain on a register with a reset
+# The scan outputs carry the chain tails in scan mode, so a tail without a reset (a memory's read register) leaves
+# its pad unknown after reset until the first shift, as the four-state simulation of run signoff-11 showed on two
+# chains. A reset register of the tail's clock branch moves from its place to the chain's end, which
+# changes three nets, before the hold repair below. Of the chain's reset registers on that branch the one
+# nearest the tail is taken.
+proc scan_driver_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  return [[$net getFirstOutput] getInst]
+}
+proc scan_is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Return the scan cell that a load pin of a flop's output leads to through buffers, or NULL
+proc scan_follow {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+    return $inst
+  }
+  if {![scan_is_buffer $inst] || [$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set found [scan_follow $load]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+# Return the load pin on a flop's output that leads to the next scan cell, or NULL at a chain's end
+proc scan_next_pin {flop} {
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [scan_follow $iterm] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc scan_next {flop} {
+  set iterm [scan_next_pin $flop]
+  return [expr {$iterm eq "NULL" ? "NULL" : [scan_follow $iterm]}]
+}
+proc scan_previous {flop} {
+  set driver [scan_driver_inst [$flop findITerm SCD]]
+  while {$driver ne "NULL" && [scan_is_buffer $driver]} {
+    set driver [scan_driver_inst [$driver findITerm A]]
+  }
+  return $driver
+}
+proc scan_has_reset {flop} {
+  set driver [scan_driver_inst [$flop findITerm RESET_B]]
+  return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+proc scan_branch {flop} {
+  set driver [scan_driver_inst [$flop findITerm CLK]]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set driver [scan_driver_inst [$driver findITerm A]]
+  }
+  return $driver
+}
+proc scan_movable {flop} {
+  set name [$flop getName]
+  return [expr {[string match sg13g2_sdf* [[$flop getMaster] getName]] && ![string match spare_* $name] &&
+                ![string match {*.first$_*} $name] && ![string match {*.second$_*} $name] && [scan_has_reset $flop]}]
+}
+foreach port {st_busy st_link_fault st_bist_done st_bist_fail} {
+  set frontier [list [[[[$block findInst u_pad_$port] findITerm c2p] getNet] getFirstOutput]]
+  set tail NULL
+  for {set depth 0} {$depth < 5 && $tail eq "NULL"} {incr depth} {
+    set next_frontier {}
+    foreach iterm $frontier {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set driver [scan_driver_inst $input]
+        if {$driver eq "NULL"} continue
+        if {[string match sg13g2_sdf* [[$driver getMaster] getName]] && [scan_next $driver] eq "NULL"} {
+          set tail $driver
+          set mux_pin $input
+          break
+        }
+        lappend next_frontier [[$input getNet] getFirstOutput]
+      }
+      if {$tail ne "NULL"} break
+    }
+    set frontier $next_frontier
+  }
+  if {$tail eq "NULL"} {
+    utl::error ECO 4 "no chain tail found behind $port"
+  }
+  if {[scan_has_reset $tail]} {
+    puts "eco: chain to $port ends on [$tail getName], which has a reset"
+    continue
+  }
+  set branch [scan_branch $tail]
+  lassign [$tail getLocation] tail_x tail_y
+  set candidate [scan_previous $tail]
+  set moved NULL
+  set nearest -1
+  while {$candidate ne "NULL" && [string match sg13g2_sdf* [[$candidate getMaster] getName]]} {
+    set before [scan_previous $candidate]
+    set after [scan_next $candidate]
+    if {[scan_movable $candidate] && [scan_branch $candidate] eq $branch && $before ne "NULL" &&
+        [string match sg13g2_sdf* [[$before getMaster] getName]] && $after ne "NULL" &&
+        [string match sg13g2_sdf* [[$after getMaster] getName]]} {
+      lassign [$candidate getLocation] x y
+      set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+        set moved $candidate
+      }
+    }
+    set candidate $before
+  }
+  if {$moved eq "NULL"} {
+    utl::error ECO 5 "no register with a reset found in the chain of [$tail getName] to $port"
+  }
+  set moved_input [[$moved findITerm SCD] getNet]
+  set moved_output [[$moved findITerm Q] getNet]
+  set tail_output [[$tail findITerm Q] getNet]
+  set after_scan [scan_next_pin $moved]
+  $after_scan disconnect
+  $after_scan connect $moved_input
+  [$moved findITerm SCD] disconnect
+  [$moved findITerm SCD] connect $tail_output
+  $mux_pin disconnect
+  $mux_pin connect $moved_output
+  lappend ::moved_nets $moved_input $moved_output $tail_output
+  puts [format "eco: chain to %s ended on %s without a reset, now on %s, %.1f um from it" $port [$tail getName] \
+    [$moved getName] [expr {$nearest / 1000.0}]]
+}
+
 # Upsize cells on paths that miss setup
 # Sizing only, since buffering needs trees that the incremental global route does not give for routed nets.
 # The margin covers the wires of resized and new cells, which this session only estimates, and the fill's
@@ -228,6 +434,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::moved_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
