@@ -13,7 +13,7 @@ folder with ``signoff run signoff/anafi_lar.toml --record --only parasitics,benc
 and ``--record --only constrained`` (commit 9a0b224).
 
 In the clone, ``make signoff SIGNOFF_ARGS=--release`` at commit 9a0b224 found every stage up to date and ran the
-command in full in 45 minutes, beside the working build::
+command in full in about 48 minutes, beside the working build::
 
     PASS  electrical   37 of 37 items passed, 691 s
     PASS  slack        81 of 81 items passed, 701 s
