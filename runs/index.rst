@@ -349,3 +349,33 @@ macros.
      - 0 (deck), LVS clean
      - 566,947
      - :doc:`signoff-9`
+   * - place-5
+     - cd9f12a
+     - release 2.0 with 49 spare groups, placement and global route, core 1,914 x 1,850 um
+     - +0.29 (flow, global route)
+     - 0.00
+     - not run
+     - 0
+     - not run
+     - 510,000 (placement)
+     - :doc:`place-5`
+   * - signoff-10
+     - cd9f12a
+     - release 2.0's first layout, whole sign-off, SIGNOFF FAIL on one slew and on the bench's beat 4 check in gate simulation
+     - +0.312 (sign-off, st_bist_done)
+     - 0.00
+     - +0.079 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 585,310
+     - :doc:`signoff-10`
+   * - signoff-11
+     - 9a0b224
+     - release 2.0's second layout, whole sign-off in a clean clone at the release bars, SIGNOFF PASS, record 21 of 21; own checks failed on skew (0.688 ns) and four-state scan outputs
+     - +0.312 (sign-off, st_bist_done)
+     - 0.00
+     - +0.079 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 585,336
+     - :doc:`signoff-11`
