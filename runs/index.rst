@@ -379,3 +379,13 @@ macros.
      - 0 (deck), LVS clean
      - 585,336
      - :doc:`signoff-11`
+   * - signoff-12
+     - dc5024f
+     - release 2.0's final layout, record renewed, every own check; fill-coupling bound failed (-0.113 ns)
+     - +0.361 (sign-off, st_bist_done)
+     - 0.00
+     - +0.079 (fast)
+     - 0
+     - see release-4
+     - 585,369
+     - :doc:`signoff-12`
