@@ -10,15 +10,15 @@ of spare cells for fixes in metal alone.
 
 ![Routed design](runs/pictures/route.png)
 
-The picture is the final layout of release 2.0 (run `signoff-10`). [runs/pictures/spares.png](runs/pictures/spares.png)
+The picture is the final layout of release 2.0 (run `signoff-12`). [runs/pictures/spares.png](runs/pictures/spares.png)
 marks its spare groups.
 
-**Release 2.0** is the respin with spare cells. Its layout gave **SIGNOFF PASS** at the release bars in a clean
-clone with every check of the command (run `signoff-11`, on the layout before the last timing round's fixes, and
-run `release-4` on the final layout), and every own check passes on the final layout but one: the bound on the
-density fill's coupling is -0.113 ns for setup at slow (run `signoff-12`), which stands in `signoff/pending`, so
-release 2.0 is not signed off. Run `release-4`, the clean clone's sign-off of the final layout at commit dc5024f, had not finished when this README was last changed; its record gives its result. The kit's extra DRC rules ran on the GDS of run `signoff-11`, not on the
-final one (run `decks-3`).
+**Release 2.0** is the respin with spare cells, and it is not signed off. The layout before the last timing
+round's fixes gave **SIGNOFF PASS** at the release bars in a clean clone, with every check of the command (run
+`signoff-11`). On the final layout every own check passes but one: the bound on the density fill's coupling is
+-0.113 ns for setup at slow (run `signoff-12`), and it stands in `signoff/pending`. The clean clone's sign-off of
+the final layout at commit dc5024f is run `release-4`. The kit's extra DRC rules ran on the GDS of run
+`signoff-11`, not on the final one (run `decks-3`).
 
 ## Releases
 
@@ -37,8 +37,8 @@ release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Each figure is from release 2.0's final layout: the command's figures from run `release-4`, the own checks' from
-run `signoff-12` (commit dc5024f), unless the row names another run.
+Each figure is from release 2.0's final layout (run `signoff-12`, commit dc5024f) unless the row names run
+`signoff-11`, the layout before the last timing round's fixes, whose RTL and bench are the same.
 
 | target | limit | measured | run |
 |---|---|---|---|
