@@ -191,10 +191,9 @@ Every clock has 300 ps of setup uncertainty and 50 ps of hold uncertainty.
 The limits on ``adc_clk`` are 3.5 ns of insertion from the pad and 0.6 ns of skew at the registers, at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). ``make clock-report`` holds the final layout to them in
 every mode at both corners, with one corner loaded in each session and sign-off's parasitics of that corner. The
-figures below are in functional mode and come from the clock report on release 1.2's layout with the parasitics
-of its sign-off, run signoff-7, and equal those of release 1.1 (signoff-6); the delay to ``out_clk`` was measured
-on the layout of signoff-5 and not again, since the last timing round and the ECO left the stream outputs' slack
-unchanged to the picosecond.
+figures below come from the clock report on release 2.0's layout with the parasitics of its sign-off (run
+signoff-12), and the ``adc_clk`` figures hold in every mode. The delay to ``out_clk`` was measured on release
+1.1's layout (run signoff-5) and not again.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +203,16 @@ unchanged to the picosecond.
      - fast
      - limit
    * - ``adc_clk`` insertion from the pad, earliest to latest register
-     - 2.252 to 2.658 ns
-     - 0.978 to 1.199 ns
+     - 2.404 to 2.804 ns
+     - 0.993 to 1.260 ns
      - 3.5 ns
    * - ``adc_clk`` skew at the registers
-     - 0.406 ns
-     - 0.220 ns
+     - 0.400 ns
+     - 0.267 ns
      - 0.6 ns
    * - ``ring_clk`` insertion from the pad, earliest to latest register
-     - 1.499 to 1.536 ns
-     - 0.627 to 0.646 ns
+     - 1.502 to 1.583 ns
+     - 0.615 to 0.671 ns
      -
    * - delay from the ``adc_clk`` pin to the ``out_clk`` pin
      - 7.157 ns into 10 pF
@@ -281,9 +280,9 @@ hold. The ring gives the host half of the ``ring_clk`` period each way. The stat
 within one ``adc_clk`` cycle with no margin left for a board register, so treat them as levels.
 
 The budgets assume a board driver like sg13g2_buf_4 on every input, clocks included, and 10 pF on every output.
-The margins left at the pins in the release layout are below. The ``adc_data`` figures were measured on release
-1.1 (run signoff-6), and the ECO of release 1.2 touches none of those paths; the stream figures are those of
-signoff-7.
+The margins below were measured on release 1.1 (``adc_data``, run signoff-6) and release 1.2 (the stream,
+run signoff-7) and not apart on release 2.0, whose worst stream hold at fast is +0.677 ns (``out_data[11]``, run
+signoff-12) and whose worst output setup at slow, on a status output, is +0.361 ns.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +451,7 @@ stimulus file by its relative path, and record the activity between the two prin
 replay is the sign-off command's power and ir checks, which run the bench on the final netlist, take power at the
 typical corner with extracted parasitics, and solve the static drop of each core rail at that power::
 
-    signoff run signoff/anafi_lar_clipped.toml --only power,ir --out build/signoff/power_virus
+    signoff run signoff/anafi_lar.toml --only power,ir --out build/signoff/power_virus
 
 .. list-table::
    :header-rows: 1
@@ -463,18 +462,17 @@ typical corner with extracted parasitics, and solve the static drop of each core
      - VDD drop
      - VSS drop
    * - power virus
-     - 88.6 mW
+     - 90.1 mW
      - 16.0 mW
-     - 3.36 mV (0.280%)
-     - 2.58 mV (0.215%)
+     - 3.56 mV (0.297%)
+     - 2.51 mV (0.209%)
    * - sustained workload
-     - 94.1 mW
+     - 95.6 mW
      - 42.6 mW
-     - 2.66 mV (0.221%)
-     - 2.11 mV (0.176%)
+     - 2.78 mV (0.231%)
+     - 2.08 mV (0.173%)
 
-The figures are from run signoff-7 (power virus) and its own run of the sustained workload, on the release 1.2
-layout; runs signoff-5 and signoff-6 gave the same to the digits shown on release 1.1's. The limit on the drop is 1.6% of 1.2 V at the power-virus
+The figures are from run signoff-12 (both workloads), on release 2.0's final layout. The limit on the drop is 1.6% of 1.2 V at the power-virus
 power, which is 2% at 1.25 times that power. The sustained workload (``+test=workload``, shots 1 to 11) can draw
 more power in all than the power virus, because it streams records into the 10 pF board loads. That power is in the
 pads, which the drop analysis leaves out, so the power virus still sets the drop on the core rails. The sign-off
@@ -499,12 +497,12 @@ the ir check's voltage and current files. The files of a run are named after the
    * - ``RUN_WORKLOAD_summary.txt``
      - worst and mean drop, largest segment current, and the drop at each feeding pad, per rail
 
-WORKLOAD is ``power_virus`` or ``workload``, and for release 1.2 RUN is signoff-7 (signoff-6 for release 1.1 and
-signoff-5 for release 1.0). To draw them again after a sign-off run:
+WORKLOAD is ``power_virus`` or ``workload``, and for release 2.0 RUN is signoff-12 (signoff-7 for release 1.2,
+signoff-6 for release 1.1 and signoff-5 for release 1.0). To draw them again after a sign-off run:
 
 .. code-block:: sh
 
-    python3 scripts/ir_map.py build/signoff/anafi_lar-clipped/ir --out runs/ir --name RUN_power_virus
+    python3 scripts/ir_map.py build/signoff/anafi_lar/ir --out runs/ir --name RUN_power_virus
     python3 scripts/ir_map.py build/signoff/sustained/ir --out runs/ir --name RUN_workload
 
 Hand-off views
@@ -610,24 +608,24 @@ one, and both must be found.
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - setup slack
-     - hold slack
-     - sign-off setup slack
-     - sign-off hold slack
-   * - slow
-     - +0.505 ns
-     - +0.281 ns
-     - +0.505 ns
-     - +0.281 ns
-   * - fast
-     - +3.880 ns
-     - +0.080 ns
-     - +3.880 ns
-     - +0.080 ns
+   * - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - func, link, bist
+     - +0.361 ns
+     - +0.289 ns
+     - +3.773 ns
+     - +0.079 ns
+   * - scan
+     - +4.106 ns
+     - +0.289 ns
+     - +7.825 ns
+     - +0.079 ns
 
-The figures are from run views-3 (functional mode) and run signoff-7: the netlist with its corner's SPEF gives
-sign-off's slack.
+The figures are from run views-4 on the layout of run signoff-12. In every mode and corner the netlist with its
+corner's SPEF gave the final database's slack to the fourth decimal, which is sign-off's.
 
 What was not analysed
 ---------------------
@@ -638,12 +636,12 @@ What was not analysed
 - The order in which VDD and IOVDD come up, and the pads' state while only one of them is present, were not
   analysed.
 - The kit's extra DRC rules (latch-up and the like) are left out of every sign-off run, as a release leaves them
-  out above 10,000 cells. On the release 1.2 GDS they found no marker in any part (run decks-2, 3 h 24 min with
-  the command's own split, flat on one thread a part).
+  out above 10,000 cells. On release 2.0 they ran on the GDS of run signoff-11, before the last timing round's
+  fixes, and not on the final GDS (run decks-3).
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last
-  hold slack at the fast corner is +0.080 ns against the round's 0.1 ns margin (runs signoff-6 and signoff-7).
+  hold slack at the fast corner is +0.079 ns against the round's 0.1 ns margin (run signoff-12).
 - The stream output routes on the die are not length-matched. Their margins are given in section Timing at the
   pins.
 - The four-state simulation of the final netlist runs without shots or ring traffic, and the kit's SRAM models

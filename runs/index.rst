@@ -389,3 +389,13 @@ macros.
      - see release-4
      - 585,369
      - :doc:`signoff-12`
+   * - views-4
+     - f94ab4a
+     - hand-off views of release 2.0 with a timing model for every mode and corner, read back with sign-off's slack
+     - +0.361 (views, func slow)
+     - not run
+     - +0.079 (fast)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`views-4`
