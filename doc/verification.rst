@@ -285,6 +285,11 @@ input against the mean arrival, and the worst port and internal paths. In scan m
 ring registers against the other registers, and where the mux's ``adc_clk`` input joins the tree, with the
 arrival at each net above it. Use these lines to choose the net to which the mux input moves.
 
+On release 2.0's final layout (run signoff-12) ``adc_clk`` reaches 4,304 clock pins in func and 4,664 in scan,
+from 2.404 to 2.804 ns at slow (skew 0.400 ns) and 0.993 to 1.260 ns at fast (skew 0.267 ns), in every mode. On
+the layout before it (run signoff-11) the range tracker's arithmetic gate put 272 registers at up to 3.041 ns and
+the skew at 0.688 ns, over the limit, which the timing round's gate balancing removed.
+
 You can run one session by hand from the repository root, for example::
 
     CLOCK_DB=build/pd/results/ihp-sg13g2/anafi_lar/eco/6_final.odb \
@@ -519,6 +524,42 @@ unchanged, and ``--fresh`` redoes them.
 
 Results
 ^^^^^^^
+
+On release 2.0's final layout (run signoff-12) the bound fails for setup at slow in func, link and bist mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - worst slack without / with fill
+     - largest endpoint loss
+     - sign-off slack
+     - bound
+   * - func, link, bist, slow, setup
+     - +0.579 / +0.362 ns
+     - 0.474 ns (``u_core.u_config_regs.lead[13]``, +1.747 to +1.324 ns)
+     - +0.361 ns
+     - -0.113 ns
+   * - scan, slow, setup
+     - +4.441 / +4.298 ns
+     - 0.283 ns
+     - +4.106 ns
+     - +3.822 ns
+   * - every mode, slow, hold
+     - +0.250 / +0.301 ns
+     - 0.018 ns
+     - +0.289 ns
+     - +0.271 ns
+   * - every mode, fast, hold
+     - +0.094 / +0.100 ns
+     - 0.008 ns
+     - +0.079 ns
+     - +0.071 ns
+
+In this check's own extraction no endpoint goes negative with the fill, but the bound sets the largest loss
+anywhere against the worst slack anywhere, and the loss at ``lead[13]`` is far larger than any on release 1.2's
+layout. Its cause was not traced, and the miss stands in ``signoff/pending``. The figures below are release
+1.1's and 1.2's.
 
 The final layout of run signoff-6 holds 610,300 metal fill boxes. Release 1.2's ECO layout (run signoff-7) holds
 609,943, and its bounds equal those below to the 0.001 ns shown, the least again +0.054 ns.
