@@ -123,7 +123,7 @@ Mutant survivors
 The mutants check of the sign-off command draws its mutants from the RTL text, so the numbers below hold for the
 default draw. You can repeat the check alone with::
 
-    signoff run signoff/anafi_lar_clipped.toml --only design,bench,mutants --out build/signoff/mutants
+    signoff run signoff/anafi_lar.toml --only design,bench,mutants --out build/signoff/mutants
 
 The draw left five survivors in run signoff-3. Three are now caught, and two cannot be told from the design at the
 pins of a chip that is used as :doc:`interface` requires.
@@ -750,7 +750,7 @@ IR maps
 ``scripts/ir_map.py`` draws each rail's static drop from the ir check's voltage file and lists the 20 worst
 nodes. The sustained workload's map comes from the same configuration with the power window changed::
 
-    signoff run signoff/anafi_lar_clipped.toml --only power,ir -D power_run=test=workload \
+    signoff run signoff/anafi_lar.toml --only power,ir -D power_run=test=workload \
       -D power_from=workload_window_start_ns -D power_to=workload_window_end_ns --out build/signoff/sustained
 
 Note that the sustained workload draws more power in all than the power virus (94.1 against 88.6 mW in runs
@@ -764,7 +764,7 @@ The hot spots are the local peaks of a run's worst-node lists. Those of run sign
 in ``runs/ir/hot_spots.csv``. ``scripts/hot_spots.py`` finds the worst loaded pin within 60 um of each of them in
 a later run's ir folders and writes the drops before and after::
 
-    python3 scripts/hot_spots.py runs/ir/hot_spots.csv --ir power_virus=build/signoff/anafi_lar-clipped/ir \
+    python3 scripts/hot_spots.py runs/ir/hot_spots.csv --ir power_virus=build/signoff/anafi_lar/ir \
       --ir workload=build/signoff/sustained/ir --out runs/ir/RUN_hot_spots.csv
 
 The script fails on a missing file, an unreadable line or a hot spot with no loaded pin near it. It compares
