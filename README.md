@@ -202,7 +202,8 @@ the IR maps.
 This runs the sign-off command's lock, design, bench, coverage and mutants checks, the bench at four filters,
 the flow through global placement, the sign-off command's early check of the constraints on the placed database,
 the floorplan check with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap),
-and the pinout check against the specification with its negative run (two pads swapped). The goals
+and the pinout check against the specification with its negative run (two pads swapped). It took 23 minutes
+(`.ci/run` in a clean clone of commit d00321f with an empty HOME, beside a sign-off run). The goals
 wait for `make signoff`, since the die-area goal needs the layout.
 
 `make signoff` builds every stage to the GDS, including the timing round (`make eco`, which first runs the
