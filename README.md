@@ -13,18 +13,17 @@ of spare cells for fixes in metal alone.
 The picture is the final layout of release 2.0 (run `signoff-12`). [runs/pictures/spares.png](runs/pictures/spares.png)
 marks its spare groups.
 
-**Release 2.0** is the respin with spare cells, and it is not signed off. The layout before the last timing
-round's fixes gave **SIGNOFF PASS** at the release bars in a clean clone, with every check of the command (run
-`signoff-11`). On the final layout every own check passes but one: the bound on the density fill's coupling is
--0.113 ns for setup at slow (run `signoff-12`), and it stands in `signoff/pending`. The clean clone's sign-off of
-the final layout at commit dc5024f is run `release-4`. The kit's extra DRC rules ran on the GDS of run
-`signoff-11`, not on the final one (run `decks-3`).
+**Release 2.0** is the respin with spare cells, and it is not signed off. Its final layout gives **SIGNOFF PASS**
+at the release bars in a clean clone, with every check of the command and the record 21 of 21 (run `release-4`,
+commit dc5024f), and every own check passes on it but one: the bound on the density fill's coupling is -0.113 ns
+for setup at slow (run `signoff-12`), and it stands in `signoff/pending`. The kit's extra DRC rules ran on the
+GDS before the last timing round's fixes (run `signoff-11`), not on the final one (run `decks-3`).
 
 ## Releases
 
 | release | commit | what it is | command | run |
 |---|---|---|---|---|
-| 2.0 | dc5024f (not signed off) | respin with spare cells, the clipped-gate flag in the RTL | `make signoff SIGNOFF_ARGS=--release` | release-4 |
+| 2.0 | dc5024f (not signed off, fill-coupling bound) | respin with spare cells, the clipped-gate flag in the RTL | `make signoff SIGNOFF_ARGS=--release` | release-4 |
 | 1.2 | e1f0a3e | release 1.1 with the clipped-gate flag as an ECO | `make signoff SIGNOFF_ARGS=--release` | release-3 |
 | 1.1 | a3d6691 | the frozen RTL after the last timing round | `make signoff SIGNOFF_ARGS=--release` | release-2 |
 | 1.0 | 46fee6b | the first signed-off layout | `make signoff SIGNOFF_ARGS=--release` | release-1 |
@@ -37,8 +36,8 @@ release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Each figure is from release 2.0's final layout (run `signoff-12`, commit dc5024f) unless the row names run
-`signoff-11`, the layout before the last timing round's fixes, whose RTL and bench are the same.
+Each figure is from release 2.0's final layout: the sign-off command's from run `release-4` and the own checks'
+from run `signoff-12` (both at commit dc5024f), unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,18 +51,18 @@ Each figure is from release 2.0's final layout (run `signoff-12`, commit dc5024f
 | timing with the metal fill as grounded wires (bound) | 0 ns | **-0.113 ns** setup (func, link, bist at slow), +0.071 ns hold (fast); worst setup with the fill +0.362 ns | signoff-12 |
 | adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.404 to 2.804 ns slow, 0.993 to 1.260 ns fast | signoff-12 |
 | adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.400 ns slow, 0.267 ns fast | signoff-12 |
-| static IR drop at the power-virus power | at most 1.6% | VDD 0.297% (3.56 mV), VSS 0.209% (2.51 mV) | signoff-12 |
+| static IR drop at the power-virus power | at most 1.6% | VDD 0.297% (3.56 mV), VSS 0.209% (2.51 mV) | release-4, signoff-12 |
 | static IR drop, sustained workload | at most 1.6% | VDD 0.231% (2.78 mV), VSS 0.173% (2.08 mV) | signoff-12 |
 | power, power virus / sustained workload | | 90.1 / 95.6 mW | signoff-12 |
 | global route overflow | 0 | 0 | place-5 |
-| router violations, antennas | 0 | 0, 0 | signoff-11 |
-| DRC (kit deck and density) | 0 | 0 | signoff-11 |
-| LVS | clean | clean | signoff-11 |
+| router violations, antennas | 0 | 0, 0 | release-4 |
+| DRC (kit deck and density) | 0 | 0 | release-4 |
+| LVS | clean | clean | release-4 |
 | core utilization after routing | 53% | 53.07% with the spares, 52.62% without (core 1,913.3 x 1,848.4 um) | signoff-12 |
 | die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-12 |
-| line and branch coverage | at least 90% | 99.7%, 99.3% | signoff-11 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 92) | signoff-11 |
-| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | signoff-11 |
+| line and branch coverage | at least 90% | 99.7%, 99.3% | release-4 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 92) | release-4 |
+| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | release-4 |
 | DRC, the kit's extra rules | 0 | not finished | decks-3 |
 | IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 383 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-12 |
 
