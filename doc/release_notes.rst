@@ -6,8 +6,11 @@ Release 2.0
 
 Release 2.0 is a respin of ANAFI-LAR that carries spare cells, so that a later fix can be made in metal alone.
 Its function is release 1.2's, with the clipped gate flag now in the RTL, and what you see at the pins is
-unchanged: the interface, the pinout, the die and the pad ring are those of release 1.2. Commit, sign-off run and
-figures are in the README's table of releases and targets.
+unchanged: the interface, the pinout, the die and the pad ring are those of release 1.2. It is commit dc5024f.
+Its final layout gives SIGNOFF PASS at the release bars in a clean clone (run release-4), but it is not signed
+off: the project's bound on the density fill's coupling fails by 0.113 ns for setup at slow (run signoff-12), and
+the kit's extra DRC rules ran on the layout before the last timing round's fixes (run decks-3). The figures are in
+the README's table of targets.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
