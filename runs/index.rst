@@ -399,3 +399,13 @@ macros.
      - not run
      - not recorded
      - :doc:`views-4`
+   * - release-4
+     - dc5024f
+     - release 2.0 from a clean clone, whole sign-off at the release bars, SIGNOFF PASS, record 21 of 21; own checks pass but the fill-coupling bound
+     - +0.361 (sign-off, st_bist_done)
+     - 0.00
+     - +0.079 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 585,369
+     - :doc:`release-4`
