@@ -409,3 +409,13 @@ macros.
      - 0 (deck), LVS clean
      - 585,369
      - :doc:`release-4`
+   * - decks-3
+     - 9c404a3
+     - the kit's extra DRC rules on the GDS of signoff-11, every part but extra0 finished with no marker; extra0 unfinished after 4 h 15 min
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in every part that finished
+     - not recorded
+     - :doc:`decks-3`

@@ -63,7 +63,7 @@ from run `signoff-12` (both at commit dc5024f), unless the row names another run
 | line and branch coverage | at least 90% | 99.7%, 99.3% | release-4 |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 92) | release-4 |
 | BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | release-4 |
-| DRC, the kit's extra rules | 0 | not finished | decks-3 |
+| DRC, the kit's extra rules | 0 | 0 in every part that finished, on the layout of signoff-11; the part of 179 rules unfinished after 4 h 15 min | decks-3 |
 | IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 383 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-12 |
 
 The clock figures are late arrivals at every register and memory clock pin that `adc_clk` reaches in the mode,
