@@ -121,9 +121,9 @@ After each shot, with p = r + v the prediction for that shot:
 
 The gate of the next shot is formed at its start, from the tracker state and the settings taken at that start.
 While tracking, G = floor((r + v) / 1024) - lead and W is the GATE register's width. In fallback, G and W are the
-start and width of the window table entry for the next shot number modulo 1024, read when this update finishes
-(for shot 0, at the core reset release). W is held to 1 to
-1024. G is held to at least G_min = 24 + 2^(k-2) and at most 65,535 - W.
+start and width of the window table entry for the next shot number modulo 1024, read when this update finishes.
+The first shot after a core reset, shot 0, reads entry 0 at its own start instead, so the entry written after the
+release is used. W is held to 1 to 1024. G is held to at least G_min = 24 + 2^(k-2) and at most 65,535 - W.
 
 Capture and readout
 ~~~~~~~~~~~~~~~~~~~

@@ -147,7 +147,6 @@ module anafi_core #(
     ) u_config_regs (
         .clock              (adc_clk),
         .reset_n            (core_reset_n),
-        .scan_mode          (scan_mode),
         .ring_reset_n       (ring_rst_n),
         .request_toggle     (request_toggle),
         .command            (command),

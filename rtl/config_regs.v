@@ -4,7 +4,6 @@ module config_regs #(
 ) (
     input                     clock,
     input                     reset_n,
-    input                     scan_mode,
     input                     ring_reset_n,
     input                     request_toggle,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -66,12 +65,13 @@ module config_regs #(
     localparam [31:0] CHIP_ID = 32'h414E_4C31;
 
     wire ring_synced_n;
-    wire handshake_reset_n;
+    wire ring_in_reset = ~ring_synced_n;
     wire request_synced;
 
     // Handshake and held command
     reg        acknowledge;
     reg        taken_request;
+    reg        ring_flush;
     reg        active;
     reg        command_write;
     reg [1:0]  command_space;
@@ -106,6 +106,7 @@ module config_regs #(
     reg        config_writable;
     reg [31:0] config_read_data;
 
+    wire        take = ~active & (request_synced != acknowledge) & ~ring_in_reset & ~ring_flush;
     wire        command_read = ~command_write;
     wire        execute = active & decoded & ~access_pending;
     wire        address_low = command_address[11:5] == 7'd0;
@@ -120,23 +121,32 @@ module config_regs #(
     wire config_read = command_space == SPACE_CONFIG && command_read && config_readable;
     wire config_write = command_space == SPACE_CONFIG && command_write && config_writable;
 
-    // Release the ring reset in this domain
-    reset_sync u_ring_reset (
-        .clock          (clock),
-        .reset_n        (ring_reset_n),
-        .scan_mode      (scan_mode),
-        .synced_reset_n (ring_synced_n)
+    // Synchronize the ring reset, assertion too
+    // It clears this end of the handshake at one edge. An asynchronous clear here would reach the handshake and
+    // the command copy at different times.
+    sync_2ff u_ring_reset (
+        .clock   (clock),
+        .reset_n (reset_n),
+        .data    (ring_reset_n),
+        .synced  (ring_synced_n)
     );
-
-    // Clear the handshake from either reset
-    assign handshake_reset_n = reset_n & ring_synced_n;
 
     sync_2ff u_request_sync (
         .clock   (clock),
-        .reset_n (handshake_reset_n),
+        .reset_n (reset_n),
         .data    (request_toggle),
         .synced  (request_synced)
     );
+
+    // Hold off takes after a ring reset
+    // The ring side clears its request only as it leaves reset, so takes wait until that cleared request has
+    // crossed.
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            ring_flush <= 1'b0;
+        else
+            ring_flush <= ring_in_reset | (ring_flush & request_synced);
+    end
 
     // Decode configuration addresses
     always @(*) begin
@@ -181,15 +191,14 @@ module config_regs #(
         endcase
     end
 
-    // Take a new command
-    // The ring side may clear its held command at any time on a ring reset, so the fields are copied here first.
+    // Copy a new command
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             command_write <= 1'b0;
             command_space <= 2'd0;
             command_address <= 12'd0;
             command_data <= 32'd0;
-        end else if (!active && request_synced != acknowledge) begin
+        end else if (take) begin
             command_write <= command[62];
             command_space <= command[61:60];
             command_address <= command[59:48];
@@ -198,17 +207,21 @@ module config_regs #(
     end
 
     // Track the request being served
-    always @(posedge clock or negedge handshake_reset_n) begin
-        if (!handshake_reset_n)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
             taken_request <= 1'b0;
-        else if (!active && request_synced != acknowledge)
+        else if (ring_in_reset)
+            taken_request <= 1'b0;
+        else if (take)
             taken_request <= request_synced;
     end
 
     // Answer by copying the served request level
     // After a ring reset both copies are zero, so a command finishing from before the reset leaves the toggle alone.
-    always @(posedge clock or negedge handshake_reset_n) begin
-        if (!handshake_reset_n)
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            acknowledge <= 1'b0;
+        else if (ring_in_reset)
             acknowledge <= 1'b0;
         else if ((execute && !memory_command) || (access_pending && memory_done))
             acknowledge <= taken_request;
@@ -235,7 +248,7 @@ module config_regs #(
             status_register <= STATUS_DONE;
             data_register <= 32'd0;
         end else if (!active) begin
-            active <= request_synced != acknowledge;
+            active <= take;
         end else if (execute && memory_command) begin
             access_pending <= 1'b1;
         end else if (execute) begin

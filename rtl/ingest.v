@@ -164,8 +164,8 @@ module ingest (
     end
 
     // Take the gate from the tracker
-    // The tracker fixes the gate three cycles after the shot start, and the earliest word these marks can hit
-    // is word 8, because the gate never starts before 24 + 2^(k-2).
+    // The tracker fixes the gate three cycles after the shot start (six for the first shot after a reset), and the
+    // earliest word these marks can hit is word 8, because the gate never starts before 24 + 2^(k-2).
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             gate_known <= 1'b0;

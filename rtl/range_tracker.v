@@ -52,6 +52,7 @@ module range_tracker (
 
     // Tracker state and adder registers, on the gated clock
     reg [31:0] range_register;
+    reg [31:0] range_work;
     reg [31:0] rate_register;
     reg [31:0] error;
     reg [31:0] product;
@@ -65,6 +66,7 @@ module range_tracker (
     reg [15:0] entry_start;
     reg [15:0] entry_width;
     reg [31:0] entry_slope;
+    reg        first_read;
 
     // Gate of the coming shot
     reg        finalize_first;
@@ -111,10 +113,10 @@ module range_tracker (
             2'd1: operand_a = {6'd0, measured, 8'd0};
             2'd2: operand_a = {product[31], product};
             2'd3: operand_a = {rate_register[31], rate_register};
-            default: operand_a = {range_register[31], range_register};
+            default: operand_a = {range_work[31], range_work};
         endcase
         case (select_b)
-            2'd1: operand_b = {~range_register[31], ~range_register};
+            2'd1: operand_b = {~range_work[31], ~range_work};
             2'd2: operand_b = multiplier[0] ? {error[31], error} : 33'd0;
             2'd3: operand_b = {product[31], product};
             default: operand_b = {rate_register[31], rate_register};
@@ -130,7 +132,7 @@ module range_tracker (
                 READ: next_state = functional_mode ? WAIT : IDLE;
                 WAIT: next_state = LOAD;
                 LOAD: next_state = IDLE;
-                IDLE: next_state = result_valid ? DECIDE : IDLE;
+                IDLE: next_state = result_valid ? DECIDE : ((first_read & shot_start) ? READ : IDLE);
                 DECIDE: next_state = (tracking_register && detection) ? ERROR : PREDICT;
                 ERROR: next_state = ALPHA;
                 ALPHA: next_state = (product_bit == 3'd7) ? UPDATE_RANGE : ALPHA;
@@ -171,14 +173,19 @@ module range_tracker (
 
     // Register the state with its operand selects
     // The selects come straight from registers because each one fans out to all 33 bits of the adder input.
+    // The first shot after a reset reads its entry at its own start, so that a table written after the release
+    // is used.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            state <= READ;
+            state <= IDLE;
+            first_read <= 1'b1;
             high_half <= 1'b0;
             select_a <= 2'd0;
             select_b <= 2'd0;
         end else begin
             state <= next_state;
+            if (state == LOAD)
+                first_read <= 1'b0;
             high_half <= adding & ~high_half;
             select_a <= next_select_a;
             select_b <= next_select_b;
@@ -198,10 +205,12 @@ module range_tracker (
 
     // Update range, rate and misses
     // Each multiply adds the error for one bit of alpha or beta and halves the partial product, so after eight
-    // steps the product is already shifted right by eight with the floor of an arithmetic shift.
+    // steps the product is already shifted right by eight with the floor of an arithmetic shift. The adder works
+    // on range_work, which holds the prediction while a detection is applied, so RANGE changes once per update.
     always @(posedge arithmetic_clock or negedge reset_n) begin
         if (!reset_n) begin
             range_register <= 32'd0;
+            range_work <= 32'd0;
             rate_register <= 32'd0;
             error <= 32'd0;
             product <= 32'd0;
@@ -222,14 +231,16 @@ module range_tracker (
                 end
                 DECIDE: begin
                     if (tracking_register) begin
-                        range_register <= sum[31:0];
+                        range_work <= sum[31:0];
                         if (!detection) begin
+                            range_register <= sum[31:0];
                             misses <= misses_saturated;
                             if (limit_reached)
                                 tracking_register <= 1'b0;
                         end
                     end else if (detection) begin
                         range_register <= {5'd0, measured, 8'd0};
+                        range_work <= {5'd0, measured, 8'd0};
                         rate_register <= entry_slope;
                         misses <= 8'd0;
                         tracking_register <= track_enable;
@@ -250,6 +261,7 @@ module range_tracker (
                 end
                 UPDATE_RANGE: begin
                     range_register <= sum[31:0];
+                    range_work <= sum[31:0];
                     product <= 32'd0;
                     multiplier <= beta;
                 end
@@ -297,7 +309,7 @@ module range_tracker (
     wire        below_minimum = $signed(candidate) < $signed({14'd0, minimum_start});
     wire        above_maximum = $signed(candidate) > $signed({7'd0, maximum_start});
 
-    // Fix the gate in the two cycles after the shot start
+    // Fix the gate in the two cycles after the shot start, or after the first shot's read
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             finalize_first <= 1'b0;
@@ -309,7 +321,7 @@ module range_tracker (
             start_register <= 16'd0;
             width_register <= 11'd1;
         end else begin
-            finalize_first <= shot_start;
+            finalize_first <= first_read ? (state == LOAD) : shot_start;
             finalize_second <= finalize_first;
             valid_register <= finalize_second;
             if (finalize_first) begin
@@ -325,7 +337,7 @@ module range_tracker (
     end
 
     assign window_read = (state == READ) & functional_mode;
-    assign window_entry = next_entry;
+    assign window_entry = first_read ? 10'd0 : next_entry;
     assign gate_valid = valid_register;
     assign gate_start = start_register;
     assign gate_width = width_register;
@@ -334,6 +346,6 @@ module range_tracker (
     assign miss_count = misses;
     assign range = range_register;
     assign rate = rate_register;
-    assign update_done = state == LOAD;
+    assign update_done = (state == LOAD) & ~first_read;
 
 endmodule

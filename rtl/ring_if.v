@@ -20,12 +20,12 @@ module ring_if (
 
     wire ring_synced_n;
     wire core_synced_n;
-    wire handshake_reset_n;
     wire acknowledge_synced;
 
     reg [63:0] shift_register;
     reg        in_frame;
     reg        reply_pending;
+    reg        restarted;
     reg        request;
     reg [15:0] command_header;
     reg [31:0] command_data;
@@ -34,8 +34,10 @@ module ring_if (
     wire       operation_none = operation[1] == operation[0];
     wire       core_in_reset = ~core_synced_n;
     wire       outstanding = request ^ acknowledge_synced;
+    wire       take = ~ring_frame & in_frame & ~operation_none & ~outstanding;
+    wire       clear_request = ring_synced_n & (restarted | core_in_reset);
 
-    // Release both resets in the ring domain
+    // Release the ring reset
     reset_sync u_ring_reset (
         .clock          (ring_clock),
         .reset_n        (ring_reset_n),
@@ -43,20 +45,18 @@ module ring_if (
         .synced_reset_n (ring_synced_n)
     );
 
-    reset_sync u_core_reset (
-        .clock          (ring_clock),
-        .reset_n        (core_reset_n),
-        .scan_mode      (scan_mode),
-        .synced_reset_n (core_synced_n)
+    // Synchronize the core reset, assertion too
+    // It clears this end of the handshake at one edge, in step with the replies that read it.
+    sync_2ff u_core_reset (
+        .clock   (ring_clock),
+        .reset_n (1'b1),
+        .data    (core_reset_n),
+        .synced  (core_synced_n)
     );
-
-    // Clear the handshake from either reset
-    // The toggles keep step only while both ends keep their state, so a reset of either domain clears this end.
-    assign handshake_reset_n = ring_synced_n & core_synced_n;
 
     sync_2ff u_acknowledge_sync (
         .clock   (ring_clock),
-        .reset_n (handshake_reset_n),
+        .reset_n (ring_synced_n),
         .data    (acknowledge_toggle),
         .synced  (acknowledge_synced)
     );
@@ -94,13 +94,24 @@ module ring_if (
         end
     end
 
+    // Mark the first cycle out of ring reset
+    always @(posedge ring_clock or negedge ring_synced_n) begin
+        if (!ring_synced_n)
+            restarted <= 1'b1;
+        else
+            restarted <= 1'b0;
+    end
+
     // Hold the command and toggle the request
-    always @(posedge ring_clock or negedge handshake_reset_n) begin
-        if (!handshake_reset_n) begin
+    // A ring reset leaves the held command and the request alone until this side leaves reset, since the core
+    // can still take them until it sees the reset. Both are then cleared at one edge, as they are once the core
+    // reset is seen.
+    always @(posedge ring_clock) begin
+        if (clear_request) begin
             request <= 1'b0;
             command_header <= 16'd0;
             command_data <= 32'd0;
-        end else if (!ring_frame && in_frame && !operation_none && !outstanding) begin
+        end else if (take) begin
             request <= ~request;
             command_header <= shift_register[63:48];
             command_data <= shift_register[31:0];

@@ -107,14 +107,20 @@ reason = "core reset pin, synchronized before it forces the macro enables low an
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_core.u_ring_if.u_ring_reset.first", "u_core.u_ring_if.u_ring_reset.second", "u_core.u_config_regs.u_ring_reset.first", "u_core.u_config_regs.u_ring_reset.second"]
-reason = "ring reset pin, released by a reset synchronizer in each domain"
+to = ["u_core.u_ring_if.u_ring_reset.first", "u_core.u_ring_if.u_ring_reset.second"]
+reason = "ring reset pin, asserted at once in the ring domain and released by its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_core.u_config_regs.u_ring_reset.first"]
+reason = "ring reset pin, synchronized into the adc_clk domain in assertion and release, where it clears the core end of the handshake at one edge"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.reset_register"]
-to = ["u_core.u_ring_if.u_core_reset.first", "u_core.u_ring_if.u_core_reset.second"]
-reason = "the core reset, released into the ring domain by its own reset synchronizer to clear the ring side of the handshake"
+to = ["u_core.u_ring_if.u_core_reset.first"]
+reason = "the core reset, synchronized into the ring domain in assertion and release, where it clears the ring end of the handshake and the held command at one edge"
 
 [[crossing]]
 scheme = "qualified"
