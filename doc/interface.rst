@@ -256,23 +256,31 @@ shifted out.
 A command is refused, and never executed later, when:
 
 - it is taken while the core is in reset (``rst_n`` low, or its release not yet seen by the ring side, section
-  Core reset release). A command taken within four ``adc_clk`` cycles after ``rst_n`` falls can first show the
-  busy reply, and its final reply is refused,
+  Core reset release). The ring side sees a core reset two or three ``ring_clk`` edges after the core enters reset,
+  which is four ``adc_clk`` cycles after ``rst_n`` falls. A command taken before it sees the reset can first show
+  the busy reply, and its final reply is refused,
 - a core reset clears it before it has been executed,
 - it is taken while the previous command is outstanding,
 - it writes the history or reaches space 3 or an unused configuration address,
 - it reaches the window table or the history in memory BIST mode.
 
 A core reset can also reach a command that the core executed while its acknowledge was still crossing to the
-ring side. That command is answered refused too. Its effect on a configuration register is undone by the reset
-itself, but a window-table commit may already have written the entry, so after any refusal repeat both words of a
-window entry. Every other command can simply be repeated.
+ring side. That command is answered done if its acknowledge reaches the ring side first, and refused otherwise.
+Its effect on a configuration register is undone by the reset itself, but a window-table commit may already
+have written the entry, so after any refusal repeat both words of a window entry. Every other command can simply
+be repeated.
 
-A ring reset clears the shift register to the reply none (0xC000_0000_0000_0000) and clears the held command.
-A command that the core had already taken when the ring reset arrived can still execute, and its reply is lost.
-Frames shifted while ``ring_rst_n`` is low are ignored. The ring side leaves reset two ``ring_clk`` edges after
-``ring_rst_n`` rises, so start the first frame after those edges: a frame that is still shifting then is taken at
-its end, as a command of the reset value and the bits shifted after the release.
+A ring reset clears the shift register at once to the reply none (0xC000_0000_0000_0000), so ``ring_dout`` goes
+high as ``ring_rst_n`` falls. Frames shifted while ``ring_rst_n`` is low are ignored. The ring side leaves reset at
+the second ``ring_clk`` edge after ``ring_rst_n`` rises, and the third edge is the first that shifts. Start the
+first frame after those edges, because a frame that is still shifting then is taken at its end, as a command of
+the reset value and the bits shifted after the release.
+
+The core sees a ring reset two or three ``adc_clk`` edges after ``ring_rst_n`` falls. A command that the core
+has copied by then still executes once, and its reply is lost. The ring reset clears every other command, which
+is never executed. The held command and the request stay as they are until the ring side leaves reset, and are
+cleared at the next ``ring_clk`` edge. The core takes no command from the edge at which it sees the reset until
+that cleared request has reached it.
 
 Configuration registers (space 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,7 +308,7 @@ write applies from the next shot. CONTROL bit 0 acts at once.
      - RW
      - 0x0000_000F
      - [0] shot enable, [1] capture enable, [2] readout enable, [3] tracker enable (0 keeps the tracker in
-       fallback), [4] BIST start (write 1 to restart BIST in memory BIST mode, reads as 0)
+       fallback, and a tracker that is already tracking goes on until it reaches the miss limit), [4] BIST start (write 1 to restart BIST in memory BIST mode, reads as 0)
    * - 0x02
      - BACKGROUND
      - RW
@@ -334,7 +342,7 @@ write applies from the next shot. CONTROL bit 0 acts at once.
      - 0
      - [0] busy, [1] link done, [2] link fault, [3] BIST done, [4] BIST fail, [5] tracking,
        [6] clipped gate of the shot in [31:16] (from release 1.2, section Clipped gate),
-       [15:8] miss count, [31:16] shot number of the last accepted shot
+       [15:8] miss count, [31:16] shot number of the last accepted shot, which wraps from 65,535 to 0
    * - 0x11
      - LINK_STUCK0
      - RO
@@ -377,7 +385,7 @@ Window table (space 1)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table holds 1,024 entries, one per shot number modulo 1,024. Address bits [10:1] select the entry and bit 0
-the word.
+the word. Bit 11 is ignored.
 
 .. list-table::
    :header-rows: 1

@@ -243,8 +243,11 @@ also met at the fast corner (1.32 V, -40 C). Insertion delay from the ``adc_clk`
 at most 0.6 ns.
 
 The ring command crosses to ``adc_clk`` as held data qualified by a synchronized request toggle, and its reply
-comes back qualified by a synchronized acknowledge toggle. Each reset is also synchronized into the other domain
-and clears both ends of the handshake, so a reset of one domain alone cannot leave the toggles out of step.
+comes back qualified by a synchronized acknowledge toggle. Each reset is also synchronized into the other domain,
+in assertion as well as release, and clears both ends of the handshake, so a reset of one domain alone cannot leave
+the toggles out of step. Each end is cleared at one edge of its own clock. The ring side keeps its held command
+and request through a ring reset and clears them as it leaves reset, and the core takes no command from the edge
+at which it sees the ring reset until that cleared request has crossed.
 ``shot_t0`` passes a ``sync_2ff``. In scan the ring registers take ``adc_clk`` through ``clock_mux``.
 
 Derived sizes and margins
@@ -492,8 +495,8 @@ recovery and removal, which the sign-off command checks after the fix.
 
 A ``ring_clk`` fix uses the ring group, whose two flops hang on the ring clock behind the clock mux and sit in
 the ring's part of its chain, behind the lockup latch, with the ring registers. Their resets must come from the
-ring domain's own reset nets (the ring reset synchronizer's output, or the handshake reset for handshake state),
-never from the core reset, whose only crossing into the ring domain is its own synchronizer. The ring domain has
+ring domain's own reset net (the ring reset synchronizer's output), never from the core reset, whose only
+crossing into the ring domain is its own synchronizer. The ring domain has
 no more than these two spare flops, so a ring fix that needs a third register, or one on ``out_clk``, is not a
 metal-only fix.
 
