@@ -58,6 +58,9 @@ package anafi_model_pkg;
   localparam int PROGRESS_TAIL = 128;
   localparam int CAPTURE_MARGIN = 64;
 
+  // Edges either side of shot 0's word 0 in which its read of entry 0 may fall
+  localparam int FIRST_READ_MARGIN = 8;
+
   function automatic int filter_width(int f);
     return 2 << ((5 * f) / (N_FILTERS - 1));
   endfunction
@@ -426,13 +429,39 @@ package anafi_model_pkg;
         word0 = new_word0;
         slope = new_slope;
       end
+      take_entry(word0, slope, shift);
+      return used;
+    endfunction
+
+    // Hold an entry's gate to the spec's limits
+    function void take_entry(logic [31:0] word0, logic [31:0] slope, int shift);
       next_width = clamp_width(int'(word0[31:16]));
       next_start = int'(word0[15:0]);
       if (next_start < gate_minimum(shift)) next_start = gate_minimum(shift);
       if (next_start > 65535 - next_width) next_start = 65535 - next_width;
       next_slope = int'(slope);
       next_from_tracker = 0;
-      return used;
+    endfunction
+
+    // Show shot 0's gate as entry 0 stands now
+    // The tracker reads entry 0 only at shot 0's start, so until then the bench plans on the latest commit.
+    function void preview_first_gate(longint edge_index);
+      bit old_known;
+      bit racing;
+      logic [31:0] old_word0;
+      logic [31:0] old_slope;
+      logic [31:0] new_word0;
+      logic [31:0] new_slope;
+      environment.entry_at(0, edge_index, edge_index, old_known, old_word0, old_slope, racing, new_word0, new_slope);
+      next_known = old_known || racing;
+      if (racing) take_entry(new_word0, new_slope, background_shift(background));
+      else take_entry(old_word0, old_slope, background_shift(background));
+    endfunction
+
+    // Window of edges in which shot 0's read of entry 0 may fall, around its word 0
+    function void first_read_span(longint edge_index, output longint first_edge, output longint last_edge);
+      first_edge = edge_index - FIRST_READ_MARGIN;
+      last_edge = edge_index + FIRST_READ_MARGIN;
     endfunction
 
     function longint gate_last_edge();
@@ -449,10 +478,14 @@ package anafi_model_pkg;
       logic [31:0] scratch1;
       logic [31:0] scratch2;
       logic [31:0] scratch3;
+      longint first_edge;
+      longint last_edge;
       choices = 0;
       if (!reset_level) return 0;
-      if (in_reset) begin
-        environment.entry_at(0, edge_index - 8, edge_index + 8, old_known, scratch0, scratch1, racing, scratch2, scratch3);
+      if (!in_reset && !shot_active && shot_count == 0 && marker && !marker_level && control[0] &&
+          marker_outcome(edge_index) != 0) begin
+        first_read_span(edge_index, first_edge, last_edge);
+        environment.entry_at(0, first_edge, last_edge, old_known, scratch0, scratch1, racing, scratch2, scratch3);
         if (racing && old_known) choices |= CHOICE_WINDOW;
       end
       if (marker && !marker_level && control[0] && marker_outcome(edge_index) == 2) choices |= CHOICE_MARKER;
@@ -507,10 +540,9 @@ package anafi_model_pkg;
         return 0;
       end
 
-      // Fix shot 0's gate at the release
+      // Leave reset; shot 0's gate waits for its start
       if (in_reset) begin
         in_reset = 0;
-        used |= read_window(0, edge_index - 8, edge_index + 8, background_shift(background), choice);
         marker_level = marker;
       end
 
@@ -552,9 +584,12 @@ package anafi_model_pkg;
       // Account the word to the running shot
       if (shot_active) used |= shot_word_update(edge_index, word, codes, outputs, choice);
 
+      // Follow entry 0 until shot 0 reads it
+      if (!start_now && !shot_active && shot_count == 0) preview_first_gate(edge_index);
+
       // Start a shot on this word
       if (start_now) begin
-        start_shot(edge_index);
+        used |= start_shot(edge_index, choice);
         used |= shot_word_update(edge_index, word, codes, outputs, choice);
       end
       return used;
@@ -566,8 +601,19 @@ package anafi_model_pkg;
           if (outputs[f][s] > threshold_used[f] && noise_count[f] < 65535) noise_count[f]++;
     endfunction
 
-    function void start_shot(longint edge_index);
+    function int start_shot(longint edge_index, int choice);
+      int used;
+      longint first_edge;
+      longint last_edge;
+      used = 0;
       latch_settings();
+
+      // Read entry 0 for shot 0 at its start, with the settings it latched
+      if (shot_count == 0) begin
+        first_read_span(edge_index, first_edge, last_edge);
+        used |= read_window(0, first_edge, last_edge, shot_shift, choice);
+      end
+
       for (int f = 0; f < N_FILTERS; f++) begin
         threshold_used[f] = threshold_fresh[f] ? int'($signed(threshold_register[f])) : servo_threshold[f];
         threshold_fresh[f] = 0;
@@ -595,6 +641,7 @@ package anafi_model_pkg;
       counting_after_gate = 0;
       shot_count++;
       shot_serial++;
+      return used;
     endfunction
 
     function int shot_word_update(longint edge_index, logic [31:0] word, int codes[4], int outputs[N_FILTERS][4], int choice);
