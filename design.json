@@ -73,7 +73,9 @@
       "+test=resets",
       "+test=modes",
       "+test=ring",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=power_up",
+      "+test=range_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1615,7 +1615,7 @@ module anafi_lar_tb;
     $display("bench: model built for %0d filters", N_FILTERS);
     if (N_FILTERS < 4 || N_FILTERS > RECORD_FILTERS) bench_error($sformatf("model built for %0d filters", N_FILTERS));
     run_known = test_name inside {"workload", "power_virus", "sunlit", "tracker", "shot_collisions", "link", "bist",
-                                  "resets", "modes", "ring", "bist_macros", "saturation"};
+                                  "resets", "modes", "ring", "bist_macros", "saturation", "power_up", "range_read"};
     clocks_ready = 1;
     run_started = 1;
     if (!run_known) begin
@@ -1719,6 +1719,22 @@ module anafi_lar_tb;
     wait (run_started);
     if (test_name == "saturation") begin
       run_saturation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "power_up") begin
+      run_power_up();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "range_read") begin
+      run_range_read();
       finish_run();
     end
   end

@@ -2253,3 +2253,246 @@ task automatic run_modes();
   end
   $display("control: %0t %0d mode changes checked", $time, modes.size());
 endtask
+
+// Power-up run
+localparam int POWER_UP_CASES = 3;
+
+// Hold both resets low for their minimum times, then release the ring and then the core
+task automatic guide_power_up(output longint core_released);
+  rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  wait_adc(40);
+  @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+  @(posedge adc_clk);
+  #(drive_delay_ns);
+  rst_n = 1'b1;
+  repeat (4) @(posedge adc_clk);
+  core_released = edge_count;
+endtask
+
+// Expected gate of an entry, held to the limits of the k in force
+function automatic void entry_gate(input logic [31:0] word0, input int k, output int start, output int width);
+  width = clamp_width(int'(word0[31:16]));
+  start = int'(word0[15:0]);
+  if (start < 24 + (1 << (k - 2))) start = 24 + (1 << (k - 2));
+  if (start > 65535 - width) start = 65535 - width;
+endfunction
+
+// Power up as the integration guide says and check the gate of shot 0 against entry 0
+task automatic power_up_case(input string label, input logic [31:0] word0, input logic [31:0] slope,
+                             input int background_value);
+  logic [63:0] commands[$];
+  longint core_released;
+  longint start;
+  longint gate_last;
+  int k;
+  int expected_start;
+  int expected_width;
+  int records_before;
+  int index;
+
+  // Power up
+  guide_power_up(core_released);
+  wait_ring(3);
+  $display("power_up: %s, core left reset at edge %0d, configuring from edge %0d", label, core_released, edge_count);
+
+  // Write entry 0, then the registers with CONTROL last
+  commands = {entry_start_command(0, int'(word0[15:0]), int'(word0[31:16])), entry_slope_command(0, slope)};
+  if (background_value >= 0) commands.push_back(write_command(0, REGISTER_BACKGROUND, background_value));
+  commands.push_back(write_command(0, REGISTER_CONTROL, 32'h0000_0007));
+  ring_commands(commands);
+  k = (background_value >= 0) ? background_shift(background_value) : 8;
+  entry_gate(word0, k, expected_start, expected_width);
+
+  // Send the first marker
+  records_before = records_seen;
+  start = edge_count + 8;
+  if (start < core_released + 64) start = core_released + 64;
+  launch_shot(start);
+  wait_shot(start, "power_up");
+  if (primary().shot_count != 1) bench_error($sformatf("power_up: %s, model starts shot %0d, expected shot 0", label,
+                                                        primary().shot_count - 1));
+  gate_last = primary().gate_last_edge();
+  wait_model(gate_last + 140);
+  wait_quiet(12000);
+
+  // Compare beats 2 and 3 of shot 0's record with the entry
+  if (records_seen != records_before + 1) begin
+    bench_error($sformatf("power_up: %s, %0d records after the marker, expected the record of shot 0", label,
+                          records_seen - records_before));
+    return;
+  end
+  index = record_offsets[records_before];
+  $display("power_up: %s, record of shot %0d has gate start %0d width %0d, entry 0 gives %0d and %0d at k = %0d", label,
+           records[index + 1], records[index + 2], records[index + 3], expected_start, expected_width, k);
+  if (records[index + 1] != 16'd0)
+    bench_error($sformatf("power_up: %s, first record is of shot %0d, expected shot 0", label, records[index + 1]));
+  if (records[index + 2] != 16'(expected_start) || records[index + 3] != 16'(expected_width))
+    bench_error($sformatf("power_up: %s, shot 0 has beat 2 = %0d and beat 3 = %0d, entry 0 written as %08h gives %0d and %0d",
+                          label, records[index + 2], records[index + 3], word0, expected_start, expected_width));
+  read_and_compare('{0}, '{REGISTER_RANGE, REGISTER_RATE, REGISTER_STATUS}, $sformatf("power_up: %s", label));
+endtask
+
+task automatic run_power_up();
+  logic [31:0] entries[POWER_UP_CASES] = '{32'h000A_0053, 32'h0018_012C, 32'h000A_0053};
+  logic [31:0] slopes[POWER_UP_CASES] = '{32'h0, 32'h0000_0500, 32'h0};
+  int backgrounds[POWER_UP_CASES] = '{4, -1, -1};
+  string labels[POWER_UP_CASES] = '{"G 83 W 10 at k = 4", "G 300 W 24, slope 5", "G 83 W 10 at k = 8, held to G 88"};
+
+  begin_run("power_up");
+  measure_clocks();
+  stimulus_background = 20;
+  stimulus_noise = 2;
+
+  // Power up once per entry; the table keeps the previous case's entry 0 through the resets
+  for (int i = 0; i < POWER_UP_CASES; i++) power_up_case(labels[i], entries[i], slopes[i], backgrounds[i]);
+  end_run("power_up");
+endtask
+
+// Range read run
+localparam int RANGE_OFFSET_FIRST = 10;
+localparam int RANGE_OFFSET_LAST = 66;
+localparam int RANGE_LEAD = 8;
+localparam int RANGE_WIDTH = 32;
+localparam int RANGE_DRIFT = -3;
+
+bit range_frame_high = 1'b0;
+longint range_take_edge = -1;
+
+// Note the adc_clk edge before each take
+always @(posedge ring_clk) begin
+  if (ring_frame === 1'b1) range_frame_high = 1'b1;
+  else if (range_frame_high) begin
+    range_frame_high = 1'b0;
+    range_take_edge = edge_count;
+  end
+end
+
+// Time a read's take to a given offset after a tracked shot's last gate word, and judge the value it returns
+// The shot is placed after the frame is planned, since the ring edges fall only every fifth adc_clk edge.
+task automatic tracked_read_trial(input int address, input int offset, input int shot, inout int echo_range,
+                                  output int measured, output bit discriminating);
+  logic [63:0] command;
+  logic [63:0] reply;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] prediction;
+  string name;
+  longint planned_take;
+  longint start;
+  longint gate_last;
+  int gate_length;
+
+  name = (address == REGISTER_RANGE) ? "RANGE" : "RATE";
+  old_value = (address == REGISTER_RANGE) ? primary().range : primary().rate;
+  prediction = primary().range + primary().rate;
+  if (!primary().tracking) bench_error($sformatf("range_read: shot %0d is not tracked", shot));
+
+  // Plan the take, then the shot around it
+  @(negedge ring_clk);
+  planned_take = edge_count + longint'((65.5 * RING_PERIOD_NS) / period_ns);
+  gate_length = primary().next_start + primary().next_width;
+  start = planned_take - offset - gate_length + 1;
+  echo_range += RANGE_DRIFT + ((shot % 2 == 0) ? 3 : -3);
+  if (echo_range < 4 * primary().next_start + 4) echo_range = 4 * primary().next_start + 4;
+  if (echo_range > 4 * (primary().next_start + primary().next_width) - 12)
+    echo_range = 4 * (primary().next_start + primary().next_width) - 12;
+  launch_shot(start);
+  add_echo(start, echo_range, 100);
+
+  // Read, then fetch the reply with a none frame
+  command = read_command(0, address);
+  ring_frame_transfer(command, reply, 8);
+  measured = int'(range_take_edge - (start + gate_length - 1));
+  ring_frame_transfer(64'h0, reply);
+  gate_last = primary().gate_last_edge();
+  wait_model(gate_last + 140);
+  if (!primary().last_detected) bench_error($sformatf("range_read: shot %0d found no echo", shot));
+  new_value = (address == REGISTER_RANGE) ? primary().range : primary().rate;
+  discriminating = (address == REGISTER_RANGE) ? (prediction != old_value && prediction != new_value)
+                                               : (old_value != new_value);
+
+  // Judge the reply
+  if (reply[63:62] != REPLY_DONE || reply[61:32] != {command[61:48], 16'h0000})
+    bench_error($sformatf("range_read: %s read at offset %0d answered %016h", name, measured, reply));
+  else if (reply[31:0] != old_value && reply[31:0] != new_value) begin
+    if (address == REGISTER_RANGE && reply[31:0] == prediction)
+      bench_error($sformatf("range_read: RANGE taken %0d cycles after the last gate word of shot %0d reads %08h, the prediction r + v; old r %08h, new r %08h, v %0d",
+                            measured, shot, reply[31:0], old_value, new_value, $signed(primary().rate)));
+    else
+      bench_error($sformatf("range_read: %s taken %0d cycles after the last gate word of shot %0d reads %08h, expected old %08h or new %08h",
+                            name, measured, shot, reply[31:0], old_value, new_value));
+  end else
+    $display("range_read: %s at offset %0d, shot %0d, reads %08h (%s), old %08h new %08h", name, measured, shot,
+             reply[31:0], (reply[31:0] == old_value) ? "old" : "new", old_value, new_value);
+endtask
+
+task automatic run_range_read();
+  int thresholds[RECORD_FILTERS] = '{20, 28, 40, 55, 80, 110};
+  int addresses[2] = '{REGISTER_RANGE, REGISTER_RATE};
+  logic [63:0] commands[$];
+  bit covered[2][int];
+  int discriminating_count[2] = '{0, 0};
+  longint start;
+  longint gate_last;
+  int echo_range;
+  int shot;
+
+  begin_run("range_read");
+  measure_clocks();
+  stimulus_background = 30;
+  stimulus_noise = 1;
+  power_up();
+
+  // Program shot 0's window before a core reset, so that it is in place at the release
+  ring_commands({entry_start_command(0, 200, RANGE_WIDTH), entry_slope_command(0, RANGE_DRIFT * 256)});
+  core_reset(40);
+  wait_adc(40);
+
+  // Narrow tracked gates, quick gains, thresholds held far above the noise
+  commands = {write_command(0, REGISTER_GATE, {16'(RANGE_LEAD), 16'(RANGE_WIDTH)}),
+              write_command(0, REGISTER_TRACKER, 32'h0003_40C0), write_command(0, REGISTER_SERVO, 32'h0000_0004)};
+  for (int f = 0; f < N_FILTERS; f++)
+    commands.push_back(write_command(0, REGISTER_THRESHOLD + f, threshold_by_width(thresholds, f)));
+  ring_commands(commands);
+
+  // Acquire in fallback
+  start = edge_count + 8;
+  echo_range = 4 * (200 + 10);
+  launch_shot(start);
+  add_echo(start, echo_range, 100);
+  wait_shot(start, "range_read");
+  gate_last = primary().gate_last_edge();
+  wait_model(gate_last + 140);
+  if (!primary().tracking) bench_error("range_read: shot 0 did not start tracking");
+
+  // Sweep the take across the update of each register
+  shot = 1;
+  foreach (addresses[a]) begin
+    for (int offset = RANGE_OFFSET_FIRST; offset <= RANGE_OFFSET_LAST; offset++) begin
+      int measured;
+      bit discriminating;
+      tracked_read_trial(addresses[a], offset, shot, echo_range, measured, discriminating);
+      covered[a][measured] = 1;
+      if (discriminating) discriminating_count[a]++;
+      shot++;
+    end
+  end
+
+  // Require every offset to have been hit, and most trials to tell the prediction apart
+  foreach (addresses[a]) begin
+    int missing;
+    missing = 0;
+    for (int offset = RANGE_OFFSET_FIRST; offset <= RANGE_OFFSET_LAST; offset++) if (!covered[a].exists(offset)) missing++;
+    if (missing > 0) bench_error($sformatf("range_read: register %02h missed %0d offsets of %0d to %0d", addresses[a],
+                                           missing, RANGE_OFFSET_FIRST, RANGE_OFFSET_LAST));
+    if (2 * discriminating_count[a] < RANGE_OFFSET_LAST - RANGE_OFFSET_FIRST + 1)
+      bench_error($sformatf("range_read: only %0d trials on register %02h could tell the values apart", discriminating_count[a],
+                            addresses[a]));
+    $display("range_read: register %02h read at %0d offsets, %0d trials told old, new and predicted apart", addresses[a],
+             covered[a].size(), discriminating_count[a]);
+  end
+  read_and_compare('{}, '{REGISTER_RANGE, REGISTER_RATE, REGISTER_STATUS}, "range_read");
+  end_run("range_read");
+endtask
