@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/io_current.mk
 include scripts/views.mk
 include tb/bench.mk
+include tb/handshake.mk
 include scripts/spare_check.mk
 
 # Check the sources and the bench

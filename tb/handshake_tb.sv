@@ -1,0 +1,373 @@
+// Ring handshake reset bench
+
+`timescale 1ns / 1ps
+
+module handshake_tb;
+
+  localparam int N_FILTERS = 6;
+  localparam realtime ADC_HALF = 5.0;
+  localparam realtime RING_HALF = 25.0;
+  localparam realtime STEP = 0.1;
+  localparam int PRINTED_FAILURES = 4;
+
+  // Commands of the trials
+  localparam logic [63:0] HELD_COMMAND = {2'b01, 2'd0, 12'h008, 16'h0000, 32'h0000_1234};
+  localparam logic [63:0] CROSSING_COMMAND = {2'b01, 2'd0, 12'h00D, 16'h0000, 32'h0000_5A5A};
+  localparam logic [63:0] PROBE_COMMAND = {2'b01, 2'd0, 12'h00A, 16'h0000, 32'h0000_2222};
+
+  // Clocks, 2.5 ns between an adc_clk edge and the next ring_clk edge
+  logic adc_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  always #(ADC_HALF) adc_clk = ~adc_clk;
+
+  initial begin
+    #(2.0 * ADC_HALF - 2.5);
+    forever #(RING_HALF) ring_clk = ~ring_clk;
+  end
+
+  // Pins and the core's nets between the two units
+  logic ring_rst_n = 1'b0;
+  logic core_reset_n = 1'b0;
+  logic ring_din = 1'b0;
+  logic ring_frame = 1'b0;
+  wire ring_dout;
+  wire request_toggle;
+  wire [63:0] command;
+  wire [63:0] command_skewed;
+  wire acknowledge_toggle;
+  wire [1:0] reply_status;
+  wire [31:0] reply_data;
+
+  wire shot_enable;
+  wire capture_enable;
+  wire readout_enable;
+  wire track_enable;
+  wire bist_start;
+  wire [3:0] background_shift;
+  wire [10:0] gate_width;
+  wire [15:0] gate_lead;
+  wire [15:0] false_alarm_target;
+  wire [15:0] threshold_step;
+  wire [7:0] alpha;
+  wire [7:0] beta;
+  wire [7:0] miss_limit;
+  wire threshold_write;
+  wire [2:0] threshold_index;
+  wire [15:0] threshold_value;
+  wire memory_request;
+  wire memory_write;
+  wire memory_space;
+  wire [11:0] memory_address;
+  wire [63:0] memory_write_data;
+  logic memory_done = 1'b0;
+
+  ring_if u_ring_if (
+    .ring_clock         (ring_clk),
+    .ring_reset_n       (ring_rst_n),
+    .scan_mode          (1'b0),
+    .core_reset_n       (core_reset_n),
+    .ring_din           (ring_din),
+    .ring_frame         (ring_frame),
+    .ring_dout          (ring_dout),
+    .request_toggle     (request_toggle),
+    .command            (command),
+    .acknowledge_toggle (acknowledge_toggle),
+    .reply_status       (reply_status),
+    .reply_data         (reply_data)
+  );
+
+  // Give each command wire its own delay, 0 to 0.3 ns
+  // The held command crosses on plain wires, so a clear reaches the core's side bit by bit.
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 64; bit_index++) begin : g_skew
+      assign #(0.1 * ((bit_index * 5) % 4)) command_skewed[bit_index] = command[bit_index];
+    end
+  endgenerate
+
+  config_regs #(
+    .N_FILTERS (N_FILTERS)
+  ) u_config_regs (
+    .clock              (adc_clk),
+    .reset_n            (core_reset_n),
+    .scan_mode          (1'b0),
+    .ring_reset_n       (ring_rst_n),
+    .request_toggle     (request_toggle),
+    .command            (command_skewed),
+    .acknowledge_toggle (acknowledge_toggle),
+    .reply_status       (reply_status),
+    .reply_data         (reply_data),
+    .bist_mode          (1'b0),
+    .shot_enable        (shot_enable),
+    .capture_enable     (capture_enable),
+    .readout_enable     (readout_enable),
+    .track_enable       (track_enable),
+    .bist_start         (bist_start),
+    .background_shift   (background_shift),
+    .gate_width         (gate_width),
+    .gate_lead          (gate_lead),
+    .false_alarm_target (false_alarm_target),
+    .threshold_step     (threshold_step),
+    .alpha              (alpha),
+    .beta               (beta),
+    .miss_limit         (miss_limit),
+    .threshold_write    (threshold_write),
+    .threshold_index    (threshold_index),
+    .threshold_value    (threshold_value),
+    .thresholds         ({16 * N_FILTERS{1'b0}}),
+    .busy               (1'b0),
+    .link_done          (1'b0),
+    .link_fault         (1'b0),
+    .link_stuck0        (32'd0),
+    .link_stuck1        (32'd0),
+    .link_bridge        (32'd0),
+    .bist_done          (1'b0),
+    .bist_fail          (9'd0),
+    .tracking           (1'b0),
+    .miss_count         (8'd0),
+    .gate_clipped       (1'b0),
+    .shot_number        (16'd0),
+    .range              (32'd0),
+    .rate               (32'd0),
+    .ignored_shots      (16'd0),
+    .skipped_captures   (16'd0),
+    .memory_request     (memory_request),
+    .memory_write       (memory_write),
+    .memory_space       (memory_space),
+    .memory_address     (memory_address),
+    .memory_write_data  (memory_write_data),
+    .memory_done        (memory_done),
+    .memory_read_data   (32'd0)
+  );
+
+  // Answer every memory access in the next cycle
+  always @(posedge adc_clk) memory_done <= memory_request & ~memory_done;
+
+  // Executed commands, as the configuration outputs show them
+  bit executed_threshold[$];
+  int executed_address[$];
+  logic [15:0] executed_data[$];
+  string executed_text[$];
+
+  task automatic note_execution(input bit threshold, input int address, input logic [15:0] data, input string text);
+    executed_threshold.push_back(threshold);
+    executed_address.push_back(address);
+    executed_data.push_back(data);
+    executed_text.push_back(text);
+  endtask
+
+  task automatic forget_executions();
+    executed_threshold.delete();
+    executed_address.delete();
+    executed_data.delete();
+    executed_text.delete();
+  endtask
+
+  bit settings_known = 1'b0;
+  logic memory_seen = 1'b0;
+  logic [3:0] control_seen;
+  logic [3:0] background_seen;
+  logic [26:0] gate_seen;
+  logic [31:0] servo_seen;
+  logic [23:0] tracker_seen;
+
+  wire [3:0] control_now = {track_enable, readout_enable, capture_enable, shot_enable};
+  wire [26:0] gate_now = {gate_lead, gate_width};
+  wire [31:0] servo_now = {threshold_step, false_alarm_target};
+  wire [23:0] tracker_now = {miss_limit, beta, alpha};
+
+  // Name the registers whose outputs changed
+  function automatic string changed_registers();
+    string text;
+    text = "";
+    if (control_now !== control_seen || bist_start === 1'b1) text = {text, $sformatf(" CONTROL %h", control_now)};
+    if (background_shift !== background_seen) text = {text, $sformatf(" BACKGROUND k %0d", background_shift)};
+    if (gate_now !== gate_seen) text = {text, $sformatf(" GATE lead %h width %0d", gate_lead, gate_width)};
+    if (servo_now !== servo_seen) text = {text, $sformatf(" SERVO %h", servo_now)};
+    if (tracker_now !== tracker_seen) text = {text, $sformatf(" TRACKER %h", tracker_now)};
+    return text;
+  endfunction
+
+  // Sample the outputs after each adc_clk edge; a core reset only sets a new reference
+  always @(posedge adc_clk) begin
+    #1;
+    if (core_reset_n !== 1'b1) settings_known = 1'b0;
+    else begin
+      if (settings_known && changed_registers() != "")
+        note_execution(0, -1, 0, $sformatf("write of%s", changed_registers()));
+      control_seen = control_now;
+      background_seen = background_shift;
+      gate_seen = gate_now;
+      servo_seen = servo_now;
+      tracker_seen = tracker_now;
+      settings_known = 1'b1;
+      if (threshold_write === 1'b1)
+        note_execution(1, 8 + threshold_index, threshold_value,
+                       $sformatf("write of THRESHOLD %0d = %h", threshold_index, threshold_value));
+      if (memory_request === 1'b1 && memory_seen !== 1'b1)
+        note_execution(0, -1, 0, $sformatf("memory %s of space %0d address %h", memory_write ? "write" : "read",
+                                           memory_space ? 2 : 1, memory_address));
+      memory_seen = memory_request;
+    end
+  end
+
+  // Ring frames
+  task automatic send_frame(input logic [63:0] bits, output realtime take_time);
+    for (int i = 63; i >= 0; i--) begin
+      @(negedge ring_clk);
+      ring_frame = 1'b1;
+      ring_din = bits[i];
+    end
+    @(negedge ring_clk);
+    ring_frame = 1'b0;
+    ring_din = 1'b0;
+    @(posedge ring_clk);
+    take_time = $realtime;
+  endtask
+
+  // Both resets low, then the ring released, then the core
+  task automatic restart();
+    ring_frame = 1'b0;
+    ring_din = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_n = 1'b0;
+    #400;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(posedge adc_clk);
+    #1;
+    core_reset_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+  endtask
+
+  // Release the reset of the trial after its minimum time
+  task automatic release_reset(input bit ring_reset);
+    if (ring_reset) begin
+      #250;
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+    end else begin
+      #400;
+      @(posedge adc_clk);
+      #1;
+      core_reset_n = 1'b1;
+    end
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  // Hold the executions to the commands sent: each as sent, and at most once
+  logic [63:0] sent[$];
+  string failures[$];
+
+  task automatic judge();
+    int used[$];
+    foreach (sent[i]) used.push_back(0);
+    foreach (executed_text[e]) begin
+      int match;
+      bit twice;
+      match = -1;
+      twice = 0;
+      foreach (sent[i]) begin
+        logic [63:0] candidate;
+        candidate = sent[i];
+        if (!executed_threshold[e] || candidate[59:48] != executed_address[e] || candidate[15:0] != executed_data[e])
+          continue;
+        if (used[i] == 0 && match < 0) match = i;
+        else twice = 1;
+      end
+      if (match >= 0) used[match] = used[match] + 1;
+      else if (twice) failures.push_back($sformatf("%s executed a second time", executed_text[e]));
+      else failures.push_back($sformatf("%s executed, which no frame sent", executed_text[e]));
+    end
+    if (used[sent.size() - 1] == 0)
+      failures.push_back($sformatf("the command after the reset, %h, never executed", sent[sent.size() - 1]));
+  endtask
+
+  // One trial: reach the state, assert the reset at the offset, then send a probe command
+  // State a: the held command has executed and its acknowledge is back. State b: the command is taken and its
+  // request is crossing. Offsets count from an adc_clk edge (ring reset, state a), from a ring_clk edge (core
+  // reset, state a) or from the take (state b).
+  task automatic trial(input bit ring_reset, input bit crossing, input realtime offset);
+    realtime take_time;
+
+    restart();
+    forget_executions();
+    sent.delete();
+    failures.delete();
+    sent.push_back(crossing ? CROSSING_COMMAND : HELD_COMMAND);
+    send_frame(sent[0], take_time);
+
+    // Reach the state
+    if (!crossing) begin
+      repeat (6) @(posedge ring_clk);
+      if (executed_text.size() != 1) failures.push_back("the first command did not execute once before the reset");
+      if (ring_reset) @(posedge adc_clk);
+      else @(posedge ring_clk);
+    end
+
+    // Assert the reset
+    #(offset);
+    if (ring_reset) ring_rst_n = 1'b0;
+    else core_reset_n = 1'b0;
+    release_reset(ring_reset);
+
+    // Probe the handshake
+    sent.push_back(PROBE_COMMAND);
+    send_frame(PROBE_COMMAND, take_time);
+    repeat (8) @(posedge ring_clk);
+    judge();
+  endtask
+
+  // Sweep one reset over one state
+  int total_failing = 0;
+  string variant = "as written";
+
+  task automatic sweep(input bit ring_reset, input bit crossing, input int offsets);
+    string label;
+    int failing;
+    int printed;
+    realtime first_failing;
+    realtime last_failing;
+
+    label = $sformatf("%s reset, case %s", ring_reset ? "ring" : "core", crossing ? "b" : "a");
+    failing = 0;
+    printed = 0;
+    first_failing = -1;
+    last_failing = -1;
+    for (int step = 0; step < offsets; step++) begin
+      realtime offset;
+      offset = STEP / 2.0 + STEP * step;
+      trial(ring_reset, crossing, offset);
+      if (failures.size() == 0) continue;
+      failing++;
+      if (first_failing < 0) first_failing = offset;
+      last_failing = offset;
+      foreach (failures[f])
+        if (printed++ < PRINTED_FAILURES)
+          $display("FAIL %s, %s, offset %0.2f ns: %s", variant, label, offset, failures[f]);
+    end
+    total_failing += failing;
+    if (failing == 0) $display("handshake: %s, %s, %0d offsets, none failing", variant, label, offsets);
+    else
+      $display("handshake: %s, %s, %0d offsets, %0d failing from %0.2f to %0.2f ns", variant, label, offsets, failing,
+               first_failing, last_failing);
+  endtask
+
+  initial begin
+    void'($value$plusargs("variant=%s", variant));
+
+    // Ring reset across an adc_clk period, and across three after the take
+    sweep(1, 0, int'(2.0 * ADC_HALF / STEP));
+    sweep(1, 1, int'(6.0 * ADC_HALF / STEP));
+
+    // Core reset across a ring_clk period, from a ring edge and from the take
+    sweep(0, 0, int'(2.0 * RING_HALF / STEP));
+    sweep(0, 1, int'(2.0 * RING_HALF / STEP));
+
+    if (total_failing == 0) $display("HANDSHAKE PASS %s", variant);
+    else $display("HANDSHAKE FAIL %s: %0d failing trials", variant, total_failing);
+    $finish;
+  end
+
+endmodule
