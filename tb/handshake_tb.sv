@@ -149,12 +149,14 @@ module handshake_tb;
   int executed_address[$];
   logic [15:0] executed_data[$];
   string executed_text[$];
+  realtime executed_time[$];
 
   task automatic note_execution(input bit threshold, input int address, input logic [15:0] data, input string text);
     executed_threshold.push_back(threshold);
     executed_address.push_back(address);
     executed_data.push_back(data);
     executed_text.push_back(text);
+    executed_time.push_back($realtime);
   endtask
 
   task automatic forget_executions();
@@ -162,6 +164,7 @@ module handshake_tb;
     executed_address.delete();
     executed_data.delete();
     executed_text.delete();
+    executed_time.delete();
   endtask
 
   bit settings_known = 1'b0;
@@ -259,6 +262,7 @@ module handshake_tb;
   // Hold the executions to the commands sent: each as sent, and at most once
   logic [63:0] sent[$];
   string failures[$];
+  realtime core_reset_fell = -1;
 
   task automatic judge();
     int used[$];
@@ -276,6 +280,8 @@ module handshake_tb;
         if (used[i] == 0 && match < 0) match = i;
         else twice = 1;
       end
+      if (match >= 0 && match < sent.size() - 1 && core_reset_fell >= 0 && executed_time[e] > core_reset_fell)
+        failures.push_back($sformatf("%s, sent before the core reset, executed after it", executed_text[e]));
       if (match >= 0) used[match] = used[match] + 1;
       else if (twice) failures.push_back($sformatf("%s executed a second time", executed_text[e]));
       else failures.push_back($sformatf("%s executed, which no frame sent", executed_text[e]));
@@ -286,30 +292,54 @@ module handshake_tb;
 
   // One trial: reach the state, assert the reset at the offset, then send a probe command
   // State a: the held command has executed and its acknowledge is back. State b: the command is taken and its
-  // request is crossing. Offsets count from an adc_clk edge (ring reset, state a), from a ring_clk edge (core
-  // reset, state a) or from the take (state b).
-  task automatic trial(input bit ring_reset, input bit crossing, input realtime offset);
+  // request is crossing. State c: as a, with a second command taken within half a ring_clk period of the reset.
+  // Offsets count from an adc_clk edge (ring reset, state a), from a ring_clk edge (core reset, state a), from the
+  // take (state b) or from half a period before the take (state c).
+  localparam int HELD = 0, CROSSING = 1, TAKING = 2;
+
+  task automatic assert_reset(input bit ring_reset);
+    if (ring_reset) ring_rst_n = 1'b0;
+    else begin
+      core_reset_n = 1'b0;
+      core_reset_fell = $realtime;
+    end
+  endtask
+
+  task automatic trial(input bit ring_reset, input int state, input realtime offset);
     realtime take_time;
 
     restart();
     forget_executions();
     sent.delete();
     failures.delete();
-    sent.push_back(crossing ? CROSSING_COMMAND : HELD_COMMAND);
+    core_reset_fell = -1;
+    sent.push_back((state == CROSSING) ? CROSSING_COMMAND : HELD_COMMAND);
     send_frame(sent[0], take_time);
 
-    // Reach the state
-    if (!crossing) begin
+    // Reach the state and assert the reset
+    if (state == CROSSING) begin
+      #(offset);
+      assert_reset(ring_reset);
+    end else begin
       repeat (6) @(posedge ring_clk);
       if (executed_text.size() != 1) failures.push_back("the first command did not execute once before the reset");
-      if (ring_reset) @(posedge adc_clk);
-      else @(posedge ring_clk);
+      if (state == TAKING) begin
+        sent.push_back(CROSSING_COMMAND);
+        fork
+          send_frame(CROSSING_COMMAND, take_time);
+          begin
+            @(negedge ring_clk);
+            #(64.0 * 2.0 * RING_HALF + offset);
+            assert_reset(ring_reset);
+          end
+        join
+      end else begin
+        if (ring_reset) @(posedge adc_clk);
+        else @(posedge ring_clk);
+        #(offset);
+        assert_reset(ring_reset);
+      end
     end
-
-    // Assert the reset
-    #(offset);
-    if (ring_reset) ring_rst_n = 1'b0;
-    else core_reset_n = 1'b0;
     release_reset(ring_reset);
 
     // Probe the handshake
@@ -323,14 +353,14 @@ module handshake_tb;
   int total_failing = 0;
   string variant = "as written";
 
-  task automatic sweep(input bit ring_reset, input bit crossing, input int offsets);
+  task automatic sweep(input bit ring_reset, input int state, input int offsets);
     string label;
     int failing;
     int printed;
     realtime first_failing;
     realtime last_failing;
 
-    label = $sformatf("%s reset, case %s", ring_reset ? "ring" : "core", crossing ? "b" : "a");
+    label = $sformatf("%s reset, case %s", ring_reset ? "ring" : "core", (state == HELD) ? "a" : (state == CROSSING) ? "b" : "c");
     failing = 0;
     printed = 0;
     first_failing = -1;
@@ -338,7 +368,7 @@ module handshake_tb;
     for (int step = 0; step < offsets; step++) begin
       realtime offset;
       offset = STEP / 2.0 + STEP * step;
-      trial(ring_reset, crossing, offset);
+      trial(ring_reset, state, offset);
       if (failures.size() == 0) continue;
       failing++;
       if (first_failing < 0) first_failing = offset;
@@ -358,12 +388,13 @@ module handshake_tb;
     void'($value$plusargs("variant=%s", variant));
 
     // Ring reset across an adc_clk period, and across three after the take
-    sweep(1, 0, int'(2.0 * ADC_HALF / STEP));
-    sweep(1, 1, int'(6.0 * ADC_HALF / STEP));
+    sweep(1, HELD, int'(2.0 * ADC_HALF / STEP));
+    sweep(1, CROSSING, int'(6.0 * ADC_HALF / STEP));
 
-    // Core reset across a ring_clk period, from a ring edge and from the take
-    sweep(0, 0, int'(2.0 * RING_HALF / STEP));
-    sweep(0, 1, int'(2.0 * RING_HALF / STEP));
+    // Core reset across a ring_clk period, from a ring edge, from the take, and around a second take
+    sweep(0, HELD, int'(2.0 * RING_HALF / STEP));
+    sweep(0, CROSSING, int'(2.0 * RING_HALF / STEP));
+    sweep(0, TAKING, int'(2.0 * RING_HALF / STEP));
 
     if (total_failing == 0) $display("HANDSHAKE PASS %s", variant);
     else $display("HANDSHAKE FAIL %s: %0d failing trials", variant, total_failing);
