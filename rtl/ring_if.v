@@ -35,7 +35,7 @@ module ring_if (
     wire       core_in_reset = ~core_synced_n;
     wire       outstanding = request ^ acknowledge_synced;
     wire       take = ~ring_frame & in_frame & ~operation_none & ~outstanding;
-    wire       clear_request = ring_synced_n & (restarted | core_in_reset);
+    wire       clear_request = core_in_reset | (ring_synced_n & restarted);
 
     // Release the ring reset
     reset_sync u_ring_reset (
@@ -103,9 +103,9 @@ module ring_if (
     end
 
     // Hold the command and toggle the request
-    // A ring reset leaves the held command and the request alone until this side leaves reset, since the core
-    // can still take them until it sees the reset. Both are then cleared at one edge, as they are once the core
-    // reset is seen.
+    // A ring reset alone leaves the held command and the request alone until this side leaves reset, since the
+    // core can still take them until it sees the reset. Both are then cleared at one edge, as they are while the
+    // core reset is seen, which also gives them a value at power-up.
     always @(posedge ring_clock) begin
         if (clear_request) begin
             request <= 1'b0;

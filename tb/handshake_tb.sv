@@ -91,7 +91,6 @@ module handshake_tb;
   ) u_config_regs (
     .clock              (adc_clk),
     .reset_n            (core_reset_n),
-    .scan_mode          (1'b0),
     .ring_reset_n       (ring_rst_n),
     .request_toggle     (request_toggle),
     .command            (command_skewed),
