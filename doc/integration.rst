@@ -375,8 +375,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 In memory BIST mode the BIST starts on the first cycle after the release of ``rst_n``. It runs March C- on all
-nine macros in parallel through their BIST ports and takes about 10,300 ``adc_clk`` cycles (about 103 us).
-``st_bist_done`` rises at the end, and ``st_bist_fail`` rises with it if any read differed. To run it again, write
+nine macros in parallel through their BIST ports. ``st_bist_done`` rises 10,245 ``adc_clk`` cycles (102.45 us)
+after the core leaves reset, and ``st_bist_fail`` rises with it if any read differed. To run it again, write
 1 to CONTROL bit 4. The BIST register gives the result of each macro.
 
 .. list-table::

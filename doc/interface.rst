@@ -74,7 +74,8 @@ bit 0 is the least significant.
    * - ``st_busy``
      - out
      - adc_clk
-     - a shot or a readout is in progress. ``scan_out[0]`` in scan mode
+     - a shot or a readout is in progress. It falls 2 cycles after ``out_last`` of the record, unless the next
+       shot has started. ``scan_out[0]`` in scan mode
    * - ``st_link_fault``
      - out
      - adc_clk
@@ -378,7 +379,9 @@ write applies from the next shot. CONTROL bit 0 acts at once.
      - COUNTERS
      - RO
      - 0
-     - [15:0] ignored shot markers, [31:16] skipped captures: shots with capture enabled whose gate opened while
+     - [15:0] ignored shot markers. Only markers that arrive while a shot is in progress count, whatever CONTROL
+       bit 0 is then. A marker with bit 0 clear and no shot in progress is neither taken nor counted, and in link
+       check and memory BIST mode no marker is counted. [31:16] skipped captures: shots with capture enabled whose gate opened while
        a readout ran, with readout on or off (section Collisions). Both saturate
 
 Window table (space 1)
@@ -411,13 +414,15 @@ History (space 2)
 Each accepted shot writes one history row at row shot number modulo 512. Address bits [11:3] select the row and
 bits [2:0] the filter f. A read returns {noise count [31:16], threshold [15:0]} of filter f for that shot, where
 the threshold is the one used during the shot. Filter f lives in history macro f/2, in bits 31:0 for even f and
-63:32 for odd f. The history is read only.
+63:32 for odd f. A read of filter 6 or 7 returns 0, and so does a read of a filter that the build lacks in a row
+that a shot has written. The history is read only.
 
 Shot record stream
 ------------------
 
 After each captured shot, with readout enabled, the chip sends the shot record as one beat per ``out_clk``
 cycle, with ``out_valid`` high for every beat and ``out_last`` high with the final one. There is no back-pressure.
+The first beat leaves when the shot's update ends, at most 128 cycles after the gate's last word was sampled.
 
 A shot is captured when CONTROL bit 1 was set at its start and no readout ran when its gate opened (section
 Collisions). CONTROL bit 2 at the shot start decides only whether a captured shot is sent. A shot with readout off
@@ -500,11 +505,12 @@ Collisions
      - The running readout completes. The new shot is processed (detector, servo, history, tracker) but its
        gate is not captured and not read out, and the skipped-capture counter counts it if capture was enabled at
        its start, whether its readout is enabled or not. A shot with capture off is not counted. A gate whose word G is
-       sampled at least 64 cycles after the previous record's last beat left the chip is captured. A gate whose
+       sampled at least 64 cycles after the rising edge of ``out_clk`` at which the receiver samples the previous
+       record's last beat is captured. A gate whose
        word G is sampled before that beat left is skipped. In between, either outcome is allowed.
    * - a shot marker while a shot is in progress
      - The marker is ignored and counted. A shot is in progress from its start until 128 cycles after its
-       last gate word was sampled. A marker before the last gate word is ignored, one after 128 cycles is taken,
+       last gate word was sampled. A marker sampled at or before the last gate word is ignored, one after 128 cycles is taken,
        and in between either outcome is allowed.
    * - a ring access to the window table in the cycle the tracker reads it
      - The tracker reads first and gets the entry as it was. The ring access runs in the next cycle.
@@ -522,8 +528,9 @@ Memory BIST
 
 In memory BIST mode the BIST starts on the first cycle after the core reset is released, and again after each
 write of CONTROL bit 4. It runs March C- on all nine macros in parallel through their BIST ports:
-up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with all-zero and all-one words. It takes
-about 10,300 cycles. ``st_bist_done`` rises at the end, and ``st_bist_fail`` with it if any read differed.
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with all-zero and all-one words.
+``st_bist_done`` rises 10,245 ``adc_clk`` cycles after the core leaves reset, and ``st_bist_fail`` with it if any
+read differed.
 
 A write of CONTROL bit 4 during a run cuts that run short, and a whole new run follows. The BIST first stops the
 march and keeps its ports released for two cycles, so the new run ends exactly 4 cycles later than a run started
@@ -538,7 +545,10 @@ In link check mode the ADC repeats the walking-one sequence of the N+1 test (BIS
 Interconnect Test, section 3.3.3): an all-zero word and one word for each line with only that line high, 33 words
 in all, in a fixed order, continuously. The chip needs no start marker. From the core reset release, it judges
 blocks of 33 consecutive words, and any 33 consecutive words hold every pattern once. For each block it counts
-the words in which each line is high and notes which adjacent lines are high in the same word.
+the words in which each line is high and notes which adjacent lines are high in the same word. The first block is
+the 33 words sampled at the 33 edges after the one at which the core leaves reset, and blocks follow back to back.
+A block's flags reach the LINK registers at the edge after its last word, and ``st_link_fault`` one edge later.
+STATUS bit 1 (link done) sets with the first block's flags.
 
 .. list-table::
    :header-rows: 1

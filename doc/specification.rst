@@ -21,8 +21,10 @@ A word is the 32-bit value sampled on ``adc_data`` at one rising edge of ``adc_c
 Samples are numbered continuously, n = 4w + s for sample s of word w.
 
 A shot starts when a rising edge of ``shot_t0`` is accepted in functional mode with CONTROL bit 0 set. Word 0 of
-the shot is the word sampled at the first ``adc_clk`` edge at which ``shot_t0`` is sampled high. The shot number
-counts accepted shots from 0 after the core reset. Words of a shot are numbered from word 0. Before the shot's
+the shot is the word sampled at the first ``adc_clk`` edge at which ``shot_t0`` is sampled high. The shot start is
+the third ``adc_clk`` edge after the edge that samples word 0. The shot's settings and thresholds are taken at that
+edge, and STATUS [31:16] and ``st_busy`` change with it. The shot number counts accepted shots from 0 after the
+core reset and wraps from 65,535 to 0. Words of a shot are numbered from word 0. Before the shot's
 word 0 the tracker has fixed the shot's gate start G and width W (section Range tracker). The gate holds words
 G to G + W - 1. The first shot after a core reset must start at least 64 words after the reset's release.
 
@@ -68,7 +70,7 @@ crosses when y_f(n) > T_f.
 Outside the gates, the servo counts crossing samples as N_f (16 bits, saturating at 65,535). The count of a shot
 covers every word after the previous shot's gate up to word G - 1, and for the first shot after a core reset the
 words 0 to G - 1. Words after a gate are compared with the threshold of the shot that owns the gate, since the next
-shot's threshold applies only from its start. Every sample outside the gates therefore feeds some shot's count. After the gate, the threshold for the next shot is
+shot's threshold applies only from its start. Every sample outside the gates from the first shot's word 0 on therefore feeds some shot's count. After the gate, the threshold for the next shot is
 
 - T_f + step if N_f is above the SERVO target,
 - T_f - step if N_f is below it,
@@ -96,7 +98,7 @@ The tracker keeps a range r and a rate v, both signed 32-bit with eight fraction
 saturating at 255) and a flag that tells whether it is tracking or in fallback. After the core reset it is in
 fallback with r = v = 0 and no misses. alpha, beta, the miss limit, the gate width and the lead come from the
 TRACKER and GATE registers. Products are full signed products shifted right arithmetically by 8 and kept to 32
-bits.
+bits. Sums, such as r + v and 256 R - p, are also kept to 32 bits, and they wrap.
 
 After each shot, with p = r + v the prediction for that shot:
 
