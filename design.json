@@ -73,9 +73,7 @@
       "+test=resets",
       "+test=modes",
       "+test=ring",
-      "+test=saturation",
-      "+test=power_up",
-      "+test=range_read"
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

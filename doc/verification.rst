@@ -27,8 +27,13 @@ Tests
    * - ``sunlit``
      - a high background with noise. Servo thresholds and detections against the model (R1, C1)
    * - ``tracker``
-     - a miss streak to fallback and re-acquisition, and a window entry rewritten while the tracker falls back
-       to it (R9)
+     - first, the power-up of the integration guide with no second core reset: window entry 0, then CONTROL, then
+       the first marker, three times with different entries (G 83 and W 10 at k = 4, G 300 and W 24 with a slope,
+       and G 83 at k = 8, which is held to G 88). Shot 0's record must carry the written gate. Then a miss streak
+       to fallback and re-acquisition, and a window entry rewritten while the tracker falls back to it (R9). Then, after a core reset, RANGE and RATE reads whose takes step one cycle at a time from 10 to
+       66 cycles after a tracked shot's last gate word, across updates with a detection. Each read must give the
+       model's old or new value and never the prediction r + v, and the run fails unless every offset was hit
+       and the old, new and predicted values differed
    * - ``shot_collisions``
      - a gate that opens while a readout runs, and a shot marker during a shot. After release 1.2, also a shot
        with capture on and readout off whose gate opens while a record streams, which must be counted in
@@ -88,8 +93,28 @@ The negative run ``make bench-filters4-fails`` builds the core and the model at 
 ways, and every run must fail. It fails on the record's flags, and with the core at 6 on the beat 4 check too.
 
 The runs ``workload``, ``power_virus``, ``ring``, ``modes``, ``resets``, ``link``, ``bist``, ``bist_macros`` and
-``saturation`` do not run at 4 filters, and best filter 0 is never chosen in the three that do. What a history
-read of a missing filter returns is not given in the interface, and no run reads one.
+``saturation`` do not run at 4 filters, and best filter 0 is never chosen in the three that do. A history read of a
+missing filter, which the interface gives as 0, is made by no run.
+
+Ring handshake under reset
+--------------------------
+
+A zero-delay simulation of the chip shows no race between the clears of a reset, so ``make handshake-sim`` (in
+CI) runs ``ring_if`` and ``config_regs`` on their own in Icarus (``tb/handshake_tb.sv``) with one asynchronous
+clear at a time delayed by 0.2 ns. ``tb/handshake_variants.py`` finds every always block with an asynchronous
+clear and every reset port of a synchronizer in the two modules, and builds one variant for each, plus one with
+no delay. The command wires reach the core side with their own delays of 0 to 0.3 ns. Each variant sweeps the
+ring reset across an ``adc_clk`` period and across the first three periods after a take, and the core reset
+across a ``ring_clk`` period from an edge, from a take and around a second take, in steps of 0.1 ns. After each
+reset a probe command must execute. Every write that the core executes must be one that a frame sent, exactly
+as sent, and at most once, and no command sent before a core reset may execute after it. Only THRESHOLD writes
+are used, since the bench sees executions at the configuration outputs and a read would go unseen. The core
+reset's hazard in the earlier handshake needed two clears late at once, so no variant of one delayed clear showed
+it, and the sweep is weaker for the core reset than for the ring reset.
+
+The negative run ``make handshake-sim-fails`` puts the ring reset pin on the acknowledge's clear
+(``tests/faults/handshake_async_clear.patch``) and must fail. It fails with a THRESHOLD 0 write executed a second
+time.
 
 Sample rate
 -----------

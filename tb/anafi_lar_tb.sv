@@ -707,6 +707,15 @@ module anafi_lar_tb;
 
   task automatic begin_run(input string label);
     anafi_model first;
+
+    // Start from an empty record log, since a run can hold several parts, each with a model of its own
+    record_beats.delete();
+    records.delete();
+    record_lengths.delete();
+    record_offsets.delete();
+    record_last_edges.delete();
+    records_seen = 0;
+
     environment = new();
     first = new(environment, "model");
     candidates.delete();
@@ -1615,7 +1624,7 @@ module anafi_lar_tb;
     $display("bench: model built for %0d filters", N_FILTERS);
     if (N_FILTERS < 4 || N_FILTERS > RECORD_FILTERS) bench_error($sformatf("model built for %0d filters", N_FILTERS));
     run_known = test_name inside {"workload", "power_virus", "sunlit", "tracker", "shot_collisions", "link", "bist",
-                                  "resets", "modes", "ring", "bist_macros", "saturation", "power_up", "range_read"};
+                                  "resets", "modes", "ring", "bist_macros", "saturation"};
     clocks_ready = 1;
     run_started = 1;
     if (!run_known) begin
@@ -1651,7 +1660,12 @@ module anafi_lar_tb;
   initial begin
     wait (run_started);
     if (test_name == "tracker") begin
+      // First shot after the documented power-up, at the start of the run
+      run_power_up();
       run_tracker();
+
+      // RANGE and RATE reads across tracked updates, after a core reset of their own
+      run_range_read();
       finish_run();
     end
   end
@@ -1719,22 +1733,6 @@ module anafi_lar_tb;
     wait (run_started);
     if (test_name == "saturation") begin
       run_saturation();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "power_up") begin
-      run_power_up();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "range_read") begin
-      run_range_read();
       finish_run();
     end
   end
