@@ -31,7 +31,10 @@ GDS before the last timing round's fixes (run `signoff-11`), not on the final on
 Each release is built from a clean clone of its commit with that command, which builds every stage from the
 committed files and signs the layout off. HEAD builds and signs off release 2.0. The targets that release 1.2
 kept for release 1.1 (`make signoff-1.1`, `make release-check` against release 1.1's checksums, the ECO's
-targets) are dropped at HEAD, since release 2.0 is a new base; check out release 1.2's commit to use them. The
+targets) are dropped at HEAD, since release 2.0 is a new base; check out release 1.2's commit to use them.
+`eco/release-1.2/` keeps release 1.2's ECO as it stood: the RTL and bench patches, `eco.mk`, the ECO script
+`eco_clipped.tcl`, its sign-off configuration and fault patch, `patch_cells.py` and `eco_picture.tcl`. Nothing
+at HEAD builds or runs them, and they run in their original places at commit e1f0a3e. The
 release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
