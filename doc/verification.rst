@@ -150,8 +150,10 @@ default draw. You can repeat the check alone with::
 
     signoff run signoff/anafi_lar.toml --only design,bench,mutants --out build/signoff/mutants
 
-The draw left five survivors in run signoff-3. Three are now caught, and two cannot be told from the design at the
-pins of a chip that is used as :doc:`interface` requires.
+The draw on the RTL of commit febbe65 left two survivors of 30 (all) and 20 (control), mutants 16 and 93, and
+proved mutants 0, 95 and 108 equivalent. Both survivors cannot be told from the design at the pins of a chip that
+is used as :doc:`interface` requires. Earlier draws left three more, which the bench now catches. Their numbers
+change with every edit of the RTL, so the table names them by their change.
 
 .. list-table::
    :header-rows: 1
@@ -160,25 +162,26 @@ pins of a chip that is used as :doc:`interface` requires.
    * - mutant
      - change
      - verdict
-   * - 3
-     - ``~finish[1]`` stuck at 1 in the BIST trigger (``mbist``)
-     - caught by the restart part of ``bist`` (``bist_restart`` in release 1.1). A start during a run then
-       triggers one cycle earlier, with the BIST ports released for one cycle only, and the cut run ends 3 cycles
-       later than the idle one where the interface's section Memory BIST states 4
    * - 16
      - test enable of the BIST clock gate (``u_bist_gate``) stuck at 0
      - equivalent at the pins
-   * - 26
-     - fail flag of history 2 (bit 8 of the BIST fail flags) stuck at 0
-     - caught by ``bist_macros``, which faults history 2 alone
-   * - 91
-     - first stage of the ring side's core reset synchronizer (``u_ring_if.u_core_reset.first``) never reset
-     - caught by ``resets``. The ring side then sees the core's release one ``ring_clk`` edge early, and a read
-       taken at the second edge after the release is executed, which the interface's section Core reset release
-       refuses (leads 10 to 14)
-   * - 92
+   * - 93
      - second stage of the shot marker synchronizer (``u_ingest.u_marker_sync.second``) never reset
      - equivalent at the pins
+   * - 3
+     - ``~finish[1]`` stuck at 1 in the BIST trigger (``mbist``)
+     - caught by the restart part of ``bist``. A start during a run then triggers one cycle earlier, with the
+       BIST ports released for one cycle only, and the cut run ends 3 cycles later than the idle one where the
+       interface's section Memory BIST states 4
+   * - not drawn
+     - fail flag of history 2 (bit 8 of the BIST fail flags) stuck at 0
+     - caught by ``bist_macros``, which faults history 2 alone
+   * - not drawn
+     - first stage of the ring side's core reset synchronizer never reset
+     - caught by ``resets`` while that synchronizer released the core reset only. The ring side then saw the
+       core's release one ``ring_clk`` edge early, and a read taken at the second edge after the release was
+       executed, which the interface's section Core reset release refuses. The synchronizer now has no reset at
+       all
 
 Mutant 16 changes the clock of the BIST registers only in scan mode, where the gate's enable is low and its test
 enable is the only way to clock them. In scan mode the status pins carry ``scan_in``, and the BIST registers
@@ -189,16 +192,17 @@ to memory BIST with ``rst_n`` high, which the interface does not allow, would sh
 then start at once). The test enable is there for the scan chains, which exist only in the netlist, and the scan
 shift check of the final netlist (``scan-sim-final``) clocks the BIST's flops through it.
 
-Mutant 92 lets the marker synchronizer's second stage keep its value when the core reset asserts. Since
+Mutant 93 lets the marker synchronizer's second stage keep its value when the core reset asserts. Since
 ``adc_clk`` must run during every reset, the stage takes the cleared first stage at the next edge, while every
 register that reads it (``marker_seen``, the start pulse, the shot flag and the ignored count) is still held in
 reset. At the release both versions hold 0. In scan mode the marker reaches nothing, because shots are taken only
 in functional mode. Only a core reset pulse in scan mode that no ``adc_clk`` edge sees, followed by a change of
 ``test_mode`` with ``rst_n`` high, would show it.
 
-Mutant 26 hides a fault in history 2 from both the BIST register and ``st_bist_fail``. With working memories
-every BIST run reads back what it wrote, so only a faulted macro can show it, and the bench may not reach inside
-``dut`` to plant one. The memory models of the sign-off configuration plant it instead (section Faults).
+The mutant of the history 2 fail flag hides a fault in history 2 from both the BIST register and ``st_bist_fail``.
+With working memories every BIST run reads back what it wrote, so only a faulted macro can show it, and the bench
+may not reach inside ``dut`` to plant one. The memory models of the sign-off configuration plant it instead
+(section Faults).
 
 Power-virus stimulus
 --------------------
