@@ -355,18 +355,17 @@ which the core leaves reset, and lets an edge that comes less than 4 ns after th
 reset-band`` holds the final layout to that band with ``scripts/reset_band.tcl`` (which shares its verdict and
 its reading of a corner's libraries with the clock report, in ``scripts/corner_check.tcl``), one session a corner, on the
 sign-off command's parasitics of the corner and with the constraints' derating of 5% either way. The release
-travels from ``u_core.reset_register`` (``adc_clk``) to the asynchronous resets of both flops of the ring side's
-core reset synchronizer (``ring_clk``). The script sets both clocks to one period and phase, outside scan, with no
+travels from ``u_core.reset_register`` (``adc_clk``) to the data input of the first flop of the ring side's core
+reset synchronizer (``ring_clk``). The script sets both clocks to one period and phase, outside scan, with no
 exception on the crossing, so that the timer's checks give the band between the pins:
 
-- the late edge is the period less the worst recovery slack against the next ``ring_clk`` edge. A ``ring_clk``
+- the late edge is the period less the worst setup slack against the next ``ring_clk`` edge. A ``ring_clk``
   edge at least this late after the ``adc_clk`` edge counts. It must lie under 4 ns.
-- the early edge is the least removal slack against the same edge. A ``ring_clk`` edge at most this late does
+- the early edge is the least hold slack against the same edge. A ``ring_clk`` edge at most this late does
   not count yet. It must lie above 0, so that no edge at or before the ``adc_clk`` edge counts.
 
-Both flops count, although only the first one's release decides which edge is counted, so the band is wider
-than the design's by the second flop's figures. On release 1.2's layout (run band-1) the band is 1.866 to
-3.297 ns at slow and 0.749 to 1.319 ns at fast, the same on release 1.1's layout. The bench's release sweep
+Up to release 2.0 the synchronizer was released asynchronously, and the script took the recovery and removal
+slack at the resets of both flops instead. The bench's release sweep
 (run ``resets``) accepts either outcome for a lead that falls within 4 ns, which the band now backs at the pins.
 The clock jitter and the board's skew between the two clock pins are not in the figure.
 

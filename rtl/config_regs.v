@@ -240,24 +240,31 @@ module config_regs #(
         end
     end
 
-    // Execute and reply
+    // Execute
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             active <= 1'b0;
             access_pending <= 1'b0;
-            status_register <= STATUS_DONE;
-            data_register <= 32'd0;
         end else if (!active) begin
             active <= take;
         end else if (execute && memory_command) begin
             access_pending <= 1'b1;
         end else if (execute) begin
             active <= 1'b0;
-            status_register <= (config_read || config_write || staging_write) ? STATUS_DONE : STATUS_REFUSED;
-            data_register <= read_data;
         end else if (memory_done) begin
             active <= 1'b0;
             access_pending <= 1'b0;
+        end
+    end
+
+    // Hold the reply
+    // A core reset leaves the reply alone, because the acknowledge of a command finished just before the reset
+    // can still reach the ring side, which then loads this reply.
+    always @(posedge clock) begin
+        if (execute && !memory_command) begin
+            status_register <= (config_read || config_write || staging_write) ? STATUS_DONE : STATUS_REFUSED;
+            data_register <= read_data;
+        end else if (active && memory_done) begin
             status_register <= STATUS_DONE;
             data_register <= command_write ? 32'd0 : memory_read_data;
         end

@@ -2,11 +2,11 @@
 #
 # The interface (section Core reset release) numbers the ring_clk edges from 1 after the adc_clk edge at which the
 # core leaves reset, and lets an edge that comes less than 4 ns after that adc_clk edge go uncounted. Between the
-# pins, the release travels from u_core.reset_register (adc_clk) to the asynchronous resets of the ring side's
-# core reset synchronizer (ring_clk). With both clocks at one period and phase, and no exception on the crossing, a
-# recovery check against the next ring_clk edge and a removal check against the same edge give the band:
-#   late edge of the band  = period - recovery slack  (a ring_clk edge at least this late counts)
-#   early edge of the band = removal slack            (a ring_clk edge at most this late does not count)
+# pins, the release travels from u_core.reset_register (adc_clk) to the data input of the first stage of the ring
+# side's core reset synchronizer (ring_clk). With both clocks at one period and phase, and no exception on the
+# crossing, a setup check against the next ring_clk edge and a hold check against the same edge give the band:
+#   late edge of the band  = period - setup slack  (a ring_clk edge at least this late counts)
+#   early edge of the band = hold slack            (a ring_clk edge at most this late does not count)
 # The late edge must lie under the interface's 4 ns, and the early edge above 0, so that no ring_clk edge at or
 # before the adc_clk edge counts. Both are taken at one corner, in functional mode (outside scan), on the
 # corner's sign-off parasitics and with sign-off's derating of 5% either way.
@@ -66,16 +66,16 @@ foreach cell [get_cells -quiet {u_core.reset_register$*}] {
   }
 }
 set capture_pins {}
-foreach cell [get_cells -quiet u_core.u_ring_if.u_core_reset.*] {
-  set pin [get_pins -quiet [get_full_name $cell]/RESET_B]
+foreach cell [get_cells -quiet {u_core.u_ring_if.u_core_reset.first$*}] {
+  set pin [get_pins -quiet [get_full_name $cell]/D]
   if {$pin ne ""} {
     lappend capture_pins $pin
   }
 }
 puts "release registers: [lmap pin $launch_pins {get_full_name $pin}]"
-puts "synchronizer resets: [lmap pin $capture_pins {get_full_name $pin}]"
-if {[llength $launch_pins] == 0 || [llength $capture_pins] < 2} {
-  give_up "found [llength $launch_pins] release registers and [llength $capture_pins] synchronizer resets"
+puts "synchronizer inputs: [lmap pin $capture_pins {get_full_name $pin}]"
+if {[llength $launch_pins] == 0 || [llength $capture_pins] == 0} {
+  give_up "found [llength $launch_pins] release registers and [llength $capture_pins] synchronizer inputs"
 }
 
 # Negative run: make the data cells' late delays BAND_BREAK times as long, the clocks' unchanged
@@ -84,13 +84,13 @@ if {[info exists ::env(BAND_BREAK)]} {
   puts "data cells' late delays derated by $::env(BAND_BREAK)"
 }
 
-# Recovery against the next ring_clk edge gives the late edge, removal against the same edge the early one
+# Setup against the next ring_clk edge gives the late edge, hold against the same edge the early one
 set late -1e9
 set early 1e9
 set worst {}
 foreach pin $capture_pins {
   set name [get_full_name $pin]
-  foreach {check delay} {recovery max removal min} {
+  foreach {check delay} {setup max hold min} {
     set found 0
     foreach clock_pin $launch_pins {
       set paths [find_timing_paths -from $clock_pin -to $pin -path_delay $delay]
@@ -102,7 +102,7 @@ foreach pin $capture_pins {
       if {![string is double -strict $slack]} {
         give_up "unread $check slack to $name: $slack"
       }
-      if {$check eq "recovery"} {
+      if {$check eq "setup"} {
         set edge [expr {$period - $slack}]
         if {$edge > $late} {
           set late $edge
