@@ -168,7 +168,7 @@ Both resets assert asynchronously at the pins and are released inside the chip i
      - 32 ``adc_clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer (320 ns at the nominal clocks)
      - every register of the adc_clk domain: configuration registers to their reset values, servo thresholds,
        tracker (to fallback), shot counter, link and BIST results, readout. Also the ring interface's handshake
-       state and held command. Memory contents are kept
+       state and held command. Memory contents and the reply of the last command are kept
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 8 ``adc_clk`` cycles, whichever is longer (200 ns)
      - the ring interface: shift register, held command, handshake. Also the core's side of the handshake.
