@@ -14,6 +14,13 @@ module handshake_tb;
   localparam logic [63:0] HELD_COMMAND = {2'b01, 2'd0, 12'h008, 16'h0000, 32'h0000_1234};
   localparam logic [63:0] CROSSING_COMMAND = {2'b01, 2'd0, 12'h00D, 16'h0000, 32'h0000_5A5A};
   localparam logic [63:0] PROBE_COMMAND = {2'b01, 2'd0, 12'h00A, 16'h0000, 32'h0000_2222};
+  localparam logic [63:0] READ_COMMAND = {2'b10, 2'd0, 12'h008, 16'h0000, 32'h0000_0000};
+  localparam logic [63:0] NO_OPERATION = 64'd0;
+
+  // Reply status
+  localparam logic [1:0] STATUS_DONE = 2'b00;
+  localparam logic [1:0] STATUS_REFUSED = 2'b01;
+  localparam logic [1:0] STATUS_NONE = 2'b11;
 
   // Clocks, 2.5 ns between an adc_clk edge and the next ring_clk edge
   logic adc_clk = 1'b0;
@@ -61,6 +68,7 @@ module handshake_tb;
   wire [11:0] memory_address;
   wire [63:0] memory_write_data;
   logic memory_done = 1'b0;
+  logic [16 * N_FILTERS - 1:0] thresholds_held;
 
   ring_if u_ring_if (
     .ring_clock         (ring_clk),
@@ -114,7 +122,7 @@ module handshake_tb;
     .threshold_write    (threshold_write),
     .threshold_index    (threshold_index),
     .threshold_value    (threshold_value),
-    .thresholds         ({16 * N_FILTERS{1'b0}}),
+    .thresholds         (thresholds_held),
     .busy               (1'b0),
     .link_done          (1'b0),
     .link_fault         (1'b0),
@@ -142,6 +150,14 @@ module handshake_tb;
 
   // Answer every memory access in the next cycle
   always @(posedge adc_clk) memory_done <= memory_request & ~memory_done;
+
+  // Hold the servo's next thresholds
+  // Ring writes set them and the core reset returns them to 0x0100, so a read answered with a value from after
+  // the reset differs from the value held at its execution.
+  always @(posedge adc_clk or negedge core_reset_n) begin
+    if (!core_reset_n) thresholds_held <= {N_FILTERS{16'h0100}};
+    else if (threshold_write === 1'b1) thresholds_held[16 * threshold_index +: 16] <= threshold_value;
+  end
 
   // Executed commands, as the configuration outputs show them
   bit executed_threshold[$];
@@ -214,10 +230,11 @@ module handshake_tb;
     end
   end
 
-  // Ring frames
-  task automatic send_frame(input logic [63:0] bits, output realtime take_time);
+  // Ring frames, each shifting out the reply to the frame before
+  task automatic send_frame(input logic [63:0] bits, output logic [63:0] shown, output realtime take_time);
     for (int i = 63; i >= 0; i--) begin
       @(negedge ring_clk);
+      shown[i] = ring_dout;
       ring_frame = 1'b1;
       ring_din = bits[i];
     end
@@ -258,11 +275,30 @@ module handshake_tb;
     repeat (8) @(posedge ring_clk);
   endtask
 
-  // Hold the executions to the commands sent: each as sent, and at most once
+  // Commands sent in the trial and the replies that the next frames showed
   logic [63:0] sent[$];
+  logic [63:0] replies[$];
+  localparam int MOST_SENT = 4;
+  bit answer_known[MOST_SENT];
+  logic [31:0] answer[MOST_SENT];
   string failures[$];
   realtime core_reset_fell = -1;
 
+  // Send a command and keep the reply to the previous one
+  task automatic exchange(input logic [63:0] bits, output realtime take_time);
+    logic [63:0] shown;
+
+    send_frame(bits, shown, take_time);
+    if (sent.size() > 0) replies.push_back(shown);
+    sent.push_back(bits);
+  endtask
+
+  function automatic string command_name(input logic [63:0] bits);
+    if (bits[63:62] == 2'b10) return $sformatf("read of THRESHOLD %0d", bits[59:48] - 8);
+    return $sformatf("write of THRESHOLD %0d = %h", bits[59:48] - 8, bits[15:0]);
+  endfunction
+
+  // Hold the executions to the commands sent: each as sent, and at most once
   task automatic judge();
     int used[$];
     foreach (sent[i]) used.push_back(0);
@@ -281,20 +317,55 @@ module handshake_tb;
       end
       if (match >= 0 && match < sent.size() - 1 && core_reset_fell >= 0 && executed_time[e] > core_reset_fell)
         failures.push_back($sformatf("%s, sent before the core reset, executed after it", executed_text[e]));
-      if (match >= 0) used[match] = used[match] + 1;
-      else if (twice) failures.push_back($sformatf("%s executed a second time", executed_text[e]));
+      if (match >= 0) begin
+        used[match] = used[match] + 1;
+        answer_known[match] = 1'b1;
+        answer[match] = 32'd0;
+      end else if (twice) failures.push_back($sformatf("%s executed a second time", executed_text[e]));
       else failures.push_back($sformatf("%s executed, which no frame sent", executed_text[e]));
     end
     if (used[sent.size() - 1] == 0)
       failures.push_back($sformatf("the command after the reset, %h, never executed", sent[sent.size() - 1]));
   endtask
 
+  // Hold the replies to the interface: done with the command's own data, refused with zero data, or none
+  // None is only allowed after a ring reset, which clears the shift register, and the probe must be done.
+  task automatic judge_replies(input bit ring_reset);
+    foreach (replies[i]) begin
+      logic [63:0] command;
+      logic [63:0] reply;
+      string name;
+
+      command = sent[i];
+      reply = replies[i];
+      name = command_name(command);
+      if (reply[63:62] === STATUS_DONE) begin
+        if (!answer_known[i]) failures.push_back($sformatf("%s answered done, never executed", name));
+        else if (reply[31:0] !== answer[i])
+          failures.push_back($sformatf("%s answered done with data %h, not %h", name, reply[31:0], answer[i]));
+      end else if (reply[63:62] === STATUS_REFUSED) begin
+        if (reply[31:0] !== 32'd0) failures.push_back($sformatf("%s refused with data %h", name, reply[31:0]));
+      end else if (reply[63:62] === STATUS_NONE) begin
+        if (!ring_reset) failures.push_back($sformatf("%s answered none without a ring reset", name));
+        if (reply[47:0] !== 48'd0 || (reply[61:48] !== 14'd0 && reply[61:48] !== command[61:48]))
+          failures.push_back($sformatf("%s answered none as %h", name, reply));
+      end else begin
+        failures.push_back($sformatf("%s answered with status %b", name, reply[63:62]));
+      end
+      if (reply[63:62] !== STATUS_NONE && (reply[61:48] !== command[61:48] || reply[47:32] !== 16'd0))
+        failures.push_back($sformatf("%s answered as %h, another command's reply", name, reply));
+      if (i == replies.size() - 1 && reply[63:62] !== STATUS_DONE)
+        failures.push_back($sformatf("the command after the reset, %s, answered %b, not done", name, reply[63:62]));
+    end
+  endtask
+
   // One trial: reach the state, assert the reset at the offset, then send a probe command
   // State a: the held command has executed and its acknowledge is back. State b: the command is taken and its
   // request is crossing. State c: as a, with a second command taken within half a ring_clk period of the reset.
+  // State d: as a, then a THRESHOLD read of the held value has executed and its acknowledge is crossing.
   // Offsets count from an adc_clk edge (ring reset, state a), from a ring_clk edge (core reset, state a), from the
-  // take (state b) or from half a period before the take (state c).
-  localparam int HELD = 0, CROSSING = 1, TAKING = 2;
+  // take (state b), from half a period before the take (state c) or from the read's execution (state d).
+  localparam int HELD = 0, CROSSING = 1, TAKING = 2, READING = 3;
 
   task automatic assert_reset(input bit ring_reset);
     if (ring_reset) ring_rst_n = 1'b0;
@@ -304,16 +375,38 @@ module handshake_tb;
     end
   endtask
 
+  // Wait for the read's execution and note the threshold it read
+  // The acknowledge toggles at the edge at which the core executes the read and loads its reply.
+  task automatic await_read();
+    logic acknowledge_before;
+    logic [63:0] read;
+
+    acknowledge_before = acknowledge_toggle;
+    read = sent[sent.size() - 1];
+    fork
+      wait (acknowledge_toggle !== acknowledge_before);
+      repeat (20) @(posedge adc_clk);
+    join_any
+    disable fork;
+    if (acknowledge_toggle === acknowledge_before) failures.push_back("the read did not execute before the reset");
+    else begin
+      answer_known[sent.size() - 1] = 1'b1;
+      answer[sent.size() - 1] = {16'd0, thresholds_held[16 * (read[59:48] - 8) +: 16]};
+    end
+  endtask
+
   task automatic trial(input bit ring_reset, input int state, input realtime offset);
     realtime take_time;
+    logic [63:0] shown;
 
     restart();
     forget_executions();
     sent.delete();
+    replies.delete();
+    foreach (answer_known[i]) answer_known[i] = 1'b0;
     failures.delete();
     core_reset_fell = -1;
-    sent.push_back((state == CROSSING) ? CROSSING_COMMAND : HELD_COMMAND);
-    send_frame(sent[0], take_time);
+    exchange((state == CROSSING) ? CROSSING_COMMAND : HELD_COMMAND, take_time);
 
     // Reach the state and assert the reset
     if (state == CROSSING) begin
@@ -323,15 +416,19 @@ module handshake_tb;
       repeat (6) @(posedge ring_clk);
       if (executed_text.size() != 1) failures.push_back("the first command did not execute once before the reset");
       if (state == TAKING) begin
-        sent.push_back(CROSSING_COMMAND);
         fork
-          send_frame(CROSSING_COMMAND, take_time);
+          exchange(CROSSING_COMMAND, take_time);
           begin
             @(negedge ring_clk);
             #(64.0 * 2.0 * RING_HALF + offset);
             assert_reset(ring_reset);
           end
         join
+      end else if (state == READING) begin
+        exchange(READ_COMMAND, take_time);
+        await_read();
+        #(offset);
+        assert_reset(ring_reset);
       end else begin
         if (ring_reset) @(posedge adc_clk);
         else @(posedge ring_clk);
@@ -342,10 +439,14 @@ module handshake_tb;
     release_reset(ring_reset);
 
     // Probe the handshake
-    sent.push_back(PROBE_COMMAND);
-    send_frame(PROBE_COMMAND, take_time);
+    exchange(PROBE_COMMAND, take_time);
     repeat (8) @(posedge ring_clk);
+
+    // Shift out the probe's reply
+    send_frame(NO_OPERATION, shown, take_time);
+    replies.push_back(shown);
     judge();
+    judge_replies(ring_reset);
   endtask
 
   // Sweep one reset over one state
@@ -353,13 +454,15 @@ module handshake_tb;
   string variant = "as written";
 
   task automatic sweep(input bit ring_reset, input int state, input int offsets);
+    string cases;
     string label;
     int failing;
     int printed;
     realtime first_failing;
     realtime last_failing;
 
-    label = $sformatf("%s reset, case %s", ring_reset ? "ring" : "core", (state == HELD) ? "a" : (state == CROSSING) ? "b" : "c");
+    cases = "abcd";
+    label = $sformatf("%s reset, case %s", ring_reset ? "ring" : "core", cases.substr(state, state));
     failing = 0;
     printed = 0;
     first_failing = -1;
@@ -390,10 +493,11 @@ module handshake_tb;
     sweep(1, HELD, int'(2.0 * ADC_HALF / STEP));
     sweep(1, CROSSING, int'(6.0 * ADC_HALF / STEP));
 
-    // Core reset across a ring_clk period, from a ring edge, from the take, and around a second take
+    // Core reset across a ring_clk period, from a ring edge, from the take, around a second take, and from a read
     sweep(0, HELD, int'(2.0 * RING_HALF / STEP));
     sweep(0, CROSSING, int'(2.0 * RING_HALF / STEP));
     sweep(0, TAKING, int'(2.0 * RING_HALF / STEP));
+    sweep(0, READING, int'(2.0 * RING_HALF / STEP));
 
     if (total_failing == 0) $display("HANDSHAKE PASS %s", variant);
     else $display("HANDSHAKE FAIL %s: %0d failing trials", variant, total_failing);
