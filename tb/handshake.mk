@@ -1,6 +1,6 @@
 # Ring handshake reset sweep
 
-.PHONY: handshake-sim handshake-sim-fails
+.PHONY: handshake-sim handshake-sim-fails handshake-sim-reply-fails
 
 HANDSHAKE_WORK ?= build/handshake
 HANDSHAKE_DELAY ?= 0.2
@@ -21,3 +21,16 @@ handshake-sim-fails:
 	  --work $(HANDSHAKE_WORK)_fails/run --delay $(HANDSHAKE_DELAY) --jobs $(HANDSHAKE_JOBS) \
 	  > $(HANDSHAKE_WORK)_fails/run.log 2>&1; status=$$?; tail -n 5 $(HANDSHAKE_WORK)_fails/run.log; \
 	  test $$status -eq 1 && grep -q "^FAIL as_written" $(HANDSHAKE_WORK)_fails/run.log
+
+# Clear the reply registers with the core reset and expect a THRESHOLD read answered done with data 0
+HANDSHAKE_REPLY_FAULT = tests/faults/reply_reset.patch
+HANDSHAKE_REPLY_FAILURE = ^  FAIL as_written, core reset, case d, .*: read of THRESHOLD 0 answered done with data 00000000,
+handshake-sim-reply-fails:
+	@rm -rf $(HANDSHAKE_WORK)_reply_fails && mkdir -p $(HANDSHAKE_WORK)_reply_fails/src
+	cp -r rtl $(HANDSHAKE_WORK)_reply_fails/src/
+	patch -p1 -d $(HANDSHAKE_WORK)_reply_fails/src --no-backup-if-mismatch < $(HANDSHAKE_REPLY_FAULT)
+	python3 tb/handshake_variants.py --rtl $(HANDSHAKE_WORK)_reply_fails/src/rtl --bench tb/handshake_tb.sv \
+	  --work $(HANDSHAKE_WORK)_reply_fails/run --delay $(HANDSHAKE_DELAY) --jobs $(HANDSHAKE_JOBS) \
+	  > $(HANDSHAKE_WORK)_reply_fails/run.log 2>&1; status=$$?; grep -E "^  (FAIL|handshake:) as_written, core reset, case d" $(HANDSHAKE_WORK)_reply_fails/run.log; \
+	  tail -n 1 $(HANDSHAKE_WORK)_reply_fails/run.log; \
+	  test $$status -eq 1 && grep -q "$(HANDSHAKE_REPLY_FAILURE)" $(HANDSHAKE_WORK)_reply_fails/run.log
