@@ -99,22 +99,28 @@ missing filter, which the interface gives as 0, is made by no run.
 Ring handshake under reset
 --------------------------
 
-A zero-delay simulation of the chip shows no race between the clears of a reset, so ``make handshake-sim`` (in
-CI) runs ``ring_if`` and ``config_regs`` on their own in Icarus (``tb/handshake_tb.sv``) with one asynchronous
-clear at a time delayed by 0.2 ns. ``tb/handshake_variants.py`` finds every always block with an asynchronous
-clear and every reset port of a synchronizer in the two modules, and builds one variant for each, plus one with
-no delay. The command wires reach the core side with their own delays of 0 to 0.3 ns. Each variant sweeps the
-ring reset across an ``adc_clk`` period and across the first three periods after a take, and the core reset
-across a ``ring_clk`` period from an edge, from a take and around a second take, in steps of 0.1 ns. After each
-reset a probe command must execute. Every write that the core executes must be one that a frame sent, exactly
-as sent, and at most once, and no command sent before a core reset may execute after it. Only THRESHOLD writes
-are used, since the bench sees executions at the configuration outputs and a read would go unseen. The core
-reset's hazard in the earlier handshake needed two clears late at once, so no variant of one delayed clear showed
-it, and the sweep is weaker for the core reset than for the ring reset.
+A zero-delay simulation of the chip shows no race between the clears of a reset, so ``make handshake-sim`` (in CI)
+runs ``ring_if`` and ``config_regs`` on their own in Icarus (``tb/handshake_tb.sv``) with one asynchronous clear
+at a time delayed by 0.2 ns. ``tb/handshake_variants.py`` finds every always block with an asynchronous clear and
+every reset port of a synchronizer in the two modules, and builds one variant for each, plus one with no delay.
+The command wires reach the core side with their own delays of 0 to 0.3 ns. Each variant sweeps the ring reset
+across an ``adc_clk`` period and across the first three periods after a take, and the core reset across a
+``ring_clk`` period from an edge, from a take, around a second take and from the execution of a THRESHOLD read, in
+steps of 0.1 ns. After each reset a probe command must execute. Every write that the core executes must be one
+that a frame sent, exactly as sent, and at most once, and no command sent before a core reset may execute after
+it. The commands are THRESHOLD writes, which the bench sees at the configuration outputs, and one THRESHOLD read,
+which it times by its acknowledge. Each reply, shifted out by the next frame, must be done with its own command's
+data (zero for a write, the threshold held at the read's execution for a read), refused with zero data, or none
+after a ring reset, and the probe's reply must be done. The read sweep stops one ``ring_clk`` period after the
+execution, while the acknowledge is still crossing. The core reset's hazard in the earlier handshake needed two
+clears late at once, so no variant of one delayed clear showed it, and the sweep is weaker for the core reset than
+for the ring reset.
 
 The negative run ``make handshake-sim-fails`` puts the ring reset pin on the acknowledge's clear
 (``tests/faults/handshake_async_clear.patch``) and must fail. It fails with a THRESHOLD 0 write executed a second
-time.
+time. Likewise ``make handshake-sim-reply-fails`` gives the reply registers back their clear by the core reset
+(``tests/faults/reply_reset.patch``) and must fail the read sweep. It fails with the read answered done with data
+0 when the reset falls from 7.55 ns after the execution, once the ring side has sampled the acknowledge.
 
 Sample rate
 -----------
