@@ -419,3 +419,13 @@ macros.
      - 0 in every part that finished
      - not recorded
      - :doc:`decks-3`
+   * - signoff-13
+     - febbe65
+     - the three repairs of release 2.1 laid out and signed off: gatesim failed in resets with seed 2, a done reply with data that the core reset had cleared
+     - +0.525 (sign-off, config read multiplexer)
+     - 0.00
+     - +0.061 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 589,183
+     - :doc:`signoff-13`
