@@ -310,13 +310,14 @@ proc upsize_driver {pin_name} {
   if {[string match u_pad_* $pin_name]} {
     return 0
   }
-  set block [ord::get_db_block]
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
+  # Find the instance through the timer, since the database escapes the brackets of register names
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "eco: no pin $pin_name to upsize"
     return 0
   }
-  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     return 0
