@@ -429,3 +429,13 @@ macros.
      - 0 (deck), LVS clean
      - 589,183
      - :doc:`signoff-13`
+   * - signoff-14
+     - f589ba4
+     - the reply repair laid out and signed off: gatesim passed, one register net at 310.2 fF over the 300 fF limit, which the timing round had not found
+     - +0.291 (sign-off, st_busy)
+     - 0.00
+     - +0.052 (fast, scan)
+     - 0
+     - 0 (deck), LVS clean
+     - 591,001
+     - :doc:`signoff-14`
