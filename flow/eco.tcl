@@ -284,6 +284,39 @@ foreach port {st_busy st_link_fault st_bist_done st_bist_fail} {
     [$moved getName] [expr {$nearest / 1000.0}]]
 }
 
+# Give the ring side's core reset synchronizer a copy of the reset mux
+# The release reached the synchronizer's first flop through the mux that drives the whole core reset tree and
+# three of the tree's buffers, 4.547 ns after the adc_clk edge at slow in run signoff-15, past the interface's
+# 4 ns band. A copy of the mux, beside it and with the same inputs, drives the flop alone.
+set sync_cells [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" {u_core.u_ring_if.u_core_reset.first$*}]
+if {[llength $sync_cells] != 1} {
+  utl::error ECO 6 "found [llength $sync_cells] first flops of the ring side's core reset synchronizer"
+}
+set sync [sta::sta_to_db_inst $sync_cells]
+set sync_input [$sync findITerm D]
+set release_leaf [$sync_input getNet]
+set release_mux [scan_driver_inst $sync_input]
+while {$release_mux ne "NULL" && [string match sg13g2_buf_* [[$release_mux getMaster] getName]]} {
+  set release_mux [scan_driver_inst [$release_mux findITerm A]]
+}
+if {$release_mux eq "NULL" || [[[$release_mux findITerm X] getNet] getName] ne "u_core.core_reset_n"} {
+  utl::error ECO 7 "the ring side's core reset synchronizer is not reached from the mux of u_core.core_reset_n"
+}
+set release_copy [odb::dbInst_create $block [$release_mux getMaster] ring_release_mux]
+foreach iterm [$release_mux getITerms] {
+  if {[$iterm isInputSignal]} {
+    [$release_copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+}
+set release_net [odb::dbNet_create $block ring_release]
+[$release_copy findITerm X] connect $release_net
+$sync_input disconnect
+$sync_input connect $release_net
+$release_copy setLocation {*}[$release_mux getLocation]
+$release_copy setPlacementStatus PLACED
+lappend ::moved_nets $release_leaf
+puts "eco: ring_release_mux copies [$release_mux getName] for [$sync getName]"
+
 # Upsize cells on paths that miss setup
 # Sizing only, since buffering needs trees that the incremental global route does not give for routed nets.
 # The margin covers the wires of resized and new cells, which this session only estimates, and the fill's
