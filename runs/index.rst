@@ -439,3 +439,13 @@ macros.
      - 0 (deck), LVS clean
      - 591,001
      - :doc:`signoff-14`
+   * - signoff-15
+     - 8d498f6
+     - registers upsized by the timing round, every check of the command passed but the old record; reset band 4.547 ns at slow, over 4 ns
+     - +0.289 (sign-off, st_busy)
+     - 0.00
+     - +0.048 (fast, scan)
+     - 0
+     - 0 (deck), LVS clean
+     - 591,255
+     - :doc:`signoff-15`
