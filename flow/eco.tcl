@@ -483,10 +483,19 @@ puts "eco: [dict size $touched] nets to route again"
 # Route the changed nets
 global_route -end_incremental
 detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+
+# Repair antennas until none is left
+# Three plain rounds left one net at a ratio of 216 in run signoff-16, since each new route can break the rule
+# again, so diodes now go on nets within 30% of the limit as well, as in the global route stage.
+set antenna_rounds 0
+while {[check_antennas] > 0} {
+  if {[incr antenna_rounds] > 6} {
+    utl::error ECO 8 "antenna violations are left after six rounds of repair"
+  }
+  repair_antennas -iterations 5 -ratio_margin 30
   detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
 }
+puts "eco: no antenna violation after $antenna_rounds rounds of repair"
 if {![design_is_routed]} {
   utl::error ECO 2 "the design has unrouted nets after the round"
 }
