@@ -449,3 +449,13 @@ macros.
      - 0 (deck), LVS clean
      - 591,255
      - :doc:`signoff-15`
+   * - signoff-16
+     - 50cfbfd
+     - the ring side's synchronizer driven by a copy of the reset mux, reset band 1.576 to 2.271 ns at slow; one net over the antenna rule after the round's third repair
+     - +0.258 (sign-off)
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - not recorded
+     - 591,246
+     - :doc:`signoff-16`

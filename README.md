@@ -99,14 +99,15 @@ power grid from the hooks in `flow/`, adds the spare groups after global placeme
 stitches the scan chains through them, builds the clock trunk and delay chains, balances the clock gates and the
 ring clock mux's scan input against the `adc_clk` tree, parts the clock buffers, and routes with keep-outs beside
 the wide TopMetal2 supply shapes. A timing round on the routed database (`flow/eco.tcl`, flow variant `eco`) reads
-the sign-off command's own parasitics for each corner, sizes near-critical setup paths and drivers over their
-limits, repairs slew and capacitance, then repairs hold in each of the four modes, reroutes the changed nets and
-connects every supply pin. `flow/finish.sh` adds the kit's seal ring and the project's density fill
+the sign-off command's own parasitics for each corner, balances the clock gates' branches, ends every scan chain
+on a register with a reset, gives the ring side's core reset synchronizer its own copy of the reset mux, sizes
+near-critical setup paths and drivers over their limits, repairs slew and capacitance, then repairs hold in each
+of the four modes, reroutes the changed nets, repairs antennas until none is left and connects every supply pin. `flow/finish.sh` adds the kit's seal ring and the project's density fill
 (`flow/fill.py`) to the GDS, with a time-out on the fill.
 
 ## Spare cells
 
-Release 2.0 carries 49 groups of spare cells, 48 on a 240 um pattern over the cell field and one beside the ring
+Releases 2.0 and 2.1 carry 49 groups of spare cells, 48 on a 240 um pattern over the cell field and one beside the ring
 registers, so that the next fix can be made in metal alone. Each group holds two scan flops with reset, four NAND,
 four NOR, two inverters, an AOI, an OAI, two muxes, an XOR and a buffer, 882 logic cells in all (3.7% of the
 logic cells), with five low and one high tie cell of its own (294 in all). Every register has a full group within
@@ -116,6 +117,27 @@ review of the plan is S1 to S9 in [doc/design_review.rst](doc/design_review.rst)
 final database to the plan.
 
 ## Closed and open
+
+Closed for release 2.1:
+
+- Shot 0 reads window entry 0 at its own start, so the integration guide's power-up sets its gate. RANGE changes
+  once per update and never shows r + v.
+- Both resets cross the ring handshake synchronously: each clears its own end at one edge, the ring side keeps
+  its held command until it leaves a ring reset, and the core takes nothing until the cleared request has
+  crossed. No command executes twice or in a mixed form. The crossing list gives each remaining reset crossing
+  its reason.
+- A core reset keeps the last reply, so a command executed just before it is answered done with its own data or
+  refused. Gate simulation found the done reply with cleared data (run signoff-13).
+- Each repair has its test: the power-up and RANGE parts of the bench run `tracker`, and `make handshake-sim`
+  with one clear delayed at a time and every reply held to the interface. Each failed on release 2.0's RTL, and
+  the handshake's two negative runs fail as they must. All are in CI.
+- The interface and the specification state the figures a host depends on (shot start, first beat, `st_busy`,
+  the BIST's 10,245 cycles, the link check's blocks, the counters, history reads of missing filters, wraps, the
+  ring reset's edges), each measured on the RTL first.
+- Found on the way and closed in the timing round: register drivers over a limit were never upsized (names with
+  brackets were not found), the ring side's synchronizer took the release from deep in the reset tree (band
+  4.547 ns, now under 2.3 ns), and antenna repair stopped after three rounds with violations left.
+- Release 1.2's ECO scripts and patches are kept in `eco/release-1.2/`, outside the build.
 
 Closed for release 2.0:
 
@@ -158,11 +180,18 @@ Closed for release 2.0:
 - The sustained workload draws more power in all than the power virus, in the pads, which the ir check leaves out.
   The IO supplies are estimated for current only, against the kit's rail rating; the kit gives no rating for the
   supply pads and no simultaneous switching figure, and IOVDD and IOVSS drop is not analysed.
-- Mutants 16 and 92 survive. They are argued equivalent at the pins in the verification page, section Mutant
+- Mutants 16 and 93 survive. They are argued equivalent at the pins in the verification page, section Mutant
   survivors.
+- The tracker's READ state no longer sees a mode other than functional, since the first read moved to the shot's
+  start, so the branch that leaves it in another mode is never taken (the coverage check lists it). It stays as a
+  guard. The first shot's gate is now fixed six cycles after its start, one cycle before the earliest word that
+  its window can mark.
+- `make handshake-sim` delays one clear at a time, so a hazard that needs two late clears at once goes unseen. Its
+  read sweep covers one `ring_clk` period after the execution, while the acknowledge may cross for about two, and
+  it sends THRESHOLD commands only.
 - The reset release band is checked without clock jitter or the board's skew between the two clock pins.
-- The bench at four filters runs three tests only, never chooses best filter 0, and the interface does not say
-  what a history read of a missing filter returns.
+- The bench at four filters runs three tests only and never chooses best filter 0. No run reads the history of a
+  missing filter, which the interface gives as 0.
 - The interface gives a ring command's final reply no least latency, so the short-frame trials accept either a
   refusal or an execution. A frame still shifting when the ring side leaves reset rests on reading the RTL.
 - The four-state simulation sends no shot or ring traffic, and the kit's SRAM models cannot show an unknown at a
@@ -204,7 +233,9 @@ the IR maps.
 This runs the sign-off command's lock, design, bench, coverage and mutants checks, the bench at four filters,
 the flow through global placement, the sign-off command's early check of the constraints on the placed database,
 the floorplan check with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap),
-and the pinout check against the specification with its negative run (two pads swapped). It took 23 minutes
+the pinout check against the specification with its negative run (two pads swapped), and the ring handshake's
+reset sweep with its two negative runs (`make handshake-sim`, an acknowledge cleared by the ring reset pin, reply
+registers cleared by the core reset). It took 23 minutes
 (`.ci/run` in a clean clone of commit d00321f with an empty HOME, beside a sign-off run). The goals
 wait for `make signoff`, since the die-area goal needs the layout.
 
