@@ -459,3 +459,13 @@ macros.
      - not recorded
      - 591,246
      - :doc:`signoff-16`
+   * - decks-4
+     - 8d498f6, 50cfbfd
+     - the kit's extra DRC rules on the GDS of signoff-15 and signoff-16; every part that finished found no marker, extra0 stopped by the kernel for want of memory
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in every part that finished
+     - not recorded
+     - :doc:`decks-4`
