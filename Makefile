@@ -189,12 +189,12 @@ reset-band:
 	done; \
 	cat $(RESET_BAND_WORK)/summary.txt; exit $$status
 
-# Make the data cells three times as slow and expect the band's late edge to fail at slow
-# Twice as slow took release 2.0's late edge only to 3.753 ns, under the 4 ns, since its reset path has less cell
-# delay than release 1.2's (4.928 ns there).
+# Make the data cells five times as slow and expect the band's late edge to fail at slow
+# Release 2.1's release path is a register, one gate and a wire, so three times as slow took its late edge only
+# to 3.528 ns, under the 4 ns.
 reset-band-fails:
 	@mkdir -p $(RESET_BAND_WORK)
-	{ $(RESET_BAND_ARGS) BAND_CORNER=slow BAND_SPEF=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef BAND_BREAK=3.0 \
+	{ $(RESET_BAND_ARGS) BAND_CORNER=slow BAND_SPEF=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef BAND_BREAK=5.0 \
 	    openroad -exit -no_init scripts/reset_band.tcl; echo $$? > $(RESET_BAND_WORK)/break.status; } \
 	  | tee $(RESET_BAND_WORK)/break.log
 	test "$$(cat $(RESET_BAND_WORK)/break.status)" = 1 && \
