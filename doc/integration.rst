@@ -191,8 +191,8 @@ Every clock has 300 ps of setup uncertainty and 50 ps of hold uncertainty.
 The limits on ``adc_clk`` are 3.5 ns of insertion from the pad and 0.6 ns of skew at the registers, at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). ``make clock-report`` holds the final layout to them in
 every mode at both corners, with one corner loaded in each session and sign-off's parasitics of that corner. The
-figures below come from the clock report on release 2.0's layout with the parasitics of its sign-off (run
-signoff-12), and the ``adc_clk`` figures hold in every mode. The delay to ``out_clk`` was measured on release
+figures below come from the clock report on release 2.1's layout with the parasitics of its sign-off (run
+signoff-17), and the ``adc_clk`` figures hold in every mode. The delay to ``out_clk`` was measured on release
 1.1's layout (run signoff-5) and not again.
 
 .. list-table::
@@ -203,16 +203,16 @@ signoff-12), and the ``adc_clk`` figures hold in every mode. The delay to ``out_
      - fast
      - limit
    * - ``adc_clk`` insertion from the pad, earliest to latest register
-     - 2.404 to 2.804 ns
-     - 0.993 to 1.260 ns
+     - 2.248 to 2.672 ns
+     - 0.978 to 1.199 ns
      - 3.5 ns
    * - ``adc_clk`` skew at the registers
-     - 0.400 ns
-     - 0.267 ns
+     - 0.424 ns
+     - 0.221 ns
      - 0.6 ns
    * - ``ring_clk`` insertion from the pad, earliest to latest register
-     - 1.502 to 1.583 ns
-     - 0.615 to 0.671 ns
+     - 1.603 to 1.671 ns
+     - 0.663 to 0.704 ns
      -
    * - delay from the ``adc_clk`` pin to the ``out_clk`` pin
      - 7.157 ns into 10 pF
@@ -462,17 +462,17 @@ typical corner with extracted parasitics, and solve the static drop of each core
      - VDD drop
      - VSS drop
    * - power virus
-     - 90.1 mW
+     - 90.6 mW
      - 16.0 mW
-     - 3.56 mV (0.297%)
-     - 2.51 mV (0.209%)
+     - 3.54 mV (0.295%)
+     - 2.57 mV (0.214%)
    * - sustained workload
-     - 95.6 mW
+     - 96.1 mW
      - 42.6 mW
-     - 2.78 mV (0.231%)
-     - 2.08 mV (0.173%)
+     - 2.80 mV (0.233%)
+     - 2.15 mV (0.179%)
 
-The figures are from run signoff-12 (both workloads), on release 2.0's final layout. The limit on the drop is 1.6% of 1.2 V at the power-virus
+The figures are from run signoff-17 (both workloads), on release 2.1's final layout. The limit on the drop is 1.6% of 1.2 V at the power-virus
 power, which is 2% at 1.25 times that power. The sustained workload (``+test=workload``, shots 1 to 11) can draw
 more power in all than the power virus, because it streams records into the 10 pF board loads. That power is in the
 pads, which the drop analysis leaves out, so the power virus still sets the drop on the core rails. The sign-off
@@ -497,7 +497,7 @@ the ir check's voltage and current files. The files of a run are named after the
    * - ``RUN_WORKLOAD_summary.txt``
      - worst and mean drop, largest segment current, and the drop at each feeding pad, per rail
 
-WORKLOAD is ``power_virus`` or ``workload``, and for release 2.0 RUN is signoff-12 (signoff-7 for release 1.2,
+WORKLOAD is ``power_virus`` or ``workload``, and for release 2.1 RUN is signoff-17 (signoff-12 for release 2.0, signoff-7 for release 1.2,
 signoff-6 for release 1.1 and signoff-5 for release 1.0). To draw them again after a sign-off run:
 
 .. code-block:: sh
@@ -636,8 +636,8 @@ What was not analysed
 - The order in which VDD and IOVDD come up, and the pads' state while only one of them is present, were not
   analysed.
 - The kit's extra DRC rules (latch-up and the like) are left out of every sign-off run, as a release leaves them
-  out above 10,000 cells. On release 2.0 they ran on the GDS of run signoff-11, before the last timing round's
-  fixes, and not on the final GDS (run decks-3).
+  out above 10,000 cells. On release 2.1 the parts that finished found nothing on the GDS before the last two
+  fixes of the timing round, and the part of 179 rules did not finish (run decks-4).
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last

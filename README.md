@@ -10,26 +10,28 @@ of spare cells for fixes in metal alone.
 
 ![Routed design](runs/pictures/route.png)
 
-The picture is the final layout of release 2.0 (run `signoff-12`). [runs/pictures/spares.png](runs/pictures/spares.png)
+The picture is the final layout of release 2.1 (run `signoff-17`). [runs/pictures/spares.png](runs/pictures/spares.png)
 marks its spare groups.
 
-**Release 2.0** is the respin with spare cells, and it is not signed off. Its final layout gives **SIGNOFF PASS**
-at the release bars in a clean clone, with every check of the command and the record 21 of 21 (run `release-4`,
-commit dc5024f), and every own check passes on it but one: the bound on the density fill's coupling is -0.113 ns
-for setup at slow (run `signoff-12`), and it stands in `signoff/pending`. The kit's extra DRC rules ran on the
-GDS before the last timing round's fixes (run `signoff-11`), not on the final one (run `decks-3`).
+**Release 2.1** is release 2.0 with four repairs in the RTL (shot 0's window read, RANGE during an update, both
+resets across the ring handshake, and the last reply through a core reset), laid out again from synthesis. Its
+final layout gives **SIGNOFF PASS** in the working folder, 31 checks with the record (run `signoff-17`), and it is
+not signed off: the bound on the density fill's coupling is -0.204 ns for setup at slow and stands in
+`signoff/pending`, and the part of the kit's extra DRC rules with 179 rules has not run on its GDS (run `decks-4`).
+Every other own check passes. The clean-clone release run is run `release-5`.
 
 ## Releases
 
 | release | commit | what it is | command | run |
 |---|---|---|---|---|
+| 2.1 | 9804d22 (not signed off, fill-coupling bound) | release 2.0 with four RTL repairs, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-5 |
 | 2.0 | dc5024f (not signed off, fill-coupling bound) | respin with spare cells, the clipped-gate flag in the RTL | `make signoff SIGNOFF_ARGS=--release` | release-4 |
 | 1.2 | e1f0a3e | release 1.1 with the clipped-gate flag as an ECO | `make signoff SIGNOFF_ARGS=--release` | release-3 |
 | 1.1 | a3d6691 | the frozen RTL after the last timing round | `make signoff SIGNOFF_ARGS=--release` | release-2 |
 | 1.0 | 46fee6b | the first signed-off layout | `make signoff SIGNOFF_ARGS=--release` | release-1 |
 
 Each release is built from a clean clone of its commit with that command, which builds every stage from the
-committed files and signs the layout off. HEAD builds and signs off release 2.0. The targets that release 1.2
+committed files and signs the layout off. HEAD builds and signs off release 2.1. The targets that release 1.2
 kept for release 1.1 (`make signoff-1.1`, `make release-check` against release 1.1's checksums, the ECO's
 targets) are dropped at HEAD, since release 2.0 is a new base; check out release 1.2's commit to use them.
 `eco/release-1.2/` keeps release 1.2's ECO as it stood: the RTL and bench patches, `eco.mk`, the ECO script
@@ -39,35 +41,36 @@ release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Each figure is from release 2.0's final layout: the sign-off command's from run `release-4` and the own checks'
-from run `signoff-12` (both at commit dc5024f), unless the row names another run.
+Each figure is from release 2.1's final layout, built at commit 5f6fa6c and signed off in the working folder in
+run `signoff-17` (commit 9804d22), unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (32,459 placed cells with 1,176 spares, 23,752 logic cells) | signoff-12 |
-| spare cells | 2 to 4% of the logic cells | 882 logic cells (3.7%) and 294 ties in 49 groups, every register within 250 um (worst 238.8 um) | signoff-12 |
-| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-12 |
-| shortest shot period with readout | | 9,311 cycles | signoff-12 |
-| setup, every mode, slow and fast | 0 ns | +0.361 ns (st_bist_done output, slow) | signoff-12 |
-| hold, every mode, slow and fast | 0 ns | +0.079 ns (fast), +0.289 ns (slow) | signoff-12 |
-| stream outputs, hold fast / slow | 0 ns | +0.677 / +2.470 ns (out_data[11]) | signoff-12 |
-| timing with the metal fill as grounded wires (bound) | 0 ns | **-0.113 ns** setup (func, link, bist at slow), +0.071 ns hold (fast); worst setup with the fill +0.362 ns | signoff-12 |
-| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.404 to 2.804 ns slow, 0.993 to 1.260 ns fast | signoff-12 |
-| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.400 ns slow, 0.267 ns fast | signoff-12 |
-| static IR drop at the power-virus power | at most 1.6% | VDD 0.297% (3.56 mV), VSS 0.209% (2.51 mV) | release-4, signoff-12 |
-| static IR drop, sustained workload | at most 1.6% | VDD 0.231% (2.78 mV), VSS 0.173% (2.08 mV) | signoff-12 |
-| power, power virus / sustained workload | | 90.1 / 95.6 mW | signoff-12 |
-| global route overflow | 0 | 0 | place-5 |
-| router violations, antennas | 0 | 0, 0 | release-4 |
-| DRC (kit deck and density) | 0 | 0 | release-4 |
-| LVS | clean | clean | release-4 |
-| core utilization after routing | 53% | 53.07% with the spares, 52.62% without (core 1,913.3 x 1,848.4 um) | signoff-12 |
-| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-12 |
-| line and branch coverage | at least 90% | 99.7%, 99.3% | release-4 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 92) | release-4 |
-| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | release-4 |
-| DRC, the kit's extra rules | 0 | 0 in every part that finished, on the layout of signoff-11; the part of 179 rules unfinished after 4 h 15 min | decks-3 |
-| IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 383 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-12 |
+| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (32,604 placed cells with 1,176 spares, 23,751 logic cells) | signoff-17 |
+| spare cells | 2 to 4% of the logic cells | 882 logic cells (3.7%) and 294 ties in 49 groups, every register within 250 um (worst 240.3 um) | signoff-17 |
+| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-17 |
+| shortest shot period with readout | | 9,311 cycles | signoff-17 |
+| setup, every mode, slow and fast | 0 ns | +0.258 ns (st_busy output, slow), +0.773 ns register to register | signoff-17 |
+| hold, every mode, slow and fast | 0 ns | +0.035 ns (fast, scan_en in scan), +0.093 ns (fast, other modes), +0.283 ns (slow) | signoff-17 |
+| stream outputs, hold fast / slow | 0 ns | +0.682 / +2.487 ns (out_data[11]) | signoff-17 |
+| timing with the metal fill as grounded wires (bound) | 0 ns | **-0.204 ns** setup (func, link, bist at slow), +0.015 ns hold (fast, scan); worst setup with the fill +0.248 ns | signoff-17 |
+| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.248 to 2.672 ns slow, 0.978 to 1.199 ns fast | signoff-17 |
+| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.424 ns slow, 0.221 ns fast | signoff-17 |
+| core reset release band at the ring side | under 4 ns | 1.576 to 2.271 ns slow, 0.704 to 0.986 ns fast | signoff-17 |
+| static IR drop at the power-virus power | at most 1.6% | VDD 0.295% (3.54 mV), VSS 0.214% (2.57 mV) | signoff-17 |
+| static IR drop, sustained workload | at most 1.6% | VDD 0.233% (2.80 mV), VSS 0.179% (2.15 mV) | signoff-17 |
+| power, power virus / sustained workload | | 90.6 / 96.1 mW | signoff-17 |
+| global route overflow | 0 | 0 | signoff-17 |
+| router violations, antennas | 0 | 0, 0 | signoff-17 |
+| DRC (kit deck and density) | 0 | 0 | signoff-17 |
+| LVS | clean | clean | signoff-17 |
+| core utilization after routing | 53% | 53.23% with the spares (core 1,913.3 x 1,848.4 um) | signoff-17 |
+| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-17 |
+| line and branch coverage | at least 90% | 99.7%, 99.1% | signoff-17 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 93) | signoff-17 |
+| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | signoff-17 |
+| DRC, the kit's extra rules | 0 | 0 in every part that finished, on the GDS before the round's last two fixes; the part of 179 rules stopped for want of memory | decks-4 |
+| IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 344 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-17 |
 
 The clock figures are late arrivals at every register and memory clock pin that `adc_clk` reaches in the mode,
 with sign-off's parasitics of the corner (`make clock-report`). The command's own clock skew figure sets early
@@ -75,21 +78,20 @@ against late arrivals under the derates and adds the uncertainty; the verificati
 explains it.
 
 The IR hot spots of run signoff-3 and their drops in mV under the power virus, then the sustained workload
-(`runs/ir/signoff-12_hot_spots.csv`):
+(`runs/ir/signoff-17_hot_spots.csv`):
 
-| hot spot | rail, place | signoff-3 | signoff-7 (release 1.2) | signoff-12 (release 2.0) |
-|---|---|---|---|---|
-| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.300, 2.613 | 3.311, 2.619 |
-| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.343, 2.615 | 3.421, 2.702 |
-| V3, clock buffers west of the filter field | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.318, 2.657 | 3.386, 2.714 |
-| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.304, 1.799 | 2.382, 1.852 |
-| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.393, 2.047 | 2.329, 1.963 |
-| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.322, 1.937 | 2.470, 2.048 |
+| hot spot | rail, place | signoff-3 | signoff-7 (release 1.2) | signoff-12 (release 2.0) | signoff-17 (release 2.1) |
+|---|---|---|---|---|---|
+| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.300, 2.613 | 3.311, 2.619 | 3.368, 2.680 |
+| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.343, 2.615 | 3.421, 2.702 | 3.406, 2.679 |
+| V3, clock buffers west of the filter field | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.318, 2.657 | 3.386, 2.714 | 3.379, 2.703 |
+| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.304, 1.799 | 2.382, 1.852 | 2.379, 1.851 |
+| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.393, 2.047 | 2.329, 1.963 | 2.487, 2.131 |
+| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.322, 1.937 | 2.470, 2.048 | 2.478, 2.060 |
 
-Release 2.0 draws 1.5 mW more under the power virus than release 1.2 (90.1 against 88.6 mW), with the spare
-flops on the clock tree, and its worst VDD node rose from 3.36 to 3.56 mV, again at a clock buffer in the filter
-field (`clkbuf_3_0_0`). The hot spots lie within 0.15 mV of release 1.2's, and all stay far under the 19.2 mV
-limit. The maps of both workloads are in [runs/ir/](runs/ir).
+Release 2.1 draws 0.5 mW more under the power virus than release 2.0 (90.6 against 90.1 mW). Its worst VDD node,
+3.54 mV, is again a clock leaf buffer in the filter field (`clkbuf_leaf_607`), and the hot spots lie within
+0.16 mV of release 2.0's, all far under the 19.2 mV limit. The maps of both workloads are in [runs/ir/](runs/ir).
 
 ## How the layout is built
 
@@ -159,10 +161,11 @@ Closed for release 2.0:
 
 ## Known weaknesses
 
-- The worst hold path (the servo's shot threshold into history 2's `A_DIN[1]`) reads 0.021 ns below the
-  timing round's 0.1 ns margin at sign-off, as in release 1.2, since the round estimates the wires of the nets it
-  changes. It was left as it is: the margin is the round's own target above sign-off's limit of 0, and closing the
-  gap needs a second extraction and hold pass in the round.
+- The worst hold path, `scan_en` to a readout register's SCE in scan mode at fast, reads +0.035 ns at sign-off,
+  0.065 ns below the timing round's 0.1 ns margin, since the round estimates the wires of the nets it changes and
+  times the scan inputs with the shared constraints. In the other modes the least hold slack is +0.093 ns. It was
+  left as it is: the margin is the round's own target above sign-off's limit of 0, and closing the gap needs a
+  second extraction and hold pass in the round.
 - 31 pairs of clock buffers still share a Metal1 rail, mostly 16-drive buffers with no logic cell of their width
   near enough to swap with. The worst VDD node under the power virus is again a clock leaf buffer in the filter field.
 - The timing round, not the scan stitching, keeps the chain ends on registers with a reset, since the stitching
@@ -171,10 +174,14 @@ Closed for release 2.0:
   holds their cell and pins on the final database. A fix of release 1.2's size near the macros has only one or two
   groups within 250 um and reaches further groups over longer hops (S7). The ring domain has two spare flops and
   `out_clk` none.
-- The density fill's coupling is bounded, not signed off, and on release 2.0 the bound fails: -0.113 ns for setup
-  at slow, from a 0.474 ns loss at `u_core.u_config_regs.lead[13]` set against the worst slack elsewhere
-  (`st_bist_done`, +0.361 ns). The cause of that loss was not traced. It stands in `signoff/pending`. Front-end
-  fill, crosstalk and the typical corner are not measured.
+- The density fill's coupling is bounded, not signed off, and on release 2.1 the bound fails: -0.204 ns for setup
+  at slow, from a 0.462 ns loss (scaled to slow) at `u_core.u_config_regs.data_register[23]` set against the worst
+  slack elsewhere (`st_busy`, +0.258 ns). The largest losses are on the configuration read multiplexer, whose long
+  nets gather registers from the whole core on placement buffers of size 1 and 2 (traced on run signoff-13's
+  layout). Those paths have 1.8 ns of slack, and the check's own timing with the fill still reads +0.248 ns at
+  worst. No attempt at a fix has been made yet. Stronger drivers on the multiplexer's long nets, or more slack at
+  the status outputs, are the candidates. It stands in `signoff/pending`. Front-end fill, crosstalk and the typical
+  corner are not measured.
 - The timer reads a clock gate with GATE held low as shut even when its SCE opens it. The scan-mode constraints,
   the clock report and the timing round therefore hold GATE at 1 on the link check and memory BIST gates.
 - The sustained workload draws more power in all than the power virus, in the pads, which the ir check leaves out.
@@ -201,8 +208,10 @@ Closed for release 2.0:
 - The density fill now runs in its own process group under `timeout`, so Ctrl-C at a terminal does not reach it;
   it ends at its time-out or when done.
 - The kit's extra DRC rules are left out of every sign-off run, as a release leaves them out above 10,000 cells. On
-  release 2.0 they ran on the GDS of run signoff-11 (run decks-3), whose final layout differs by the last timing
-  round's fixes, and not on the final GDS. They take about 3 h 30 min flat on one thread a part.
+  release 2.1 they ran on the GDS of runs signoff-15 and signoff-16, before the timing round's last two fixes, and
+  every part that finished found no marker. The part of 179 rules (about 3 h 15 min on one thread) was stopped by
+  the kernel when the machine ran out of memory, and nothing of the extra rules has run on the final GDS
+  (run decks-4).
 
 ## Layout of the repository
 
