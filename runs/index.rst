@@ -469,3 +469,13 @@ macros.
      - 0 in every part that finished
      - not recorded
      - :doc:`decks-4`
+   * - signoff-17
+     - 5f6fa6c, 9804d22
+     - release 2.1's final layout, SIGNOFF PASS in the working folder (31 passed, record renewed), every own check but the fill-coupling bound (-0.204 ns)
+     - +0.258 (sign-off, st_busy)
+     - 0.00
+     - +0.035 (fast, scan)
+     - 0
+     - 0 (deck), LVS clean
+     - 591,213
+     - :doc:`signoff-17`
