@@ -1,6 +1,68 @@
 ANAFI-LAR release notes
 =======================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with four repairs in the RTL, laid out again from synthesis. What you see at the pins
+changes only where release 2.0 was wrong, and the pinout, the die, the pad ring, the spare cells and the
+interface's register map are those of release 2.0. It is commit 9804d22. Its final layout gives SIGNOFF
+PASS in the working folder (run signoff-17), but it is not signed off: the project's bound on the density fill's
+coupling fails by 0.204 ns for setup at slow, and the part of the kit's extra DRC rules with 179 rules has not run
+on its GDS (run decks-4). Its clean-clone release run is run release-5.
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Shot 0 uses window entry 0 as it stands at its start. Release 2.0 read entry 0 at the core reset release,
+  before the ring could write it, so the power-up of the integration guide could not set shot 0's gate. The
+  first shot after a core reset now reads entry 0 in the cycle after its start, and its gate is fixed six cycles
+  after the start instead of three.
+- RANGE changes once per update. Release 2.0 showed the prediction r + v during part of every update with a
+  detection, for reads taken 17 to 36 cycles after the last gate word in the bench.
+- Both resets cross the ring handshake synchronously. Each reset is synchronized into the other domain in
+  assertion too, and clears that domain's end of the handshake at one edge. The ring side keeps its held command
+  through a ring reset until it leaves reset, and the core takes no command from the edge at which it sees the
+  ring reset until the cleared request has crossed. In release 2.0 a ring reset could make the core execute the
+  last command again, or a command with fields of two commands.
+- A core reset keeps the reply of the last command. A command that the core executed while its acknowledge was
+  crossing is now answered done with its own data if the acknowledge reaches the ring side first, and refused
+  otherwise. Release 2.0 answered it refused in the same case.
+- The interface and the specification state figures that a host depends on and that were missing or loose: the
+  shot start, the first record beat, ``st_busy`` after ``out_last``, the BIST's 10,245 cycles, the link check's
+  first block and flag latency, the ignored-marker count, history reads of missing filters, the wrap of the shot
+  number and of the tracker's sums, and the ring reset's edges.
+- The timing round now finds the drivers of registers by their escaped names, so register outputs over a slew or
+  capacitance limit are upsized as other drivers are.
+- The bench checks shot 0 after the documented power-up and RANGE and RATE across tracked updates (run
+  ``tracker``), and ``make handshake-sim`` sweeps both resets across the handshake with one clear delayed at a
+  time and holds every reply to the interface, with two negative runs. All are in CI.
+- The timing round drives the ring side's core reset synchronizer from a copy of the reset mux, which keeps the
+  core reset release's band at the ring side under 2.3 ns at slow, and repairs antennas until none is left.
+- Release 1.2's ECO scripts and patches are kept in ``eco/release-1.2/``, outside the build.
+
+The figures are in the README's table of targets.
+
+Contents
+~~~~~~~~
+
+The items are those of release 2.0, written from release 2.1's final layout by ``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - layout, abstract, timing models of every mode and corner, netlist, parasitics and constraints
+     - ``build/views/``
+   * - pinout with bond pad centres
+     - ``doc/pinout.csv``, unchanged
+   * - IR maps of both workloads, each core rail
+     - ``runs/ir/``, files that begin with ``signoff-15``
+   * - run records
+     - ``runs/signoff-13.rst``, ``runs/signoff-14.rst``, ``runs/signoff-15.rst``, ``runs/release-5.rst``,
+       ``runs/decks-4.rst``
+
 Release 2.0
 -----------
 
