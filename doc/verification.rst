@@ -559,41 +559,48 @@ unchanged, and ``--fresh`` redoes them.
 Results
 ^^^^^^^
 
-On release 2.0's final layout (run signoff-12) the bound fails for setup at slow in func, link and bist mode:
+On release 2.1's final layout (run signoff-17) the bound fails for setup at slow in func, link and bist mode:
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner, check
      - worst slack without / with fill
-     - largest endpoint loss
+     - largest endpoint loss (scaled)
      - sign-off slack
      - bound
    * - func, link, bist, slow, setup
-     - +0.579 / +0.362 ns
-     - 0.474 ns (``u_core.u_config_regs.lead[13]``, +1.747 to +1.324 ns)
-     - +0.361 ns
-     - -0.113 ns
+     - +0.490 / +0.248 ns
+     - 0.462 ns (``u_core.u_config_regs.data_register[23]``, +1.796 to +1.383 ns)
+     - +0.258 ns
+     - -0.204 ns
    * - scan, slow, setup
-     - +4.441 / +4.298 ns
-     - 0.283 ns
-     - +4.106 ns
-     - +3.822 ns
+     - +4.264 / +3.945 ns
+     - 0.394 ns
+     - +3.932 ns
+     - +3.538 ns
    * - every mode, slow, hold
-     - +0.250 / +0.301 ns
-     - 0.018 ns
-     - +0.289 ns
-     - +0.271 ns
-   * - every mode, fast, hold
-     - +0.094 / +0.100 ns
-     - 0.008 ns
-     - +0.079 ns
-     - +0.071 ns
+     - +0.240 / +0.277 ns
+     - 0.011 ns
+     - +0.283 ns
+     - +0.273 ns
+   * - func, link, bist, fast, hold
+     - +0.090 / +0.091 ns
+     - 0.012 ns
+     - +0.093 ns
+     - +0.081 ns
+   * - scan, fast, hold
+     - +0.056 / +0.048 ns
+     - 0.020 ns
+     - +0.035 ns
+     - +0.015 ns
 
 In this check's own extraction no endpoint goes negative with the fill, but the bound sets the largest loss
-anywhere against the worst slack anywhere, and the loss at ``lead[13]`` is far larger than any on release 1.2's
-layout. Its cause was not traced, and the miss stands in ``signoff/pending``. The figures below are release
-1.1's and 1.2's.
+anywhere against the worst slack anywhere. The largest losses lie on the configuration read multiplexer, whose
+long nets gather registers from the whole core on placement buffers of size 1 and 2, each of whose loads the
+grounded fill raises by 3 to 18% (traced on run signoff-13's layout, where the bound passed at +0.091 ns against
+a sign-off slack of +0.525 ns). Release 2.0 failed in the same way (-0.113 ns, run signoff-12). The miss stands in
+``signoff/pending``. The figures below are release 1.1's and 1.2's.
 
 The final layout of run signoff-6 holds 610,300 metal fill boxes. Release 1.2's ECO layout (run signoff-7) holds
 609,943, and its bounds equal those below to the 0.001 ns shown, the least again +0.054 ns.
