@@ -479,3 +479,13 @@ macros.
      - 0 (deck), LVS clean
      - 591,213
      - :doc:`signoff-17`
+   * - views-5
+     - 9804d22
+     - hand-off views of release 2.1 with a timing model for every mode and corner, read back with sign-off's slack
+     - +0.258 (views, func slow)
+     - not run
+     - +0.035 (fast, scan)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`views-5`
