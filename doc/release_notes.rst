@@ -60,7 +60,7 @@ The items are those of release 2.0, written from release 2.1's final layout by `
    * - IR maps of both workloads, each core rail
      - ``runs/ir/``, files that begin with ``signoff-15``
    * - run records
-     - ``runs/signoff-13.rst``, ``runs/signoff-14.rst``, ``runs/signoff-15.rst``, ``runs/release-5.rst``,
+     - ``runs/signoff-13.rst`` to ``runs/signoff-17.rst``, ``runs/views-5.rst``, ``runs/release-5.rst``,
        ``runs/decks-4.rst``
 
 Release 2.0
