@@ -281,8 +281,8 @@ within one ``adc_clk`` cycle with no margin left for a board register, so treat 
 
 The budgets assume a board driver like sg13g2_buf_4 on every input, clocks included, and 10 pF on every output.
 The margins below were measured on release 1.1 (``adc_data``, run signoff-6) and release 1.2 (the stream,
-run signoff-7) and not apart on release 2.0, whose worst stream hold at fast is +0.677 ns (``out_data[11]``, run
-signoff-12) and whose worst output setup at slow, on a status output, is +0.361 ns.
+run signoff-7) and not apart on release 2.1, whose worst stream hold at fast is +0.682 ns (``out_data[11]``, run
+signoff-17) and whose worst output setup at slow, on a status output, is +0.258 ns.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +641,8 @@ What was not analysed
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last
-  hold slack at the fast corner is +0.079 ns against the round's 0.1 ns margin (run signoff-12).
+  hold slack at the fast corner is +0.035 ns in scan mode and +0.093 ns in the other modes, against the round's
+  0.1 ns margin (run signoff-17).
 - The stream output routes on the die are not length-matched. Their margins are given in section Timing at the
   pins.
 - The four-state simulation of the final netlist runs without shots or ring traffic, and the kit's SRAM models
