@@ -489,3 +489,13 @@ macros.
      - not run
      - not recorded
      - :doc:`views-5`
+   * - release-5
+     - b0d8f41, 9804d22
+     - release 2.1 from a clean clone, whole sign-off at the release bars, SIGNOFF PASS, record 21 of 21; own checks pass but the fill-coupling bound
+     - +0.258 (sign-off, st_busy)
+     - 0.00
+     - +0.035 (fast, scan)
+     - 0
+     - 0 (deck), LVS clean
+     - 591,213
+     - :doc:`release-5`
