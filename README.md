@@ -244,8 +244,8 @@ the flow through global placement, the sign-off command's early check of the con
 the floorplan check with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap),
 the pinout check against the specification with its negative run (two pads swapped), and the ring handshake's
 reset sweep with its two negative runs (`make handshake-sim`, an acknowledge cleared by the ring reset pin, reply
-registers cleared by the core reset). It took 23 minutes
-(`.ci/run` in a clean clone of commit d00321f with an empty HOME, beside a sign-off run). The goals
+registers cleared by the core reset). It took 17 minutes
+(`.ci/run` in a clean clone of commit 3b43648 with an empty HOME, beside a clean-clone sign-off run). The goals
 wait for `make signoff`, since the die-area goal needs the layout.
 
 `make signoff` builds every stage to the GDS, including the timing round (`make eco`, which first runs the
