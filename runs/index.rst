@@ -499,3 +499,13 @@ macros.
      - 0 (deck), LVS clean
      - 591,213
      - :doc:`release-5`
+   * - fill-1
+     - 21d8dd0, 77e8572 (branch fill-attempt)
+     - stronger drivers on nets over 150 fF in the timing round: fill-coupling bound positive (+0.413 ns setup, +0.024 ns least), two slew misses left; partial sign-off only
+     - +0.699 (sign-off, partial)
+     - 0.00
+     - +0.046 (fast)
+     - 0
+     - not run
+     - not recorded
+     - :doc:`fill-1`
