@@ -179,8 +179,9 @@ Closed for release 2.0:
   slack elsewhere (`st_busy`, +0.258 ns). The largest losses are on the configuration read multiplexer, whose long
   nets gather registers from the whole core on placement buffers of size 1 and 2 (traced on run signoff-13's
   layout). Those paths have 1.8 ns of slack, and the check's own timing with the fill still reads +0.248 ns at
-  worst. No attempt at a fix has been made yet. Stronger drivers on the multiplexer's long nets, or more slack at
-  the status outputs, are the candidates. It stands in `signoff/pending`. Front-end fill, crosstalk and the typical
+  worst. One step more in the timing round, a size more for every driver of a net over 150 fF, took the bound to
+  +0.413 ns on branch `fill-attempt` but left two slew misses, and it has not run the whole sign-off (run fill-1).
+  It stands in `signoff/pending`. Front-end fill, crosstalk and the typical
   corner are not measured.
 - The timer reads a clock gate with GATE held low as shut even when its SCE opens it. The scan-mode constraints,
   the clock report and the timing round therefore hold GATE at 1 on the link check and memory BIST gates.
