@@ -266,7 +266,9 @@ A command is refused, and never executed later, when:
 - it reaches the window table or the history in memory BIST mode.
 
 A core reset can also reach a command that the core executed while its acknowledge was still crossing to the
-ring side. That command is answered done if its acknowledge reaches the ring side first, and refused otherwise.
+ring side. The ring side judges the acknowledge one ``ring_clk`` stage after the core reset, so that the toggle's
+clear by the reset is never taken as an acknowledge. The command is answered done if its acknowledge reaches the
+ring side at least two ``ring_clk`` edges before the reset does, and refused otherwise.
 Its effect on a configuration register is undone by the reset itself, but a window-table commit may already
 have written the entry, so after any refusal repeat both words of a window entry. Every other command can simply
 be repeated.

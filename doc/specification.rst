@@ -294,8 +294,10 @@ RTL freeze
 Release 2.0 is a respin. Its RTL is release 1.2's function, with the clipped gate flag in the RTL and the
 interface unchanged, and N_FILTERS stays 6. Release 2.1 is release 2.0's RTL with four repairs, each for a failing
 test: shot 0 reads its window entry at its start, RANGE changes once per update, both resets cross the ring
-handshake synchronously, and a core reset keeps the last reply. This is the RTL freeze of release 2.1: from here
-an RTL change needs a reason from a report, a review or a failing test.
+handshake synchronously, and a core reset keeps the last reply. Release 2.2 is release 2.1's RTL with one more
+repair for a failing test: the ring side judges the acknowledge one ``ring_clk`` stage after the core reset, so
+the order in which its two synchronizers see a core reset no longer decides a reply. This is the RTL freeze of
+release 2.2: from here an RTL change needs a reason from a report, a review or a failing test.
 
 Release 1.1's routed design held 31,081 standard cells (564,375 um2, without fill) and 1.291 mm2 of memories. At
 53% utilization after routing that asks for a core of 3.50 mm2, which with the 1,850 um that the memory column

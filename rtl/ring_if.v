@@ -21,6 +21,7 @@ module ring_if (
     wire ring_synced_n;
     wire core_synced_n;
     wire acknowledge_synced;
+    reg  acknowledge_seen;
 
     reg [63:0] shift_register;
     reg        in_frame;
@@ -33,7 +34,7 @@ module ring_if (
     wire [1:0] operation = shift_register[63:62];
     wire       operation_none = operation[1] == operation[0];
     wire       core_in_reset = ~core_synced_n;
-    wire       outstanding = request ^ acknowledge_synced;
+    wire       outstanding = request ^ acknowledge_seen;
     wire       take = ~ring_frame & in_frame & ~operation_none & ~outstanding;
     wire       clear_request = core_in_reset | (ring_synced_n & restarted);
 
@@ -60,6 +61,17 @@ module ring_if (
         .data    (acknowledge_toggle),
         .synced  (acknowledge_synced)
     );
+
+    // Judge the acknowledge one stage after the core reset
+    // A core reset clears the acknowledge toggle at once, and that change must never answer the outstanding
+    // command. The toggle crosses one ring_clk stage more than the reset, so a reset that reaches its synchronizer
+    // less than a ring_clk period after the cleared toggle reaches its own is seen first, whichever path is faster.
+    always @(posedge ring_clock or negedge ring_synced_n) begin
+        if (!ring_synced_n)
+            acknowledge_seen <= 1'b0;
+        else
+            acknowledge_seen <= acknowledge_synced;
+    end
 
     // Shift frames and load replies
     // While a reply waits with ring_frame low, bits 61:48 still hold the space and address of its command.

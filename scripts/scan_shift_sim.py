@@ -29,6 +29,7 @@ PLANTED = {
     "u_core.u_ring_if.command_data": 0,
     "u_core.u_ring_if.u_acknowledge_sync.first": 0,
     "u_core.u_ring_if.u_acknowledge_sync.second": 0,
+    "u_core.u_ring_if.acknowledge_seen": 0,
     "u_core.u_ring_if.u_ring_reset.first": 1,
     "u_core.u_ring_if.u_ring_reset.second": 1,
     "u_core.u_ring_if.u_core_reset.first": 1,

@@ -95,8 +95,13 @@ reason = "laser fire marker, an asynchronous pin"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ring_if.request", "u_core.u_config_regs.acknowledge"]
-reason = "request and acknowledge toggles of the ring command handshake"
+from = ["u_core.u_ring_if.request"]
+reason = "request toggle of the ring command handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_config_regs.acknowledge"]
+reason = "acknowledge toggle of the ring command handshake. The core reset also clears it at once, and the ring side judges it in acknowledge_seen, one ring_clk stage after it sees the synchronized core reset, to avoid taking that change as the acknowledge of an outstanding command"
 
 [[crossing]]
 scheme = "reset"
