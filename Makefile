@@ -28,7 +28,7 @@ $(PLACED_DB):
 
 # Run what every landing must pass
 ci: bench bench-filters4 place early check-floorplan check-floorplan-fails check-floorplan-fails-utilization \
-    check-floorplan-fails-tm2 pinout-check pinout-fails handshake-sim handshake-sim-fails handshake-sim-reply-fails
+    check-floorplan-fails-tm2 pinout-check pinout-fails handshake-sim handshake-sim-fails handshake-sim-reply-fails handshake-sim-late-reset-fails
 
 # Repair hold, slew and capacitance on the routed database
 # The round works on a copy of the routed database in the flow variant eco, whose final report and layout

@@ -63,7 +63,9 @@ database. Its delay figures came from OpenSTA on short paths of spare cells at t
      - serious
      - Each reset is synchronized into the other domain and clears both ends of the handshake and the held
        command. A cleared command is answered as refused and never executed later.
-     - bench run test=resets, each reset alone in each cycle of a handshake and the first access after each reset
+     - bench run test=resets, each reset alone in each cycle of a handshake and the first access after each reset,
+       and ``make handshake-sim``, each reset swept across the handshake with one clear delayed at a time or with
+       the core reset late at the ring side
    * - R6
      - ``scan_en`` was declared static, changing only with ``rst_n`` low. A pattern shifted in is cleared when
        ``rst_n`` falls to change ``scan_en`` for capture, so no pattern beyond a chain flush can be applied.

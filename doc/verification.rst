@@ -105,22 +105,56 @@ at a time delayed by 0.2 ns. ``tb/handshake_variants.py`` finds every always blo
 every reset port of a synchronizer in the two modules, and builds one variant for each, plus one with no delay.
 The command wires reach the core side with their own delays of 0 to 0.3 ns. Each variant sweeps the ring reset
 across an ``adc_clk`` period and across the first three periods after a take, and the core reset across a
-``ring_clk`` period from an edge, from a take, around a second take and from the execution of a THRESHOLD read, in
-steps of 0.1 ns. After each reset a probe command must execute. Every write that the core executes must be one
-that a frame sent, exactly as sent, and at most once, and no command sent before a core reset may execute after
-it. The commands are THRESHOLD writes, which the bench sees at the configuration outputs, and one THRESHOLD read,
-which it times by its acknowledge. Each reply, shifted out by the next frame, must be done with its own command's
-data (zero for a write, the threshold held at the read's execution for a read), refused with zero data, or none
-after a ring reset, and the probe's reply must be done. The read sweep stops one ``ring_clk`` period after the
-execution, while the acknowledge is still crossing. The core reset's hazard in the earlier handshake needed two
+``ring_clk`` period from an edge, from a take and around a second take, and across two periods from the execution
+of a THRESHOLD read, in steps of 0.1 ns. After each reset a probe command must execute. Every write that the core
+executes must be one that a frame sent, exactly as sent, and at most once, and no command sent before a core reset
+may execute after it. The commands are THRESHOLD writes, which the bench sees at the configuration outputs, and one
+THRESHOLD read, which it times by its acknowledge. Each reply, shifted out by the next frame, must be done with its
+own command's data (zero for a write, the threshold held at the read's execution for a read), refused with zero
+data, or none after a ring reset, and the probe's reply must be done.
+
+No delayed clear moves the core reset's arrival at the ring side's ``u_core_reset``, so four more variants let
+``core_reset_n`` reach ``ring_if`` 0.2, 1, 10 and 45 ns after it reaches ``config_regs`` and sweep the core reset
+around a second take. The repair holds while that lateness stays under one ``ring_clk`` period, and 45 ns lies just
+inside it. A last variant sends a GATE write and a THRESHOLD read with frames 8 ``ring_clk`` cycles apart, at 100
+phases of the take against ``adc_clk``, and the final reply must be loaded by the seventh ``ring_clk`` edge after the
+take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - release 2.1's RTL
+     - release 2.2's RTL
+   * - core reset 0.2 ns late at ``ring_if``, around a second take
+     - fails at 2 of 500 offsets (24.85 to 24.95 ns)
+     - passes
+   * - 1 ns late
+     - fails at 10 offsets (24.05 to 24.95 ns)
+     - passes
+   * - 10 ns late
+     - fails at 100 offsets (15.05 to 24.95 ns)
+     - passes
+   * - 45 ns late
+     - fails at 450 offsets
+     - passes
+   * - final reply of the GATE write and the THRESHOLD read
+     - third ``ring_clk`` edge after the take at every phase
+     - fourth edge at every phase
+
+Each failure on release 2.1's RTL is the THRESHOLD 5 write answered done although it never executed. The repair
+also failed at 51 ns of lateness, in a run outside CI. The core reset's hazard in the earlier handshake needed two
 clears late at once, so no variant of one delayed clear showed it, and the sweep is weaker for the core reset than
-for the ring reset.
+for the ring reset. The whole sweep took 83 s with 8 jobs.
 
 The negative run ``make handshake-sim-fails`` puts the ring reset pin on the acknowledge's clear
 (``tests/faults/handshake_async_clear.patch``) and must fail. It fails with a THRESHOLD 0 write executed a second
 time. Likewise ``make handshake-sim-reply-fails`` gives the reply registers back their clear by the core reset
 (``tests/faults/reply_reset.patch``) and must fail the read sweep. It fails with the read answered done with data
-0 when the reset falls from 7.55 ns after the execution, once the ring side has sampled the acknowledge.
+0 when the reset falls from 57.55 ns after the execution, once the ring side has sampled the acknowledge. The
+negative run ``make handshake-sim-late-reset-fails`` decides ``outstanding`` from ``acknowledge_synced`` again
+(``tests/faults/acknowledge_stage.patch``), runs only the four late variants and must fail with the THRESHOLD 5
+write answered done. It fails at the same offsets as release 2.1's RTL.
 
 Sample rate
 -----------

@@ -15,6 +15,7 @@ module handshake_tb;
   localparam logic [63:0] CROSSING_COMMAND = {2'b01, 2'd0, 12'h00D, 16'h0000, 32'h0000_5A5A};
   localparam logic [63:0] PROBE_COMMAND = {2'b01, 2'd0, 12'h00A, 16'h0000, 32'h0000_2222};
   localparam logic [63:0] READ_COMMAND = {2'b10, 2'd0, 12'h008, 16'h0000, 32'h0000_0000};
+  localparam logic [63:0] GATE_COMMAND = {2'b01, 2'd0, 12'h003, 16'h0000, 32'h0200_0200};
   localparam logic [63:0] NO_OPERATION = 64'd0;
 
   // Reply status
@@ -25,12 +26,19 @@ module handshake_tb;
   // Clocks, 2.5 ns between an adc_clk edge and the next ring_clk edge
   logic adc_clk = 1'b0;
   logic ring_clk = 1'b0;
+  realtime ring_lag = 0.0;
+  realtime ring_half;
 
   always #(ADC_HALF) adc_clk = ~adc_clk;
 
+  // Stretch the next ring_clk half period by ring_lag once, to move the phase
   initial begin
     #(2.0 * ADC_HALF - 2.5);
-    forever #(RING_HALF) ring_clk = ~ring_clk;
+    forever begin
+      ring_half = RING_HALF + ring_lag;
+      ring_lag = 0.0;
+      #(ring_half) ring_clk = ~ring_clk;
+    end
   end
 
   // Pins and the core's nets between the two units
@@ -70,11 +78,20 @@ module handshake_tb;
   logic memory_done = 1'b0;
   logic [16 * N_FILTERS - 1:0] thresholds_held;
 
+  // Let the core reset reach the ring side late
+  // With +core_reset_late=<ns> the core_reset_n of ring_if follows that of config_regs by that time in both
+  // directions, as a longer route to u_core_reset would. Without it ring_if takes core_reset_n directly.
+  realtime core_reset_lateness = 0.0;
+  logic core_reset_late_n = 1'b0;
+  wire ring_core_reset_n = (core_reset_lateness > 0.0) ? core_reset_late_n : core_reset_n;
+
+  always @(core_reset_n) core_reset_late_n <= #(core_reset_lateness) core_reset_n;
+
   ring_if u_ring_if (
     .ring_clock         (ring_clk),
     .ring_reset_n       (ring_rst_n),
     .scan_mode          (1'b0),
-    .core_reset_n       (core_reset_n),
+    .core_reset_n       (ring_core_reset_n),
     .ring_din           (ring_din),
     .ring_frame         (ring_frame),
     .ring_dout          (ring_dout),
@@ -486,18 +503,151 @@ module handshake_tb;
                first_failing, last_failing);
   endtask
 
+  // Time the final reply across the phase of the take to the last adc_clk rising edge
+  // Each frame follows the one before after exactly FRAME_GAP cycles with ring_frame low, the take being the
+  // first, so the final reply must be loaded by the seventh edge after the take to be shifted out by the next
+  // frame. Bit 63 is set in the busy reply and clear in a done one, so the load is the edge at which ring_dout falls.
+  localparam int FRAME_GAP = 8;
+
+  int latency_failing;
+  int latency_printed;
+  string latency_failed;
+
+  // Note a failure, counting each command once
+  // The failures of one command are always noted one after the other.
+  task automatic fail_latency(input string name, input realtime phase, input string text);
+    string trial;
+
+    trial = $sformatf("%s at %0.2f", name, phase);
+    if (trial != latency_failed) latency_failing++;
+    latency_failed = trial;
+    if (latency_printed++ < PRINTED_FAILURES)
+      $display("FAIL %s, reply latency, %s, phase %0.2f ns: %s", variant, name, phase, text);
+  endtask
+
+  task automatic time_replies(input int phases);
+    logic [63:0] commands[2];
+    string names[2];
+    int tally[2][FRAME_GAP];
+    realtime earliest_phase[2][FRAME_GAP];
+    realtime latest_phase[2][FRAME_GAP];
+    bit expecting;
+    logic [63:0] expected;
+    string expected_name;
+    realtime expected_phase;
+    logic [63:0] shown;
+    realtime take_time;
+
+    commands[0] = GATE_COMMAND;
+    commands[1] = READ_COMMAND;
+    names[0] = "write of GATE";
+    names[1] = "read of THRESHOLD 0";
+    foreach (tally[c, e]) tally[c][e] = 0;
+    latency_failing = 0;
+    latency_printed = 0;
+    latency_failed = "";
+    expecting = 1'b0;
+    restart();
+
+    for (int step = 0; step < phases; step++) begin
+      // Move the take a step later against adc_clk
+      ring_lag = (step == 0) ? STEP / 2.0 : STEP;
+
+      foreach (commands[c]) begin
+        realtime phase;
+        int edges;
+
+        // Send the command and check the reply to the one before
+        send_frame(commands[c], shown, take_time);
+        phase = ((longint'(take_time * 1000.0) - longint'(ADC_HALF * 1000.0)) % longint'(2.0 * ADC_HALF * 1000.0))
+                / 1000.0;
+        if (expecting && shown !== expected)
+          fail_latency(expected_name, expected_phase, $sformatf("answered %h, not %h", shown, expected));
+
+        // Count the edges up to the load of the final reply
+        #1;
+        if (ring_dout !== 1'b1) fail_latency(names[c], phase, "not answered busy at its take");
+        edges = 0;
+        for (int count = 1; count < FRAME_GAP; count++) begin
+          @(posedge ring_clk);
+          #1;
+          if (edges == 0 && ring_dout === 1'b0) edges = count;
+        end
+        if (edges == 0) fail_latency(names[c], phase, $sformatf("final reply not loaded by edge %0d", FRAME_GAP - 1));
+        else begin
+          if (tally[c][edges] == 0 || phase < earliest_phase[c][edges]) earliest_phase[c][edges] = phase;
+          if (tally[c][edges] == 0 || phase > latest_phase[c][edges]) latest_phase[c][edges] = phase;
+          tally[c][edges]++;
+        end
+
+        expecting = 1'b1;
+        expected = {STATUS_DONE, commands[c][61:48], 16'd0, (c == 1) ? {16'd0, thresholds_held[15:0]} : 32'd0};
+        expected_name = names[c];
+        expected_phase = phase;
+      end
+    end
+
+    // Shift out the last reply
+    send_frame(NO_OPERATION, shown, take_time);
+    if (shown !== expected)
+      fail_latency(expected_name, expected_phase, $sformatf("answered %h, not %h", shown, expected));
+
+    // Report the edges of the load for each command
+    foreach (commands[c]) begin
+      string text;
+      int least;
+      int most;
+
+      text = "";
+      least = 0;
+      most = 0;
+      for (int e = 1; e < FRAME_GAP; e++) begin
+        if (tally[c][e] == 0) continue;
+        if (least == 0) least = e;
+        most = e;
+        text = {text, $sformatf(", %0d at %0d phases from %0.2f to %0.2f ns", e, tally[c][e], earliest_phase[c][e],
+                                latest_phase[c][e])};
+      end
+      if (least == 0)
+        $display("handshake: %s, reply latency, %s, %0d phases, final reply never loaded by edge %0d", variant,
+                 names[c], phases, FRAME_GAP - 1);
+      else
+        $display("handshake: %s, reply latency, %s, %0d phases, final reply loaded %0d to %0d ring_clk edges %s%s",
+                 variant, names[c], phases, least, most, "after the take", text);
+    end
+    total_failing += latency_failing;
+  endtask
+
   initial begin
+    string sweeps;
+
+    sweeps = "resets";
     void'($value$plusargs("variant=%s", variant));
+    void'($value$plusargs("sweeps=%s", sweeps));
+    if ($value$plusargs("core_reset_late=%f", core_reset_lateness))
+      $display("handshake: %s, core_reset_n reaches ring_if %0.3f ns late", variant, core_reset_lateness);
 
-    // Ring reset across an adc_clk period, and across three after the take
-    sweep(1, HELD, int'(2.0 * ADC_HALF / STEP));
-    sweep(1, CROSSING, int'(6.0 * ADC_HALF / STEP));
+    if (sweeps == "resets") begin
+      // Ring reset across an adc_clk period, and across three after the take
+      sweep(1, HELD, int'(2.0 * ADC_HALF / STEP));
+      sweep(1, CROSSING, int'(6.0 * ADC_HALF / STEP));
 
-    // Core reset across a ring_clk period, from a ring edge, from the take, around a second take, and from a read
-    sweep(0, HELD, int'(2.0 * RING_HALF / STEP));
-    sweep(0, CROSSING, int'(2.0 * RING_HALF / STEP));
-    sweep(0, TAKING, int'(2.0 * RING_HALF / STEP));
-    sweep(0, READING, int'(2.0 * RING_HALF / STEP));
+      // Core reset across a ring_clk period, from a ring edge, from the take and around a second take
+      sweep(0, HELD, int'(2.0 * RING_HALF / STEP));
+      sweep(0, CROSSING, int'(2.0 * RING_HALF / STEP));
+      sweep(0, TAKING, int'(2.0 * RING_HALF / STEP));
+
+      // Core reset across two ring_clk periods from a read's execution, while its acknowledge crosses three stages
+      sweep(0, READING, int'(4.0 * RING_HALF / STEP));
+    end else if (sweeps == "take") begin
+      // Core reset around a second take only
+      sweep(0, TAKING, int'(2.0 * RING_HALF / STEP));
+    end else if (sweeps == "latency") begin
+      time_replies(int'(2.0 * ADC_HALF / STEP));
+    end else begin
+      $display("FAIL %s: no sweep set %s", variant, sweeps);
+      total_failing++;
+    end
 
     if (total_failing == 0) $display("HANDSHAKE PASS %s", variant);
     else $display("HANDSHAKE FAIL %s: %0d failing trials", variant, total_failing);

@@ -90,24 +90,43 @@ def instance_sites(module, text, wrapper_clears, delay):
     return sites
 
 
-def build_variants(rtl, work, delay):
+def late_sites(lateness):
+    """One variant per lateness of the core reset at ring_if, swept around a second take."""
+    sites = []
+    for value in lateness:
+        picoseconds = round(float(value) * 1000)
+        sites.append((f"core_reset_late_{picoseconds}ps", f"core_reset_n reaches ring_if {value} ns after config_regs, "
+                      "core reset around a second take only", {}, [f"+core_reset_late={value}", "+sweeps=take"]))
+    return sites
+
+
+def build_variants(rtl, work, delay, lateness, only):
     sources = {name: (rtl / f"{name}.v").read_text() for name in UNITS + WRAPPERS}
     wrapper_clears = {name: clear_ports(sources[name]) for name in WRAPPERS}
     for name in WRAPPERS:
         log(f"{name} clears asynchronously on {', '.join(sorted(wrapper_clears[name])) or 'no port'}")
 
     # List every clear site of the two units
-    variants = [("as_written", "no clear delayed", {})]
+    variants = [("as_written", "no clear delayed", {}, [])]
     for module in UNITS:
         sites = always_sites(module, sources[module], delay) + instance_sites(module, sources[module], wrapper_clears,
                                                                                delay)
         if not sites:
             log(f"{module} has no asynchronous clear to delay")
         for identifier, description, text in sites:
-            variants.append((identifier, description, {module: text}))
+            variants.append((identifier, description, {module: text}, []))
+
+    # Add the late core resets and the reply timing, short runs placed last
+    variants += late_sites(lateness)
+    variants.append(("reply_latency", "no clear delayed, final reply timed across the clock phase", {},
+                     ["+sweeps=latency"]))
+
+    # Keep the chosen variants
+    if only:
+        variants = [variant for variant in variants if variant[0].startswith(tuple(only))]
 
     # Write each variant with the other files as they stand
-    for identifier, _, changed in variants:
+    for identifier, _, changed, _ in variants:
         folder = work / identifier
         if folder.exists():
             shutil.rmtree(folder)
@@ -117,7 +136,7 @@ def build_variants(rtl, work, delay):
     return variants
 
 
-def run_variant(bench, folder, identifier, timeout):
+def run_variant(bench, folder, identifier, plusargs, timeout):
     files = [str(bench)] + [str(folder / f"{name}.v") for name in UNITS + WRAPPERS]
     compile_log = folder / "compile.log"
     result = subprocess.run(["iverilog", "-g2012", "-o", str(folder / "sim.vvp")] + files,
@@ -126,7 +145,7 @@ def run_variant(bench, folder, identifier, timeout):
     if result.returncode != 0:
         return identifier, "ERROR", [f"compile failed, see {compile_log}"]
     try:
-        result = subprocess.run(["vvp", "-n", str(folder / "sim.vvp"), f"+variant={identifier}"],
+        result = subprocess.run(["vvp", "-n", str(folder / "sim.vvp"), f"+variant={identifier}"] + plusargs,
                                 capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return identifier, "ERROR", [f"simulation stopped after {timeout} s"]
@@ -145,6 +164,8 @@ def main():
     parser.add_argument("--bench", default="tb/handshake_tb.sv")
     parser.add_argument("--work", required=True)
     parser.add_argument("--delay", default="0.2")
+    parser.add_argument("--late", nargs="*", default=["0.2", "1", "10", "45"])
+    parser.add_argument("--only", nargs="*", default=[])
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
@@ -157,17 +178,30 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     began = time.time()
 
+    # Check the lateness values
+    for value in args.late:
+        try:
+            if float(value) <= 0.0:
+                raise ValueError
+        except ValueError:
+            log(f"FAIL: lateness {value} is not a positive number of ns")
+            return 1
+
     # Make the variants
-    variants = build_variants(pathlib.Path(args.rtl), work, args.delay)
-    log(f"{len(variants)} variants, each clear delayed by {args.delay} ns, in {work}")
-    for identifier, description, _ in variants:
+    variants = build_variants(pathlib.Path(args.rtl), work, args.delay, args.late, args.only)
+    if not variants:
+        log(f"FAIL: no variant starts with {' or '.join(args.only)}")
+        return 1
+    log(f"{len(variants)} variants, each clear delayed by {args.delay} ns, core reset late at ring_if by "
+        f"{', '.join(args.late) or 'none'} ns, in {work}")
+    for identifier, description, _, _ in variants:
         log(f"  {identifier}: {description}")
 
     # Sweep every variant
     outcomes = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_variant, pathlib.Path(args.bench).resolve(), work / identifier, identifier,
-                               args.timeout) for identifier, _, _ in variants]
+                               plusargs, args.timeout) for identifier, _, _, plusargs in variants]
         for future in concurrent.futures.as_completed(futures):
             identifier, verdict, report = future.result()
             outcomes[identifier] = (verdict, report)
@@ -177,7 +211,7 @@ def main():
 
     # Summarize
     summary = [{"variant": identifier, "clear": description, "verdict": outcomes[identifier][0],
-                "report": outcomes[identifier][1]} for identifier, description, _ in variants]
+                "report": outcomes[identifier][1]} for identifier, description, _, _ in variants]
     (work / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
     failing = [entry["variant"] for entry in summary if entry["verdict"] != "PASS"]
     for entry in summary:
