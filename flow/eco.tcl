@@ -324,16 +324,42 @@ puts "eco: ring_release_mux copies [$release_mux getName] for [$sync getName]"
 set_mode func
 repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
+# Strengthen the drivers of long nets
+# The density fill couples to long nets, and in run signoff-17 its largest losses lay on nets of the read
+# multiplexer that buffers of size 1 and 2 drive. Every driver of a net over 150 fF at slow gets its next size,
+# where it has one. A driver at its largest size is left alone, since a split buffer would be weaker.
+set slow_scene [sta::find_scene slow]
+set strengthened 0
+foreach net [get_nets -hierarchical *] {
+  if {[$net capacitance $slow_scene max] <= 150e-15} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net getFirstOutput] eq "NULL"} continue
+  set driver [[$db_net getFirstOutput] getInst]
+  if {[$driver isDoNotTouch] || [string match u_pad_* [$driver getName]] || [string match spare_* [$driver getName]] ||
+      ![regexp {^(sg13g2_\w+)_(\d+)$} [[$driver getMaster] getName] -> family drive]} continue
+  foreach stronger {2 4 8 16} {
+    set master [[ord::get_db] findMaster ${family}_$stronger]
+    if {$stronger > $drive && $master ne "NULL"} {
+      $driver swapMaster $master
+      incr strengthened
+      break
+    }
+  }
+}
+puts "eco: $strengthened drivers of long nets strengthened"
+
 # Upsize the drivers of pins over their slew or capacitance limit
 # The resizer below sees placement estimates only, which fell short on a few routed nets, so the drivers
 # of the pins that the extracted parasitics put over a limit are upsized first. The pads' board side is
-# left alone.
+# left alone, and so are the ports. A stronger driver loads the net before it more, so the check runs again
+# until no pin is over. It uses 2.38 ns in place of the cells' 2.507 ns slew limit, since the changed nets
+# are routed again after it.
 proc limit_violators {check} {
   sta::redirect_string_begin
   report_check_types $check -violators
   set pins {}
   foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_*/pad $name]} {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_*/pad $name]} {
       lappend pins $name
     }
   }
@@ -356,7 +382,7 @@ proc upsize_driver {pin_name} {
     return 0
   }
   set driver [[$net getFirstOutput] getInst]
-  if {[$driver isDoNotTouch] ||
+  if {[$driver isDoNotTouch] || [string match spare_* [$driver getName]] ||
       ![regexp {^(sg13g2_\w+)_(\d+)$} [[$driver getMaster] getName] -> family drive]} {
     return 0
   }
@@ -399,14 +425,22 @@ proc upsize_driver {pin_name} {
 set ::split_nets [dict create]
 # The capacitance check uses 285 fF in place of the cells' 300 fF, to leave room for the fill's coupling.
 set upsized 0
-foreach pin [limit_violators -max_slew] {
-  incr upsized [upsize_driver $pin]
-}
+set_max_transition 2.38 [current_design]
 set_max_capacitance 0.285 [current_design]
-foreach pin [limit_violators -max_capacitance] {
-  incr upsized [upsize_driver $pin]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set pass_upsized 0
+  foreach pin [limit_violators -max_slew] {
+    incr pass_upsized [upsize_driver $pin]
+  }
+  foreach pin [limit_violators -max_capacitance] {
+    incr pass_upsized [upsize_driver $pin]
+  }
+  puts "eco: pass $pass upsized $pass_upsized drivers"
+  incr upsized $pass_upsized
+  if {$pass_upsized == 0} break
 }
 set_max_capacitance 1000 [current_design]
+set_max_transition 1000 [current_design]
 puts "eco: $upsized drivers upsized"
 
 # Repair slew and capacitance in functional mode
@@ -516,6 +550,18 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "eco: $dropped TopMetal2 keep-outs dropped"
+
+# Lock the spare cells again
+# The resizer at global route can upsize a spare flop for its long scan net and power recovery size it back,
+# which leaves it PLACED in its place. Nothing after this round may move a spare.
+set relocked 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+    incr relocked
+  }
+}
+puts "eco: $relocked spare cells locked again"
 
 # Write the database for the final report and the layout
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

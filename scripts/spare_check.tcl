@@ -525,6 +525,9 @@ proc scan_ends {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
+
+    # Pass over antenna diodes, which the router's repair may hang on a scan net
+    if {$master eq "sg13g2_antennanp"} continue
     if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
         ([string match sg13g2_dllrq_* $master] && $pin eq "D")} {
       set output [$inst getFirstOutput]
