@@ -593,7 +593,7 @@ unchanged, and ``--fresh`` redoes them.
 Results
 ^^^^^^^
 
-On release 2.1's final layout (run signoff-17) the bound fails for setup at slow in func, link and bist mode:
+On release 2.2's final layout (run signoff-19) every bound is positive, the least +0.042 ns:
 
 .. list-table::
    :header-rows: 1
@@ -604,37 +604,32 @@ On release 2.1's final layout (run signoff-17) the bound fails for setup at slow
      - sign-off slack
      - bound
    * - func, link, bist, slow, setup
-     - +0.490 / +0.248 ns
-     - 0.462 ns (``u_core.u_config_regs.data_register[23]``, +1.796 to +1.383 ns)
-     - +0.258 ns
-     - -0.204 ns
+     - +0.838 / +0.648 ns
+     - 0.325 ns (``st_link_fault``, +0.938 to +0.648 ns)
+     - +0.751 ns
+     - +0.425 ns
    * - scan, slow, setup
-     - +4.264 / +3.945 ns
-     - 0.394 ns
-     - +3.932 ns
-     - +3.538 ns
+     - +4.576 / +4.345 ns
+     - 0.277 ns
+     - +4.282 ns
+     - +4.005 ns
    * - every mode, slow, hold
-     - +0.240 / +0.277 ns
-     - 0.011 ns
-     - +0.283 ns
-     - +0.273 ns
-   * - func, link, bist, fast, hold
-     - +0.090 / +0.091 ns
-     - 0.012 ns
-     - +0.093 ns
-     - +0.081 ns
-   * - scan, fast, hold
-     - +0.056 / +0.048 ns
-     - 0.020 ns
-     - +0.035 ns
-     - +0.015 ns
+     - +0.210 / +0.260 ns
+     - 0.014 ns
+     - +0.285 ns
+     - +0.271 ns
+   * - every mode, fast, hold
+     - +0.078 / +0.103 ns
+     - 0.005 ns
+     - +0.047 ns
+     - +0.042 ns
 
-In this check's own extraction no endpoint goes negative with the fill, but the bound sets the largest loss
-anywhere against the worst slack anywhere. The largest losses lie on the configuration read multiplexer, whose
-long nets gather registers from the whole core on placement buffers of size 1 and 2, each of whose loads the
-grounded fill raises by 3 to 18% (traced on run signoff-13's layout, where the bound passed at +0.091 ns against
-a sign-off slack of +0.525 ns). Release 2.0 failed in the same way (-0.113 ns, run signoff-12). The miss stands in
-``signoff/pending``. The figures below are release 1.1's and 1.2's.
+Releases 2.0 and 2.1 failed the bound (-0.113 ns in run signoff-12 and -0.204 ns in run signoff-17). Their largest
+losses lay on the configuration read multiplexer, whose long nets gathered registers from the whole core on
+placement buffers of size 1 and 2, each of whose loads the grounded fill raised by 3 to 18% (traced on run
+signoff-13's layout). The timing round now gives every driver of a net over 150 fF its next size, which moved the
+largest loss at slow from the multiplexer (0.462 ns) to a status output (0.325 ns) and raised the worst setup slack
+from +0.258 to +0.751 ns. The figures below are release 1.1's and 1.2's.
 
 The final layout of run signoff-6 holds 610,300 metal fill boxes. Release 1.2's ECO layout (run signoff-7) holds
 609,943, and its bounds equal those below to the 0.001 ns shown, the least again +0.054 ns.

@@ -509,3 +509,33 @@ macros.
      - not run
      - not recorded
      - :doc:`fill-1`
+   * - signoff-18
+     - a538a1c (round of 51938fd and its new step)
+     - release 2.2's first layout: SIGNOFF FAIL only on the record after the new layout, fill-coupling bound positive (+0.042 ns least); spare-cell check failed on two unlocked spare flops and a diode on a scan net
+     - +0.751 (sign-off, st_link_fault)
+     - 0.00
+     - +0.047 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 595,274
+     - :doc:`signoff-18`
+   * - signoff-19
+     - a538a1c, dff4149
+     - release 2.2's final layout, SIGNOFF PASS in the working folder (30 passed, record renewed), every own check passes
+     - +0.751 (sign-off, st_link_fault)
+     - 0.00
+     - +0.047 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 595,274
+     - :doc:`signoff-19`
+   * - views-6
+     - a538a1c
+     - hand-off views of release 2.2 with a timing model for every mode and corner, read back with sign-off's slack
+     - +0.751 (views, func slow)
+     - not run
+     - +0.047 (fast)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`views-6`
