@@ -637,8 +637,7 @@ What was not analysed
 - The order in which VDD and IOVDD come up, and the pads' state while only one of them is present, were not
   analysed.
 - The kit's extra DRC rules (latch-up and the like) are left out of every sign-off run, as a release leaves them
-  out above 10,000 cells. On release 2.1 the parts that finished found nothing on the GDS before the last two
-  fixes of the timing round, and the part of 179 rules did not finish (run decks-4).
+  out above 10,000 cells. They ran apart on release 2.2's final GDS and found no marker (run decks-5).
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last

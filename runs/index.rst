@@ -539,3 +539,13 @@ macros.
      - not run
      - not recorded
      - :doc:`views-6`
+   * - decks-5
+     - a538a1c
+     - the kit's extra DRC rules on release 2.2's final GDS (the same shapes as signoff-19's): 863 rules, no marker, 2 h 22 min
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not recorded
+     - :doc:`decks-5`
