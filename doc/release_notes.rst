@@ -1,6 +1,58 @@
 ANAFI-LAR release notes
 =======================
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one repair in the RTL, laid out again from synthesis with a stronger timing round.
+What you see at the pins changes only where release 2.1 was wrong, and the pinout, the die, the pad ring, the spare
+cells and the interface's register map are those of release 2.1. Its final layout gives SIGNOFF PASS in the working
+folder (run signoff-19) and at the release bars in a clean clone (run release-6), and every own check passes, the
+fill-coupling bound among them. The kit's extra DRC rules, run apart, found no marker on its GDS (run decks-5).
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A command that a core reset clears is always refused. The ring side now judges the acknowledge one ``ring_clk``
+  stage after it sees the core reset, so the acknowledge's clear by the reset is never taken as the acknowledge of
+  the outstanding command. In release 2.1 a command taken just after the core entered reset could be answered done
+  with the previous command's data, although it never executed, when the cleared acknowledge reached the ring
+  side's synchronizer before the reset did.
+- A command that the core executed just before a core reset is answered done only if its acknowledge reaches the
+  ring side at least two ``ring_clk`` edges before the reset, and refused otherwise.
+- The final reply is loaded at the fourth ``ring_clk`` edge after the take, one edge later than in release 2.1,
+  and still well within the 8 cycles that the interface gives between frames.
+- ``make handshake-sim`` also lets the core reset reach the ring side up to 45 ns late and times the final reply.
+  Its read sweep now covers two ``ring_clk`` periods, and a third negative run takes the repair back out. All are
+  in CI.
+- The timing round gives every driver of a net over 150 fF its next size and repeats its upsizing of drivers over a
+  limit until none is left. The bound on the density fill's coupling is now positive everywhere, and sign-off's
+  worst setup slack at slow rose from +0.258 to +0.751 ns.
+- The timing round locks every spare cell again before it writes the database, since the resizer at global route
+  can leave a spare flop unlocked in its place.
+
+The figures are in the README's table of targets.
+
+Contents
+~~~~~~~~
+
+The items are those of release 2.1, written from release 2.2's final layout by ``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - layout, abstract, timing models of every mode and corner, netlist, parasitics and constraints
+     - ``build/views/``
+   * - pinout with bond pad centres
+     - ``doc/pinout.csv``, unchanged
+   * - IR maps of both workloads, each core rail
+     - ``runs/ir/``, files that begin with ``signoff-19``
+   * - run records
+     - ``runs/signoff-18.rst``, ``runs/signoff-19.rst``, ``runs/views-6.rst``, ``runs/release-6.rst``,
+       ``runs/decks-5.rst``
+
 Release 2.1
 -----------
 
@@ -58,7 +110,7 @@ The items are those of release 2.0, written from release 2.1's final layout by `
    * - pinout with bond pad centres
      - ``doc/pinout.csv``, unchanged
    * - IR maps of both workloads, each core rail
-     - ``runs/ir/``, files that begin with ``signoff-15``
+     - ``runs/ir/``, files that begin with ``signoff-17``
    * - run records
      - ``runs/signoff-13.rst`` to ``runs/signoff-17.rst``, ``runs/views-5.rst``, ``runs/release-5.rst``,
        ``runs/decks-4.rst``

@@ -549,3 +549,13 @@ macros.
      - 0
      - not recorded
      - :doc:`decks-5`
+   * - release-6
+     - dff4149
+     - release 2.2 from a clean clone, whole sign-off at the release bars, SIGNOFF PASS, record 21 of 21, every own check passes
+     - +0.751 (sign-off, st_link_fault)
+     - 0.00
+     - +0.047 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 595,274
+     - :doc:`release-6`

@@ -10,20 +10,21 @@ of spare cells for fixes in metal alone.
 
 ![Routed design](runs/pictures/route.png)
 
-The picture is the final layout of release 2.1 (run `signoff-17`). [runs/pictures/spares.png](runs/pictures/spares.png)
+The picture is the final layout of release 2.2 (run `signoff-19`). [runs/pictures/spares.png](runs/pictures/spares.png)
 marks its spare groups.
 
-**Release 2.1** is release 2.0 with four repairs in the RTL (shot 0's window read, RANGE during an update, both
-resets across the ring handshake, and the last reply through a core reset), laid out again from synthesis. Its
-final layout gives **SIGNOFF PASS** in the working folder, 31 checks with the record (run `signoff-17`), and it is
-not signed off: the bound on the density fill's coupling is -0.204 ns for setup at slow and stands in
-`signoff/pending`, and the part of the kit's extra DRC rules with 179 rules has not run on its GDS (run `decks-4`).
-Every other own check passes. The clean-clone release run is run `release-5`.
+**Release 2.2** is release 2.1 with one more repair in the RTL, laid out again from synthesis: the ring side
+judges the acknowledge one `ring_clk` stage after the core reset, so a command that a core reset clears is never
+answered done. Its timing round now strengthens the drivers of long nets. Its final layout gives **SIGNOFF PASS**
+in the working folder, 30 checks with the record renewed (run `signoff-19`), and every own check passes, the
+bound on the density fill's coupling among them (least +0.042 ns). The clean-clone release run is run
+`release-6`, and the kit's extra DRC rules found no marker on its GDS (run `decks-5`).
 
 ## Releases
 
 | release | commit | what it is | command | run |
 |---|---|---|---|---|
+| 2.2 | dff4149 | release 2.1 with the acknowledge judged after the core reset, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-6 |
 | 2.1 | 9804d22 (not signed off, fill-coupling bound) | release 2.0 with four RTL repairs, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-5 |
 | 2.0 | dc5024f (not signed off, fill-coupling bound) | respin with spare cells, the clipped-gate flag in the RTL | `make signoff SIGNOFF_ARGS=--release` | release-4 |
 | 1.2 | e1f0a3e | release 1.1 with the clipped-gate flag as an ECO | `make signoff SIGNOFF_ARGS=--release` | release-3 |
@@ -31,7 +32,7 @@ Every other own check passes. The clean-clone release run is run `release-5`.
 | 1.0 | 46fee6b | the first signed-off layout | `make signoff SIGNOFF_ARGS=--release` | release-1 |
 
 Each release is built from a clean clone of its commit with that command, which builds every stage from the
-committed files and signs the layout off. HEAD builds and signs off release 2.1. The targets that release 1.2
+committed files and signs the layout off. HEAD builds and signs off release 2.2. The targets that release 1.2
 kept for release 1.1 (`make signoff-1.1`, `make release-check` against release 1.1's checksums, the ECO's
 targets) are dropped at HEAD, since release 2.0 is a new base; check out release 1.2's commit to use them.
 `eco/release-1.2/` keeps release 1.2's ECO as it stood: the RTL and bench patches, `eco.mk`, the ECO script
@@ -41,36 +42,36 @@ release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Each figure is from release 2.1's final layout, built at commit 5f6fa6c and signed off in the working folder in
-run `signoff-17` (commit 9804d22), unless the row names another run.
+Each figure is from release 2.2's final layout, built and signed off in the working folder at commit a538a1c in
+run `signoff-19`, whose record is commit dff4149, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (32,604 placed cells with 1,176 spares, 23,751 logic cells) | signoff-17 |
-| spare cells | 2 to 4% of the logic cells | 882 logic cells (3.7%) and 294 ties in 49 groups, every register within 250 um (worst 240.3 um) | signoff-17 |
-| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-17 |
-| shortest shot period with readout | | 9,311 cycles | signoff-17 |
-| setup, every mode, slow and fast | 0 ns | +0.258 ns (st_busy output, slow), +0.773 ns register to register | signoff-17 |
-| hold, every mode, slow and fast | 0 ns | +0.035 ns (fast, scan_en in scan), +0.093 ns (fast, other modes), +0.283 ns (slow) | signoff-17 |
-| stream outputs, hold fast / slow | 0 ns | +0.682 / +2.487 ns (out_data[11]) | signoff-17 |
-| timing with the metal fill as grounded wires (bound) | 0 ns | **-0.204 ns** setup (func, link, bist at slow), +0.015 ns hold (fast, scan); worst setup with the fill +0.248 ns | signoff-17 |
-| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.248 to 2.672 ns slow, 0.978 to 1.199 ns fast | signoff-17 |
-| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.424 ns slow, 0.221 ns fast | signoff-17 |
-| core reset release band at the ring side | under 4 ns | 1.576 to 2.271 ns slow, 0.704 to 0.986 ns fast | signoff-17 |
-| static IR drop at the power-virus power | at most 1.6% | VDD 0.295% (3.54 mV), VSS 0.214% (2.57 mV) | signoff-17 |
-| static IR drop, sustained workload | at most 1.6% | VDD 0.233% (2.80 mV), VSS 0.179% (2.15 mV) | signoff-17 |
-| power, power virus / sustained workload | | 90.6 / 96.1 mW | signoff-17 |
-| global route overflow | 0 | 0 | signoff-17 |
-| router violations, antennas | 0 | 0, 0 | signoff-17 |
-| DRC (kit deck and density) | 0 | 0 | signoff-17 |
-| LVS | clean | clean | signoff-17 |
-| core utilization after routing | 53% | 53.23% with the spares (core 1,913.3 x 1,848.4 um) | signoff-17 |
-| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-17 |
-| line and branch coverage | at least 90% | 99.7%, 99.1% | signoff-17 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 93) | signoff-17 |
-| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | signoff-17 |
-| DRC, the kit's extra rules | 0 | 0 in every part that finished, on the GDS before the round's last two fixes; the part of 179 rules stopped for want of memory | decks-4 |
-| IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 344 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-17 |
+| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (33,040 placed cells with 1,176 spares, 23,983 logic cells) | signoff-19 |
+| spare cells | 2 to 4% of the logic cells | 882 logic cells (3.7%) and 294 ties in 49 groups, every register within 250 um (worst 243.4 um) | signoff-19 |
+| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-19 |
+| shortest shot period with readout | | 9,311 cycles | signoff-19 |
+| setup, every mode, slow and fast | 0 ns | +0.751 ns (st_link_fault output, slow), +1.131 ns register to register | signoff-19 |
+| hold, every mode, slow and fast | 0 ns | +0.047 ns (fast, every mode, a servo threshold into u_history_ram_2), +0.285 ns (slow) | signoff-19 |
+| stream outputs, hold fast / slow | 0 ns | +0.656 / +2.444 ns (out_data[10]) | signoff-19 |
+| timing with the metal fill as grounded wires (bound) | 0 ns | +0.425 ns setup (func, link, bist at slow), +0.042 ns hold (fast, every mode); worst setup with the fill +0.648 ns | signoff-19 |
+| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.291 to 2.714 ns slow, 0.972 to 1.190 ns fast | signoff-19 |
+| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.423 ns slow, 0.218 ns fast | signoff-19 |
+| core reset release band at the ring side | under 4 ns | 1.554 to 2.255 ns slow, 0.672 to 0.954 ns fast | signoff-19 |
+| static IR drop at the power-virus power | at most 1.6% | VDD 0.308% (3.69 mV), VSS 0.208% (2.50 mV) | signoff-19 |
+| static IR drop, sustained workload | at most 1.6% | VDD 0.236% (2.83 mV), VSS 0.174% (2.09 mV) | signoff-19 |
+| power, power virus / sustained workload | | 90.0 / 95.4 mW | signoff-19 |
+| global route overflow | 0 | 0 | signoff-19 |
+| router violations, antennas | 0 | 0, 0 | signoff-19 |
+| DRC (kit deck and density) | 0 | 0 | signoff-19 |
+| LVS | clean | clean | signoff-19 |
+| core utilization after routing | 53% | 53.35% with the spares (core 1,913.3 x 1,848.4 um) | signoff-19 |
+| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-19 |
+| line and branch coverage | at least 90% | 99.7%, 99.1% | signoff-19 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 93) | signoff-19 |
+| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | signoff-19 |
+| DRC, the kit's extra rules | 0 | 0 (863 rules, on the same shapes as signoff-19's GDS) | decks-5 |
+| IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 344 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-19 |
 
 The clock figures are late arrivals at every register and memory clock pin that `adc_clk` reaches in the mode,
 with sign-off's parasitics of the corner (`make clock-report`). The command's own clock skew figure sets early
@@ -78,20 +79,21 @@ against late arrivals under the derates and adds the uncertainty; the verificati
 explains it.
 
 The IR hot spots of run signoff-3 and their drops in mV under the power virus, then the sustained workload
-(`runs/ir/signoff-17_hot_spots.csv`):
+(`runs/ir/signoff-19_hot_spots.csv`):
 
-| hot spot | rail, place | signoff-3 | signoff-7 (release 1.2) | signoff-12 (release 2.0) | signoff-17 (release 2.1) |
+| hot spot | rail, place | signoff-3 | signoff-12 (release 2.0) | signoff-17 (release 2.1) | signoff-19 (release 2.2) |
 |---|---|---|---|---|---|
-| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.300, 2.613 | 3.311, 2.619 | 3.368, 2.680 |
-| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.343, 2.615 | 3.421, 2.702 | 3.406, 2.679 |
-| V3, clock buffers west of the filter field | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.318, 2.657 | 3.386, 2.714 | 3.379, 2.703 |
-| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.304, 1.799 | 2.382, 1.852 | 2.379, 1.851 |
-| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.393, 2.047 | 2.329, 1.963 | 2.487, 2.131 |
-| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.322, 1.937 | 2.470, 2.048 | 2.478, 2.060 |
+| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.311, 2.619 | 3.368, 2.680 | 3.382, 2.704 |
+| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.421, 2.702 | 3.406, 2.679 | 3.451, 2.743 |
+| V3, clock buffers west of the filter field | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.386, 2.714 | 3.379, 2.703 | 3.332, 2.664 |
+| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.382, 1.852 | 2.379, 1.851 | 2.353, 1.830 |
+| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.329, 1.963 | 2.487, 2.131 | 2.367, 2.005 |
+| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.470, 2.048 | 2.478, 2.060 | 2.401, 2.001 |
 
-Release 2.1 draws 0.5 mW more under the power virus than release 2.0 (90.6 against 90.1 mW). Its worst VDD node,
-3.54 mV, is again a clock leaf buffer in the filter field (`clkbuf_leaf_607`), and the hot spots lie within
-0.16 mV of release 2.0's, all far under the 19.2 mV limit. The maps of both workloads are in [runs/ir/](runs/ir).
+Release 2.2 draws 0.6 mW less under the power virus than release 2.1 (90.0 against 90.6 mW). Its worst VDD node,
+3.69 mV, is again a clock leaf buffer in the filter field (`clkbuf_leaf_593`, at 1,399, 1,221 um), and the hot
+spots lie within 0.13 mV of release 2.1's, all far under the 19.2 mV limit. The maps of both workloads are in
+[runs/ir/](runs/ir).
 
 ## How the layout is built
 
@@ -103,13 +105,14 @@ ring clock mux's scan input against the `adc_clk` tree, parts the clock buffers,
 the wide TopMetal2 supply shapes. A timing round on the routed database (`flow/eco.tcl`, flow variant `eco`) reads
 the sign-off command's own parasitics for each corner, balances the clock gates' branches, ends every scan chain
 on a register with a reset, gives the ring side's core reset synchronizer its own copy of the reset mux, sizes
-near-critical setup paths and drivers over their limits, repairs slew and capacitance, then repairs hold in each
-of the four modes, reroutes the changed nets, repairs antennas until none is left and connects every supply pin. `flow/finish.sh` adds the kit's seal ring and the project's density fill
+near-critical setup paths, gives every driver of a net over 150 fF its next size, sizes drivers over their limits
+until none is left, repairs slew and capacitance, then repairs hold in each
+of the four modes, reroutes the changed nets, repairs antennas until none is left, connects every supply pin and locks the spare cells. `flow/finish.sh` adds the kit's seal ring and the project's density fill
 (`flow/fill.py`) to the GDS, with a time-out on the fill.
 
 ## Spare cells
 
-Releases 2.0 and 2.1 carry 49 groups of spare cells, 48 on a 240 um pattern over the cell field and one beside the ring
+Releases 2.0 to 2.2 carry 49 groups of spare cells, 48 on a 240 um pattern over the cell field and one beside the ring
 registers, so that the next fix can be made in metal alone. Each group holds two scan flops with reset, four NAND,
 four NOR, two inverters, an AOI, an OAI, two muxes, an XOR and a buffer, 882 logic cells in all (3.7% of the
 logic cells), with five low and one high tie cell of its own (294 in all). Every register has a full group within
@@ -119,6 +122,24 @@ review of the plan is S1 to S9 in [doc/design_review.rst](doc/design_review.rst)
 final database to the plan.
 
 ## Closed and open
+
+Closed for release 2.2:
+
+- A command that a core reset clears is refused whichever synchronizer of the ring side sees the reset first. The
+  ring side judges the acknowledge in `acknowledge_seen`, one `ring_clk` stage after the synchronized core reset,
+  and the crossing list gives the acknowledge's clear by the core reset its reason. The final reply comes one
+  edge later, at the fourth `ring_clk` edge after the take.
+- `make handshake-sim` lets the core reset reach the ring side 0.2, 1, 10 and 45 ns late and sweeps it around a
+  second take, which failed on release 2.1's RTL at 2, 10, 100 and 450 offsets. It times the final reply, its read
+  sweep covers two `ring_clk` periods, and `make handshake-sim-late-reset-fails` takes the repair back out and must
+  fail. All are in CI.
+- The bound on the density fill's coupling passes (least +0.042 ns, +0.425 ns for setup at slow), after it failed
+  on releases 2.0 and 2.1. The timing round gives every driver of a net over 150 fF its next size and repeats its
+  upsizing of drivers over a limit until none is left, which also took the worst setup slack from +0.258 to
+  +0.751 ns. `signoff/pending` is gone, since nothing is open.
+- Found on the way (run signoff-18): the resizer at global route left two spare flops unlocked in their places,
+  and an antenna diode on a spare flop's scan net read as a second scan load. The timing round locks the spares
+  again, and the spare-cell check passes over diodes.
 
 Closed for release 2.1:
 
@@ -161,11 +182,10 @@ Closed for release 2.0:
 
 ## Known weaknesses
 
-- The worst hold path, `scan_en` to a readout register's SCE in scan mode at fast, reads +0.035 ns at sign-off,
-  0.065 ns below the timing round's 0.1 ns margin, since the round estimates the wires of the nets it changes and
-  times the scan inputs with the shared constraints. In the other modes the least hold slack is +0.093 ns. It was
-  left as it is: the margin is the round's own target above sign-off's limit of 0, and closing the gap needs a
-  second extraction and hold pass in the round.
+- The worst hold path, a servo threshold register into `u_history_ram_2`'s `A_DIN[39]` at fast, reads +0.047 ns
+  at sign-off in every mode, 0.053 ns below the timing round's 0.1 ns margin, since the round estimates the wires
+  of the nets it changes. It was left as it is: the margin is the round's own target above sign-off's limit of 0,
+  and closing the gap needs a second extraction and hold pass in the round.
 - 31 pairs of clock buffers still share a Metal1 rail, mostly 16-drive buffers with no logic cell of their width
   near enough to swap with. The worst VDD node under the power virus is again a clock leaf buffer in the filter field.
 - The timing round, not the scan stitching, keeps the chain ends on registers with a reset, since the stitching
@@ -174,15 +194,9 @@ Closed for release 2.0:
   holds their cell and pins on the final database. A fix of release 1.2's size near the macros has only one or two
   groups within 250 um and reaches further groups over longer hops (S7). The ring domain has two spare flops and
   `out_clk` none.
-- The density fill's coupling is bounded, not signed off, and on release 2.1 the bound fails: -0.204 ns for setup
-  at slow, from a 0.462 ns loss (scaled to slow) at `u_core.u_config_regs.data_register[23]` set against the worst
-  slack elsewhere (`st_busy`, +0.258 ns). The largest losses are on the configuration read multiplexer, whose long
-  nets gather registers from the whole core on placement buffers of size 1 and 2 (traced on run signoff-13's
-  layout). Those paths have 1.8 ns of slack, and the check's own timing with the fill still reads +0.248 ns at
-  worst. One step more in the timing round, a size more for every driver of a net over 150 fF, took the bound to
-  +0.413 ns on branch `fill-attempt` but left two slew misses, and it has not run the whole sign-off (run fill-1).
-  It stands in `signoff/pending`. Front-end fill, crosstalk and the typical
-  corner are not measured.
+- The density fill's coupling is bounded, not measured: the bound treats the fill as grounded wires and sets the
+  largest loss anywhere against the worst slack anywhere. On release 2.2 it passes with +0.042 ns at its least, on
+  hold at fast. Front-end fill, crosstalk and the typical corner are not measured.
 - The timer reads a clock gate with GATE held low as shut even when its SCE opens it. The scan-mode constraints,
   the clock report and the timing round therefore hold GATE at 1 on the link check and memory BIST gates.
 - The sustained workload draws more power in all than the power virus, in the pads, which the ir check leaves out.
@@ -194,9 +208,13 @@ Closed for release 2.0:
   start, so the branch that leaves it in another mode is never taken (the coverage check lists it). It stays as a
   guard. The first shot's gate is now fixed six cycles after its start, one cycle before the earliest word that
   its window can mark.
-- `make handshake-sim` delays one clear at a time, so a hazard that needs two late clears at once goes unseen. Its
-  read sweep covers one `ring_clk` period after the execution, while the acknowledge may cross for about two, and
-  it sends THRESHOLD commands only.
+- `make handshake-sim` delays one clear at a time, so a hazard that needs two late clears at once goes unseen. It
+  sends THRESHOLD commands and one GATE write only, so the final reply is timed for configuration commands alone,
+  and a window or history access, which waits for a free memory cycle, is not timed. The repair holds while the core reset reaches the ring side less than one
+  `ring_clk` period after the acknowledge's clear does. The sweep covers lateness up to 45 ns, and the repair
+  failed at 51 ns in a run outside CI. On release 2.2's layout the core reset reaches its synchronizer 1.3 ns (fast)
+  to 3.4 ns (slow) before the cleared acknowledge reaches its own, in a one-off timing session of run signoff-19,
+  but no check holds that difference, and the sign-off timing does not trace the acknowledge's clear arc.
 - The reset release band is checked without clock jitter or the board's skew between the two clock pins.
 - The bench at four filters runs three tests only and never chooses best filter 0. No run reads the history of a
   missing filter, which the interface gives as 0.
@@ -208,11 +226,10 @@ Closed for release 2.0:
   time the typical corner.
 - The density fill now runs in its own process group under `timeout`, so Ctrl-C at a terminal does not reach it;
   it ends at its time-out or when done.
-- The kit's extra DRC rules are left out of every sign-off run, as a release leaves them out above 10,000 cells. On
-  release 2.1 they ran on the GDS of runs signoff-15 and signoff-16, before the timing round's last two fixes, and
-  every part that finished found no marker. The part of 179 rules (about 3 h 15 min on one thread) was stopped by
-  the kernel when the machine ran out of memory, and nothing of the extra rules has run on the final GDS
-  (run decks-4).
+- The kit's extra DRC rules are left out of every sign-off run, as a release leaves them out above 10,000 cells,
+  and run apart for about 2 h 20 min (run `decks-5`, no marker on release 2.2's GDS). They need the machine's
+  memory: beside two extra-rule runs, two sign-off runs and two builds, the 47 GB ran out in release 2.1's
+  session.
 
 ## Layout of the repository
 
@@ -225,7 +242,7 @@ Closed for release 2.0:
 | `constraints/` | SDC, one file per mode and the shared constraints |
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | sign-off configuration, shared settings, deck selections, locked limits and open items |
+| `signoff/` | sign-off configuration, shared settings, deck selections and locked limits |
 | `doc/` | specification, interface, review table, verification, integration notes, release notes, pinout |
 | `runs/` | run table, run records, IR maps and pictures |
 
@@ -244,10 +261,10 @@ This runs the sign-off command's lock, design, bench, coverage and mutants check
 the flow through global placement, the sign-off command's early check of the constraints on the placed database,
 the floorplan check with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap),
 the pinout check against the specification with its negative run (two pads swapped), and the ring handshake's
-reset sweep with its two negative runs (`make handshake-sim`, an acknowledge cleared by the ring reset pin, reply
-registers cleared by the core reset). It took 17 minutes
-(`.ci/run` in a clean clone of commit 3b43648 with an empty HOME, beside a clean-clone sign-off run). The goals
-wait for `make signoff`, since the die-area goal needs the layout.
+reset sweep with its three negative runs (`make handshake-sim`, an acknowledge cleared by the ring reset pin, reply
+registers cleared by the core reset, the acknowledge judged straight from its synchronizer). It took 17 minutes
+(`.ci/run` in a clean clone of commit a538a1c with an empty HOME, 995 s beside a sign-off run and the kit's extra
+DRC rules). The goals wait for `make signoff`, since the die-area goal needs the layout.
 
 `make signoff` builds every stage to the GDS, including the timing round (`make eco`, which first runs the
 sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout (`make
