@@ -9,13 +9,15 @@ What you see at the pins changes only where release 2.1 was wrong, and the pinou
 cells and the interface's register map are those of release 2.1. Its final layout gives SIGNOFF PASS in the working
 folder (run signoff-19) and at the release bars in a clean clone (run release-6), and every own check passes, the
 fill-coupling bound among them. The kit's extra DRC rules, run apart, found no marker on its GDS (run decks-5).
+Release 2.2 is signed off. It is commit dff4149.
 
 Changes from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A command that a core reset clears is always refused. The ring side now judges the acknowledge one ``ring_clk``
-  stage after it sees the core reset, so the acknowledge's clear by the reset is never taken as the acknowledge of
-  the outstanding command. In release 2.1 a command taken just after the core entered reset could be answered done
+- A command that a core reset clears is refused, whichever of the ring side's two synchronizers sees the reset
+  first. The ring side now judges the acknowledge one ``ring_clk`` stage after it sees the core reset, so the
+  acknowledge's clear by the reset is never taken as the acknowledge of the outstanding command while the two
+  arrivals lie within one ``ring_clk`` period. In release 2.1 a command taken just after the core entered reset could be answered done
   with the previous command's data, although it never executed, when the cleared acknowledge reached the ring
   side's synchronizer before the reset did.
 - A command that the core executed just before a core reset is answered done only if its acknowledge reaches the

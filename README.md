@@ -17,8 +17,9 @@ marks its spare groups.
 judges the acknowledge one `ring_clk` stage after the core reset, so a command that a core reset clears is never
 answered done. Its timing round now strengthens the drivers of long nets. Its final layout gives **SIGNOFF PASS**
 in the working folder, 30 checks with the record renewed (run `signoff-19`), and every own check passes, the
-bound on the density fill's coupling among them (least +0.042 ns). The clean-clone release run is run
-`release-6`, and the kit's extra DRC rules found no marker on its GDS (run `decks-5`).
+bound on the density fill's coupling among them (least +0.042 ns). A clean clone gave SIGNOFF PASS at the
+release bars with every own check passing (run `release-6`), and the kit's extra DRC rules found no marker on its
+GDS (run `decks-5`). Release 2.2 is signed off.
 
 ## Releases
 
