@@ -115,7 +115,7 @@ data, or none after a ring reset, and the probe's reply must be done.
 
 No delayed clear moves the core reset's arrival at the ring side's ``u_core_reset``, so four more variants let
 ``core_reset_n`` reach ``ring_if`` 0.2, 1, 10 and 45 ns after it reaches ``config_regs`` and sweep the core reset
-around a second take. The repair holds while that lateness stays under one ``ring_clk`` period, and 45 ns lies just
+around a second take. The handshake holds while that lateness stays under one ``ring_clk`` period, and 45 ns lies just
 inside it. A last variant sends a GATE write and a THRESHOLD read with frames 8 ``ring_clk`` cycles apart, at 100
 phases of the take against ``adc_clk``, and the final reply must be loaded by the seventh ``ring_clk`` edge after the
 take.
