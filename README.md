@@ -263,9 +263,9 @@ the flow through global placement, the sign-off command's early check of the con
 the floorplan check with its three negative runs (a moved macro, a shrunk core, a TopMetal2 line beside a strap),
 the pinout check against the specification with its negative run (two pads swapped), and the ring handshake's
 reset sweep with its three negative runs (`make handshake-sim`, an acknowledge cleared by the ring reset pin, reply
-registers cleared by the core reset, the acknowledge judged straight from its synchronizer). It took 17 minutes
-(`.ci/run` in a clean clone of commit a538a1c with an empty HOME, 995 s beside a sign-off run and the kit's extra
-DRC rules). The goals wait for `make signoff`, since the die-area goal needs the layout.
+registers cleared by the core reset, the acknowledge judged straight from its synchronizer). It took 22 minutes
+(`.ci/run` in a clean clone of commit 12c94cc with an empty HOME, 1,315 s), and 17 minutes at commit a538a1c
+(995 s, beside a sign-off run and the kit's extra DRC rules). The goals wait for `make signoff`, since the die-area goal needs the layout.
 
 `make signoff` builds every stage to the GDS, including the timing round (`make eco`, which first runs the
 sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout (`make
