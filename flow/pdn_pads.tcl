@@ -136,6 +136,7 @@ foreach name {VDD VSS} {
 set stub_width [expr {14 * $dbu}]
 set stubs 0
 set skipped_cuts 0
+set pad_top_stubs 0
 
 # Offsets tried after the preferred ones, every 2 um along the pad
 set ::fallback_offsets {}
@@ -148,16 +149,30 @@ foreach inst [$block getInsts] {
   set edge [expr {[$box yMin] < $middle_y ? "south" : "north"}]
   set flipped [expr {[lsearch {MX R180} [$inst getOrient]] >= 0}]
 
-  # Find the pad's core supply rails on TopMetal1
+  # Find the pad's core supply rails on TopMetal1, and the pad's own TopMetal2 over a rail
+  # The core supply pad sg13g2_IOPadVdd covers its vdd rail with TopMetal2 and joins the two with TopVia2 cuts
+  # of its own, which a stub's cuts would overlap (TV2.a, TV2.b).
   set pad_rail [dict create]
+  set pad_top [dict create]
   foreach name {vdd vss} {
     foreach mpin [[$master findMTerm $name] getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne $top_metal_1 || [$shape yMin] < 100 * $dbu} continue
+        set layer [$shape getTechLayer]
+        if {($layer ne $top_metal_1 && $layer ne $top_metal_2) || [$shape yMin] < 100 * $dbu} continue
         if {$flipped} {
-          dict set pad_rail $name [list [expr {[$box yMax] - [$shape yMax]}] [expr {[$box yMax] - [$shape yMin]}]]
+          set span [list [expr {[$box yMax] - [$shape yMax]}] [expr {[$box yMax] - [$shape yMin]}]]
         } else {
-          dict set pad_rail $name [list [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
+          set span [list [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
+        }
+        if {$layer eq $top_metal_1} {
+          dict set pad_rail $name $span
+        } else {
+          if {[$inst getOrient] eq "R180"} {
+            set reach [list [expr {[$box xMax] - [$shape xMax]}] [expr {[$box xMax] - [$shape xMin]}]]
+          } else {
+            set reach [list [expr {[$box xMin] + [$shape xMin]}] [expr {[$box xMin] + [$shape xMax]}]]
+          }
+          dict set pad_top $name [concat $reach $span]
         }
       }
     }
@@ -170,6 +185,14 @@ foreach inst [$block getInsts] {
     set rail [dict get $rails $name $edge]
     set other [$block findNet [expr {$name eq "VDD" ? "VSS" : "VDD"}]]
     lassign [dict get $pad_rail $pin] pad_low pad_high
+    set outer [expr {abs([lindex $rail 1] - [$box yMin]) < abs([lindex [dict get $rails [$other getName] $edge] 1] - [$box yMin])}]
+    set layer [expr {$outer ? $top_metal_2 : $top_metal_1}]
+    # Where the pad has its own TopMetal2 over the rail, the outer stub ends on it, flush with its far edge, and
+    # takes no cut of its own. The stub's offsets keep it within that TopMetal2 along the pad.
+    set joins_pad_top [expr {$outer && [dict exists $pad_top $pin]}]
+    if {$joins_pad_top} {
+      lassign [dict get $pad_top $pin] top_x0 top_x1 pad_low pad_high
+    }
     if {$edge eq "south"} {
       set y0 $pad_low
       set y1 [lindex $rail 3]
@@ -177,8 +200,6 @@ foreach inst [$block getInsts] {
       set y0 [lindex $rail 1]
       set y1 $pad_high
     }
-    set outer [expr {abs([lindex $rail 1] - [$box yMin]) < abs([lindex [dict get $rails [$other getName] $edge] 1] - [$box yMin])}]
-    set layer [expr {$outer ? $top_metal_2 : $top_metal_1}]
     # The stub keeps 5 um from the other net's shapes. It overlaps its own net's straps or keeps
     # 5 um from them, since TM1.b and TM2.bR would otherwise catch a narrow gap inside one net.
     set own_straps {}
@@ -193,6 +214,7 @@ foreach inst [$block getInsts] {
       set x0 [expr {[$box xMin] + $offset * $dbu}]
       if {$x0 + $stub_width > [$box xMax] - 4 * $dbu} continue
       if {$x0 < [lindex $rail 0] || $x0 + $stub_width > [lindex $rail 2]} continue
+      if {$joins_pad_top && ($x0 < $top_x0 || $x0 + $stub_width > $top_x1)} continue
       set candidate [list $x0 $y0 [expr {$x0 + $stub_width}] $y1]
       if {![touches $candidate [supply_boxes $other $layer] [expr {5 * $dbu}]] &&
           ![leaves_gap $candidate $own_straps [expr {5 * $dbu}]]} {
@@ -207,7 +229,9 @@ foreach inst [$block getInsts] {
     lassign $stub x0 y0 x1 y1
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $layer {*}$stub STRIPE
-    if {$outer} {
+    if {$joins_pad_top} {
+      incr pad_top_stubs
+    } elseif {$outer} {
       incr skipped_cuts [add_via_array $swire $top_via [list $x0 $pad_low $x1 $pad_high]]
     } else {
       incr skipped_cuts [add_via_array $swire $top_via [list $x0 [lindex $rail 1] $x1 [lindex $rail 3]]]
@@ -216,3 +240,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pad stubs on the north and south edges: $stubs, TopVia2 cuts left out beside pdngen's: $skipped_cuts"
+puts "stubs that end on a pad's own TopMetal2, with no cut: $pad_top_stubs"
