@@ -13,6 +13,7 @@ include scripts/views.mk
 include tb/bench.mk
 include tb/handshake.mk
 include scripts/spare_check.mk
+include scripts/layout_checks.mk
 
 # Check the sources and the bench
 # The goals wait for the whole run, since the die-area goal needs the layout.
@@ -36,7 +37,7 @@ ci: bench bench-filters4 place early check-floorplan check-floorplan-fails check
 # command, whose verdict is not read here. Each step reruns when the content of its inputs changes.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/$(ECO_VARIANT)
-ECO_INPUTS = flow/eco.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
+ECO_INPUTS = flow/eco.tcl flow/macro_diodes.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
 ECO_PARASITICS = build/signoff/eco_parasitics
 LAYOUT_INPUTS = flow/finish.sh flow/fill.py flow/flatten_extras.py $(ECO_RESULTS)/6_1_merged.gds
 eco: final
@@ -77,7 +78,7 @@ OWN_CHECKS = check-floorplan check-floorplan-final check-floorplan-fails check-f
   check-floorplan-fails-tm2 spare-check spare-check-fails scan-sim-final scan-sim-final-fails four-state-sim \
   four-state-sim-fails clock-report clock-report-fails clock-report-fails-scan clock-report-fails-parasitics \
   reset-band reset-band-fails pinout pinout-fails fill-coupling fill-coupling-fails io-current io-current-fails \
-  bench-filters4-fails fill-timeout-fails
+  bench-filters4-fails fill-timeout-fails pad-drc pad-drc-fails strict-antenna strict-antenna-fails
 signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \

@@ -467,6 +467,11 @@ foreach mode {func link bist scan} {
   report_corners repaired $mode
 }
 
+# Give the memories' pins their diodes
+# A hold buffer before a memory input starts a new net to the pin, which needs a diode of its own.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes
+
 # Legalize only the new and resized cells
 set changed [dict create]
 foreach inst [$block getInsts] {

@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS = flow/outline.mk flow/pad.tcl flow/macros.tcl flow/pdn.tcl flo
                    flow/make_tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_finish.tcl flow/supplies.tcl
 CTS_INPUTS = flow/cts.tcl flow/cts_post.tcl
-ROUTE_INPUTS = flow/groute.tcl flow/antennas.tcl
+ROUTE_INPUTS = flow/groute.tcl flow/antennas.tcl flow/macro_diodes.tcl
 
 # Clean a stage whose inputs changed
 define refresh_stage

@@ -14,12 +14,13 @@ CORE_OFFSET := $(shell echo "$(BOND_AND_SEAL) + $(PAD_DEPTH) + $(RING_MARGIN)" |
 
 # The core is sized for 53% utilization after routing, not by the die. Release 1.1's routed design held
 # 0.565 mm2 of standard cells and 1.291 mm2 of memories at 53.07% of a 1,895 um core. Release 2.0 adds 49 spare
-# groups of 0.016 mm2, so the core needs 3.540 mm2. The memory column sets its height at 1,850 um (489 rows),
-# which leaves a width of 1,914 um.
-CORE_WIDTH = 1914
+# groups of 0.016 mm2, and release 2.3 about 2,000 antenna diodes at the memories' pins (0.011 mm2), so the
+# core needs 3.561 mm2. The memory column sets its height at 1,850 um (489 rows), which leaves a width of
+# 1,925 um.
+CORE_WIDTH = 1925
 CORE_HEIGHT = 1850
 
-# The spare 36 um of width goes to the west gap, between the ADC pads and the core. The ADC inputs carry
+# The spare 25 um of width goes to the west gap, between the ADC pads and the core. The ADC inputs carry
 # hold delay chains of about 2.4 ns at slow, so their longer wires cost nothing, while the east gap to the
 # stream pads and the north and south gaps keep the margin of the ring alone.
 CORE_EAST = $(shell echo "$(DIE_WIDTH) - $(CORE_OFFSET)" | bc)
