@@ -193,10 +193,12 @@ proc spare_group {name x y clock} {
 }
 
 # Place the pattern over the standard-cell area
-# Lattice points fall at the centres of pitch-sized cells over the core; where a macro covers a point the
-# group moves to the nearest free place within half a pitch, or that cell of the pattern has none.
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+# The pattern has as many points across and up as the pitch goes into the core's width and height, rounded to
+# the nearest, and is centred on the core: eight by eight points on a core of 1,925 x 1,850 um, where the outer
+# points stand 122 and 84 um in from the core's edges. Where a macro covers a point the group moves to the
+# nearest free place within half a pitch, or that point of the pattern has none.
+set columns [expr {max(1, int(round(double([$core dx]) / $pitch)))}]
+set rows [expr {max(1, int(round(double([$core dy]) / $pitch)))}]
 set x_origin [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
 set y_origin [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $pitch) / 2}]
 set groups 0
