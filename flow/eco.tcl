@@ -523,18 +523,38 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
 
-# Repair antennas until none is left
-# Three plain rounds left one net at a ratio of 216 in run signoff-16, since each new route can break the rule
-# again, so diodes now go on nets within 30% of the limit as well, as in the global route stage.
-set antenna_rounds 0
-while {[check_antennas] > 0} {
-  if {[incr antenna_rounds] > 6} {
-    utl::error ECO 8 "antenna violations are left after six rounds of repair"
+# Repair antennas on the detailed routes until no net is within 30% of the limit
+# Each new route can break the rule again. A round that finds a violation repairs every net within 30% of the
+# limit, with diodes or jumpers; a round that finds none gives diodes to the nets within 30% of the limit, and the
+# repair ends when such a round adds none. A route that only comes close to the limit is thus not left as it is:
+# the kit's deck measures the GDS's own polygons, and make strict-antenna read a net at 200.7 where check_antennas
+# read 199.77 against 200.
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
   }
-  repair_antennas -iterations 5 -ratio_margin 30
+  return $count
+}
+set antenna_rounds 0
+while 1 {
+  set violations [check_antennas]
+  set diodes [diode_count]
+  if {$violations > 0} {
+    repair_antennas -iterations 5 -ratio_margin 30
+  } else {
+    repair_antennas -iterations 5 -ratio_margin 30 -diode_only
+    if {[diode_count] == $diodes} break
+  }
+  if {[incr antenna_rounds] > 8} {
+    utl::error ECO 8 "antenna repair has not settled after eight rounds"
+  }
+  puts "eco: antenna round $antenna_rounds: $violations violations, [expr {[diode_count] - $diodes}] diodes added"
   detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
 }
-puts "eco: no antenna violation after $antenna_rounds rounds of repair"
+puts "eco: antenna repair settled after $antenna_rounds rounds: no violation, and a round within the margin added no diode"
 if {![design_is_routed]} {
   utl::error ECO 2 "the design has unrouted nets after the round"
 }
