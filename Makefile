@@ -39,10 +39,13 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/$(ECO_VARIANT)
 ECO_INPUTS = flow/eco.tcl flow/macro_diodes.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
 ECO_PARASITICS = build/signoff/eco_parasitics
+# Hold margin of the round's repair: the round estimates the wires of the nets that it changes, and sign-off's
+# hold came out up to 0.113 ns under the round's own figure (run signoff-20)
+ECO_HOLD_MARGIN = 0.15
 LAYOUT_INPUTS = flow/finish.sh flow/fill.py flow/flatten_extras.py $(ECO_RESULTS)/6_1_merged.gds
 eco: final
 	@mkdir -p $(ECO_RESULTS) $(PD_WORK)/stamps
-	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(ECO_INPUTS); echo "hold margin $(ECO_HOLD_MARGIN)") | sha256sum | cut -d' ' -f1); \
 	if [ "$$sum" = "$$(cat $(PD_WORK)/stamps/$(ECO_VARIANT) 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_1_merged.gds ]; then \
 	  echo "eco round is up to date"; \
 	else \
@@ -53,7 +56,7 @@ eco: final
 	  test -f $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef && test -f $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef && \
 	  $(PD_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.1 && \
+	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(PD_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \

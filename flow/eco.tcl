@@ -451,6 +451,43 @@ set_mode func
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
 
+# Move registers off long clock nets of the tree's upper levels
+# The tree builder can hang a register on a net that also drives leaf buffers across the core, where its clock
+# pin sees the slew of a long wire. Sign-off holds clock pins to 0.15 ns of slew at the typical corner, which this
+# session does not load; there a pin comes to about 0.82 times its slew at slow. A register whose clock pin is
+# over 0.16 ns at slow, on a net that also drives a clock buffer, moves to the output net of the nearest such
+# buffer, one buffer deeper, as its neighbours are. Clock gates and spare flops stay. Hold is repaired after it.
+set_mode func
+set clock_moves 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock] || [get_property $pin slew_max] <= 0.16} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[string match spare_* [[$iterm getInst] getName]]} continue
+  set old_net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set best {}
+  foreach load [$old_net getITerms] {
+    set buffer [$load getInst]
+    if {![$load isInputSignal] || ![string match clkbuf_* [$buffer getName]]} continue
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $buffer]
+    }
+  }
+  if {$best eq {}} {
+    puts "eco: [get_full_name $pin] has [format %.3f [get_property $pin slew_max]] ns of clock slew and no clock buffer on its net"
+    continue
+  }
+  set new_net [[[lindex $best 1] findITerm X] getNet]
+  puts "eco: [get_full_name $pin] ([format %.3f [get_property $pin slew_max]] ns) moved from [$old_net getName] to [$new_net getName]"
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend ::moved_nets $old_net $new_net
+  incr clock_moves
+}
+puts "eco: $clock_moves registers moved off upper clock nets"
+
 # Repair hold in every mode, after every change that speeds a path up
 # Hold is repaired last, since the upsizing and buffering above speed data paths up: in run eco-13 it came first,
 # and an upsized buffer took the worst hold endpoint at fast from the margin to +0.016 ns at sign-off. The
