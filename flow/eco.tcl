@@ -54,6 +54,10 @@ proc set_mode {mode} {
     set_case_analysis 1 $gates
     set clock adc_clk
     set budget 2.5
+    # The session's constraints are the functional ones, which give scan_en no input delay, so its paths are
+    # timed here with the scan inputs' budget, as the scan constraints time them
+    set_input_delay -clock adc_clk -max $budget [get_ports scan_en]
+    set_input_delay -clock adc_clk -min 0.0 [get_ports scan_en]
   }
   set_input_delay -clock $clock -max $budget $inputs
   set_input_delay -clock $clock -min 0.0 $inputs
@@ -455,8 +459,9 @@ repair_design -slew_margin 30 -cap_margin 30
 # The tree builder can hang a register on a net that also drives leaf buffers across the core, where its clock
 # pin sees the slew of a long wire. Sign-off holds clock pins to 0.15 ns of slew at the typical corner, which this
 # session does not load; there a pin comes to about 0.82 times its slew at slow. A register whose clock pin is
-# over 0.16 ns at slow, on a net that also drives a clock buffer, moves to the output net of the nearest such
-# buffer, one buffer deeper, as its neighbours are. Clock gates and spare flops stay. Hold is repaired after it.
+# over 0.16 ns at slow as this session estimates it, on a net that also drives a clock buffer, moves to the output
+# net of the nearest such buffer with fewer than 8 loads, one buffer deeper, as its neighbours are. Clock gates and
+# spare flops stay. Hold is repaired after it.
 set_mode func
 set clock_moves 0
 foreach pin [get_pins -hierarchical */CLK] {
@@ -469,6 +474,12 @@ foreach pin [get_pins -hierarchical */CLK] {
   foreach load [$old_net getITerms] {
     set buffer [$load getInst]
     if {![$load isInputSignal] || ![string match clkbuf_* [$buffer getName]]} continue
+    # The cells' fanout limit of 8 binds the clock buffers too
+    set loads 0
+    foreach sink [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$sink isInputSignal]} { incr loads }
+    }
+    if {$loads >= 8} continue
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
