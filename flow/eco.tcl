@@ -426,6 +426,21 @@ proc upsize_driver {pin_name} {
   puts "eco: $name sg13g2_buf_4 splits [$net getName] for $pin_name"
   return 1
 }
+# Return the memory input pins over 0.55 ns of slew
+# The memories' inputs allow 0.595 ns of slew at slow, and a routed net to one with its diode read 0.596 ns at
+# sign-off where this session read it under the limit (run signoff-22), so their drivers are upsized from 0.55 ns.
+proc memory_slew_violators {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet "[$inst getName]/*"] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 0.55} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
 set ::split_nets [dict create]
 # The capacitance check uses 285 fF in place of the cells' 300 fF, to leave room for the fill's coupling.
 set upsized 0
@@ -437,6 +452,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     incr pass_upsized [upsize_driver $pin]
   }
   foreach pin [limit_violators -max_capacitance] {
+    incr pass_upsized [upsize_driver $pin]
+  }
+  foreach pin [memory_slew_violators] {
     incr pass_upsized [upsize_driver $pin]
   }
   puts "eco: pass $pass upsized $pass_upsized drivers"
