@@ -559,3 +559,33 @@ macros.
      - 0 (deck), LVS clean
      - 595,274
      - :doc:`release-6`
+   * - checks-1
+     - 11063e6, 993fb39
+     - release 2.2's flow and the first repaired build, each to the final GDS; the own pad ring DRC and strict antenna checks on both
+     - not read
+     - not read
+     - not read
+     - 0
+     - release 2.2's flow: TV2.a 364, TV2.b 336 in the pads, one memory input at 232.7; repaired: pads clean, two logic nets at 200.7 and 200.9
+     - not read
+     - :doc:`checks-1`
+   * - signoff-20
+     - e824b67
+     - layout with the memory diodes; sign-off stopped after two failed items
+     - not read
+     - not read
+     - -0.011 (scan, fast)
+     - 0
+     - not run; pad ring clean, strict antenna clean
+     - 607,000 (floorplan check)
+     - :doc:`signoff-20`
+   * - signoff-21
+     - 36ab749
+     - timing round with clock moves; whole sign-off, SIGNOFF FAIL (slack, electrical)
+     - +0.912 (sign-off)
+     - 0.00
+     - -0.023 (scan, fast)
+     - 0
+     - 0 (deck), LVS clean, pad ring clean
+     - 610,220
+     - :doc:`signoff-21`
