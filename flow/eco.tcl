@@ -604,23 +604,108 @@ proc diode_count {} {
   }
   return $count
 }
-set antenna_rounds 0
-while 1 {
-  set violations [check_antennas]
-  set diodes [diode_count]
-  if {$violations > 0} {
-    repair_antennas -iterations 5 -ratio_margin 30
-  } else {
-    repair_antennas -iterations 5 -ratio_margin 30 -diode_only
-    if {[diode_count] == $diodes} break
+proc repair_routed_antennas {} {
+  set antenna_rounds 0
+  while 1 {
+    set violations [check_antennas]
+    set diodes [diode_count]
+    if {$violations > 0} {
+      repair_antennas -iterations 5 -ratio_margin 30
+    } else {
+      repair_antennas -iterations 5 -ratio_margin 30 -diode_only
+      if {[diode_count] == $diodes} break
+    }
+    if {[incr antenna_rounds] > 8} {
+      utl::error ECO 8 "antenna repair has not settled after eight rounds"
+    }
+    puts "eco: antenna round $antenna_rounds: $violations violations, [expr {[diode_count] - $diodes}] diodes added"
+    detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
   }
-  if {[incr antenna_rounds] > 8} {
-    utl::error ECO 8 "antenna repair has not settled after eight rounds"
-  }
-  puts "eco: antenna round $antenna_rounds: $violations violations, [expr {[diode_count] - $diodes}] diodes added"
-  detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
+  puts "eco: antenna repair settled after $antenna_rounds rounds: no violation, and a round within the margin added no diode"
 }
-puts "eco: antenna repair settled after $antenna_rounds rounds: no violation, and a round within the margin added no diode"
+repair_routed_antennas
+
+# Judge slew on the extracted routes and repair what comes near a limit
+# The limits above are judged on sign-off's extraction of the database that the round starts from, and on
+# estimates for the nets that it changes. The nets that it routes again can come out longer: a memory input read
+# 0.5961 ns against 0.5952 ns (run signoff-22) and a logic pin 2.534 ns against 2.507 ns (run signoff-23) at
+# sign-off. The round now extracts the routed design with the platform's rules, nominal, where that logic pin
+# read 2.273 ns against sign-off's 2.534 ns at slow, and upsizes the driver of every pin over 85% of its slew limit
+# at slow (2.13 ns for the cells, 0.506 ns for the memories' inputs). The changed nets are routed again and their
+# antennas repaired, up to three times.
+proc record_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+set spef_file $::env(RESULTS_DIR)/7_eco_extracted.spef
+define_process_corner -ext_model_index 0 X
+for {set limit_round 1} {$limit_round <= 3} {incr limit_round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  read_spef -corner slow $spef_file
+  read_spef -corner fast $spef_file
+  set_mode func
+  set before [record_places]
+  global_route -start_incremental
+  set_max_transition 2.13 [current_design]
+  set pins [limit_violators -max_slew]
+  set_max_transition 1000 [current_design]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet "[$inst getName]/*"] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 0.506} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  set changed 0
+  foreach pin [lsort -unique $pins] {
+    incr changed [upsize_driver $pin]
+  }
+  puts "eco: limit round $limit_round on the extracted routes: [llength [lsort -unique $pins]] pins near a slew limit, $changed drivers changed"
+  if {$changed == 0} {
+    global_route -end_incremental
+    break
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
+  repair_routed_antennas
+}
 if {![design_is_routed]} {
   utl::error ECO 2 "the design has unrouted nets after the round"
 }
