@@ -412,7 +412,7 @@ proc upsize_driver {pin_name} {
       incr sum_y $y
     }
   }
-  if {[llength $loads] == 0 || [dict exists $::split_nets [$net getName]]} {
+  if {[llength $loads] == 0 || [dict exists $::split_nets [$net getName]] || !$::allow_split} {
     return 0
   }
   dict set ::split_nets [$net getName] 1
@@ -442,6 +442,7 @@ proc memory_slew_violators {} {
   return $pins
 }
 set ::split_nets [dict create]
+set ::allow_split 1
 # The capacitance check uses 285 fF in place of the cells' 300 fF, to leave room for the fill's coupling.
 set upsized 0
 set_max_transition 2.38 [current_design]
@@ -640,6 +641,9 @@ proc record_places {} {
   }
   return $places
 }
+# Once the detailed router has run in this session, it cannot route a buffer that insert_buffer made and the
+# round renamed (DRT-0297), so these rounds only resize.
+set ::allow_split 0
 set spef_file $::env(RESULTS_DIR)/7_eco_extracted.spef
 define_process_corner -ext_model_index 0 X
 for {set limit_round 1} {$limit_round <= 3} {incr limit_round} {
