@@ -589,3 +589,23 @@ macros.
      - 0 (deck), LVS clean, pad ring clean
      - 610,220
      - :doc:`signoff-21`
+   * - signoff-22
+     - deca80e
+     - timing round with scan_en timed in scan mode; whole sign-off, SIGNOFF FAIL (electrical, one memory input at 0.5961 ns)
+     - +0.886 (sign-off)
+     - 0.00
+     - +0.027 (fast)
+     - 0
+     - 0 (deck), LVS clean, pad ring clean
+     - 606,990
+     - :doc:`signoff-22`
+   * - signoff-23
+     - 6f65a0c
+     - timing round with memory inputs upsized from 0.55 ns; whole sign-off, SIGNOFF FAIL (electrical, two logic pins at 2.534 ns)
+     - not read
+     - 0.00
+     - not read
+     - 0
+     - 0 (deck), LVS clean
+     - 607,000 (floorplan check)
+     - :doc:`signoff-23`
