@@ -2,7 +2,7 @@ ANAFI-LAR integration guide
 ===========================
 
 ANAFI-LAR is the receiver chip of an orbiter's laser altimeter, built in IHP SG13G2 as one flat die of
-2,750 x 2,650 um with a ring of 90 pads around a core of 1,895 x 1,850 um. An external 8-bit ADC sends it four
+2,750 x 2,650 um with a ring of 90 pads around a core of 1,925 x 1,850 um. An external 8-bit ADC sends it four
 samples per cycle of ``adc_clk`` (100 MHz, 400 MS/s). After each laser shot the chip finds the echo in a range
 gate, tracks the range from shot to shot, and streams the shot record out on a forwarded clock between shots. A
 register ring on its own 20 MHz clock configures it.
@@ -10,6 +10,10 @@ register ring on its own 20 MHz clock configures it.
 This guide is for you if you put the die in its package and on the instrument's board. The pins, registers and
 stream format are given in the interface (:doc:`interface`), and the figures of each release in its release
 notes (:doc:`release_notes`).
+
+Release 2.3 changes the layout only: the pins, the pad ring, the registers and the stream are release 2.2's. The
+figures below that name run signoff-19 were measured on release 2.2's layout and were not measured again for
+this guide; release 2.3's sign-off figures are in its run records, named in the release notes.
 
 Supplies and pads
 -----------------

@@ -1,6 +1,51 @@
 ANAFI-LAR release notes
 =======================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 laid out again from synthesis with the same RTL, to remove two kinds of layout fault
+that the sign-off command does not see: TopVia2 cuts that overlapped a core supply pad's own cuts (TV2.a, TV2.b
+inside the four VDD pads of the north and south edges) and a memory input whose gate reached an antenna ratio of
+232.7 against 200 on Metal4 (``u_window_ram_0``'s ``A_ADDR[4]``). Release 2.2's GDS has both faults (run
+checks-1) and is not fit to make. The pinout, the die, the pad ring, the spare plan and the interface are those of
+release 2.2.
+
+Release 2.3 is not signed off. Its flow's last layout that had a whole sign-off run, in run signoff-23, passed
+every check but electrical (two logic pins at 2.534 ns of slew against 2.507 ns), with drc, lvs, slack, clocks and
+ir among those that passed, and the own pad ring DRC passed on it. The timing round that answers that miss
+(commit 83fb433) gives a layout that passes slack and clocks, but the same net still misses its slew limit,
+since its driver has no stronger size and the round's last rounds only resize (run signoff-24, where drc, lvs and
+the rest did not run); the miss stands in ``signoff/pending``. No clean-clone release run was made, and the kit's extra rules have run
+on the I/O row only.
+
+Changes from release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The VDD stub of a north or south core supply pad ends flush on the pad's own TopMetal2 over its vdd rail and
+  takes no TopVia2 cut; the pad's own cuts join that TopMetal2 to the rail.
+- Every memory input, and every gate input on a memory output net, has an ``sg13g2_antennanp`` within 40 um:
+  1,558 at memory inputs and 384 at gates on memory outputs from the global route stage, and more from the timing
+  round for the nets that its hold buffers start at a memory pin.
+- The timing round's antenna repair gives diodes to every net within 30% of the limit, and ends only when such a
+  round adds none, so no route is left just under the limit as OpenROAD measures it.
+- The core is 1,925 um wide (1,914 um before), so that routed utilization stays within 53% with the diodes, and
+  the spare pattern counts its points to the nearest, so it stays at eight by eight with 49 groups.
+- The timing round times ``scan_en`` in its scan mode, which it had left untimed; moves a register whose clock pin
+  sees a long upper net of the tree one buffer down, to a buffer with fewer than 8 loads; and upsizes the driver of
+  any memory input over 0.55 ns of slew at slow.
+- Two own checks read the final GDS where sign-off does not look, and ``make signoff`` runs both: ``make pad-drc``
+  runs the kit's main and extra DRC rules on the I/O row, and ``make strict-antenna`` the kit's antenna deck with
+  a diode counted only from the metal that joins it. Each has a negative run.
+
+The figures are in the README's table of targets.
+
+Contents
+~~~~~~~~
+
+No views were written for release 2.3. Its run records are ``runs/checks-1.rst`` and ``runs/signoff-20.rst`` to
+``runs/signoff-24.rst``.
+
 Release 2.2
 -----------
 
@@ -9,7 +54,9 @@ What you see at the pins changes only where release 2.1 was wrong, and the pinou
 cells and the interface's register map are those of release 2.1. Its final layout gives SIGNOFF PASS in the working
 folder (run signoff-19) and at the release bars in a clean clone (run release-6), and every own check passes, the
 fill-coupling bound among them. The kit's extra DRC rules, run apart, found no marker on its GDS (run decks-5).
-Release 2.2 is signed off. It is commit dff4149.
+Release 2.2 is signed off by the command. Its GDS breaks TV2.a and TV2.b inside four core supply pads and has
+one memory input over the antenna limit, which the command does not see (run checks-1), and release 2.3 replaces
+it. It is commit dff4149.
 
 Changes from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -338,25 +338,25 @@ fit the period. Supply pads never abut another pad, so an I/O filler separates e
 Floorplan
 ---------
 
-The die is 2,750 x 2,650 um (aspect 1.04) and the core 1,895 x 1,850 um (3.50 mm2). The die and the core are
+The die is 2,750 x 2,650 um (aspect 1.04) and the core 1,925 x 1,850 um (3.56 mm2). The die and the core are
 sized apart: the pad ring sets the die, and the cells and memories set the core.
 
 The south edge sets the die's width. It carries ``adc_clk`` and eleven ADC bits west of its centred supply pair,
 which with 80 um pads needs 960 um of pads and 320 um of corner west of the pair, so the die is at least 2,730 um
 wide. The memory column sets the height at 1,792 um of macros and channels, in a core 1,850 um high (489 rows).
 
-The core is sized for 53% utilization after routing: 0.565 mm2 of standard cells after routing (including the
-clock tree, the repair and hold buffers and the antenna diodes, but not fill) and 1.291 mm2 of memories need
-3.50 mm2, so the core is 1,895 um wide. Utilization is held to 53% within 0.5 points on the routed design. At
+The core is sized for 53% utilization after routing: about 0.61 mm2 of standard cells after routing (including
+the clock tree, the repair and hold buffers, the spare cells and the antenna diodes, about 2,000 of them at the
+memories' pins, but not fill) and 1.291 mm2 of memories need 3.56 mm2, so the core is 1,925 um wide. Utilization is held to 53% within 0.5 points on the routed design. At
 placement, before the tree and repair, the cells take about 0.50 mm2, so utilization reads about 51% there, and
 a placed design is held to 51% within 1 point.
 
 Between the die edge and the rows lie 140 um of seal ring and bond pad and the 180 um pad cells. On the north,
 south and east sides an 80 um margin follows, which holds the core ring (5 um offset, two 30 um rails 5 um apart,
-and 10 um to the pads). The west margin is 135 um: the 55 um that the die has beyond the core go there, between
+and 10 um to the pads). The west margin is 105 um: the 25 um that the die has beyond the core go there, between
 the ADC pads and the core ring, where the ADC inputs already carry hold delay chains of about 2.4 ns at slow, so
 longer pad wires cost no margin that is short. The east margin, which the stream outputs cross to their pads
-against the forwarded clock, stays at 80 um. The core spans x = 455 to 2,350 um and y = 400 to 2,250 um.
+against the forwarded clock, stays at 80 um. The core spans x = 425 to 2,350 um and y = 400 to 2,250 um.
 
 Data flows from the south-west, where the ADC pads, the pad registers and the clock enter, to the east, where the
 stream pads are. The macros stand in a column about 60 um in from the core's east edge and in a strip along the
@@ -369,12 +369,20 @@ north edge, with their pins (all on the bottom edge of each macro in R0) facing 
 
 Channels are at least 40 um where no pins face them and 120 um where they do. Macros stay in R0 or MX, so that
 their Metal4 supply pins run upright under the Metal5 straps. A 10 um placement halo surrounds every macro, and
-gaps under 60 um are blocked.
+gaps under 60 um are blocked. Every memory input, and every gate input on a memory output net, has an antenna diode
+(``sg13g2_antennanp``) within 40 um, beyond the halo, since the routed database's abstract of a memory hides the
+wire and the gates inside it from the flow's antenna check.
 
 Power grid
 ----------
 
-Twelve core supply pads feed a core ring of 30 um rails on TopMetal1 and TopMetal2. TopMetal1 straps (6 um,
+Twelve core supply pads feed a core ring of 30 um rails on TopMetal1 and TopMetal2. On the east and west edges
+the ring runs on TopMetal1 and TopMetal2 stubs join it to the pads. On the north and south edges every pad gets
+two 14 um stubs from its core supply rails: one on TopMetal2 to the outer rail, and one on TopMetal1, via-stacked
+onto the inner rail, that passes under the outer one. Each stub joins its pad rail by TopVia2 cuts, except where
+the pad covers the rail with TopMetal2 of its own: the vdd rail of ``sg13g2_IOPadVdd`` carries the pad's own
+TopMetal2 and cuts, so the VDD stub ends flush on that TopMetal2 and takes no cut, which would overlap the pad's
+(TV2.a, TV2.b). TopMetal1 straps (6 um,
 pitch 100 um) run upright and TopMetal2 straps (10 um) across the core. Every second TopMetal2 strap, at a pitch
 of 100 um, runs into the ring; between them a second set at the same pitch stops at the core edge, so that the
 cell field has TopMetal2 at a pitch of 50 um. The added set halves the resistance across the field, where the

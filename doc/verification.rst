@@ -293,6 +293,47 @@ Checks of the final netlist and layout
    * - ``check-floorplan-final``
      - the same items on the routed database, with the routed utilization bar
      - the negative runs of ``check-floorplan``
+   * - ``pad-drc``
+     - the kit's main and extra DRC rules on the I/O row of the final GDS, where sign-off reads no cut (section
+       Pad ring DRC below)
+     - ``pad-drc-fails`` plants a TopVia2 cut 0.45 um beside one of a core supply pad's own cuts and must fail on
+       TV2.a or TV2.b
+   * - ``strict-antenna``
+     - the antenna rule on the final GDS, memories included, with a diode counted only from the metal that
+       joins it (section Antennas at the memories below)
+     - ``strict-antenna-fails`` runs the same deck on an inverter with a 1,000 um Metal2 line on its input and
+       must find Ant.b from Metal2 up
+
+Pad ring DRC
+~~~~~~~~~~~~
+
+Sign-off's drc check takes the kit's I/O cells as black boxes and reads no cut inside them. The flow draws over
+them all the same: the north and south supply stubs end on the pads' core supply rails, and signal wires reach
+the pads' core-side pins. ``make pad-drc`` (``scripts/pad_drc.py``) cuts the I/O row out of the final GDS and runs
+the kit's own runner on the cut, with the main rules and the extra rules and without density, which means
+nothing on a cut. It judges every I/O cell (pads, corners and I/O fillers) grown by 5 um, less the outer 15 um of
+the row, where the kit's bond pad meets its I/O cell and the flow draws nothing; the cut reaches 10 um further.
+Every marker in that area fails, and so does a marker between the area and the cut's edges. Two kinds are
+printed and not counted: markers on the cut's own edges, where the cut splits a via or a wire, and markers that a
+kit cell gives alone, which the report places in that cell's own context. The kit's clamp cells
+``sg13g2_Clamp_P15N15D`` and ``sg13g2_Clamp_N15N15D`` carry Metal1 pin shapes off the 5 nm grid in the kit's own
+GDS, and the check lists those 12 markers of ``metal1_pin_Offgrid`` on every run. The cut takes about five
+minutes on four processes.
+
+Antennas at the memories
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges antennas on the routed database, where a memory is its abstract: it sees an input's gate area
+and its partial metal on Metal2, but not the wire and the gates inside the memory. The kit's antenna deck reads
+them in the GDS, but takes a gate as protected once a diode joins its net on any layer. ``make strict-antenna``
+(``scripts/strict_antenna.py``) runs a copy of the kit's deck, made at run time in the work folder, in which a
+diode protects a gate only from the layer where it joins the net up, and fails on every marker: the limit is the
+kit's 200 for metal and 20 for vias, with no allowance. Each marker is printed with its ratio, its place and the
+memory or cell that holds it. The deck took 20 to 26 minutes on four threads (runs checks-1 and signoff-20).
+
+The flow gives every memory input, and every gate input on a memory output, an ``sg13g2_antennanp`` within 40 um
+(``flow/macro_diodes.tcl``): at global route after the repairs, and in the timing round for the nets that its
+hold buffers start at a memory pin.
 
 Clock report
 ~~~~~~~~~~~~

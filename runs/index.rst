@@ -609,3 +609,13 @@ macros.
      - 0 (deck), LVS clean
      - 607,000 (floorplan check)
      - :doc:`signoff-23`
+   * - signoff-24
+     - 83fb433
+     - timing round judging its own extracted routes; sign-off's parasitics, electrical, slack and clocks only, SIGNOFF FAIL (electrical, one net at 2.534 ns)
+     - +0.798 (sign-off)
+     - 0.00
+     - +0.023 (fast)
+     - 0
+     - not run; pad ring clean
+     - 607,000 (floorplan check)
+     - :doc:`signoff-24`

@@ -13,19 +13,25 @@ of spare cells for fixes in metal alone.
 The picture is the final layout of release 2.2 (run `signoff-19`). [runs/pictures/spares.png](runs/pictures/spares.png)
 marks its spare groups.
 
-**Release 2.2** is release 2.1 with one more repair in the RTL, laid out again from synthesis: the ring side
-judges the acknowledge one `ring_clk` stage after the core reset, so a command that a core reset clears is never
-answered done. Its timing round now strengthens the drivers of long nets. Its final layout gives **SIGNOFF PASS**
-in the working folder, 30 checks with the record renewed (run `signoff-19`), and every own check passes, the
-bound on the density fill's coupling among them (least +0.042 ns). A clean clone gave SIGNOFF PASS at the
-release bars with every own check passing (run `release-6`), and the kit's extra DRC rules found no marker on its
-GDS (run `decks-5`). Release 2.2 is signed off.
+**Release 2.3** is release 2.2 laid out again from synthesis with the same RTL, without two kinds of layout fault
+that the sign-off command does not see: TopVia2 cuts of the VDD stubs that overlapped the cuts of four core
+supply pads (TV2.a, TV2.b), and a memory input over the antenna limit. Its flow gives every memory pin an antenna
+diode and its timing round judges its own routes again. **Release 2.3 is not signed off.** The last whole
+sign-off, on the layout of commit 6f65a0c (run `signoff-23`), passed every check but electrical, drc and lvs
+among them; the layout of HEAD's flow (commit 83fb433, run `signoff-24`) passes slack and clocks, but two pins
+of one net still miss their slew limit (2.534 ns against 2.507 ns at slow), which stands in `signoff/pending`,
+and drc, lvs and the rest of sign-off did not run on it. `make pad-drc` passed on the layouts of runs
+`signoff-20` to `signoff-23`, and `make strict-antenna` on run `signoff-20`'s layout.
+
+**Release 2.2** is signed off by the command, but its GDS has the faults above (run `checks-1`), so it is not
+fit to make: release 2.3 replaces it.
 
 ## Releases
 
 | release | commit | what it is | command | run |
 |---|---|---|---|---|
-| 2.2 | dff4149 | release 2.1 with the acknowledge judged after the core reset, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-6 |
+| 2.3 | not released (HEAD, not signed off: one net's slew, `signoff/pending`) | release 2.2 laid out again without the pad ring's TopVia2 faults and the memory antenna fault | `make signoff SIGNOFF_ARGS=--release` | signoff-24 (partial) |
+| 2.2 | dff4149 (its GDS breaks TV2.a and TV2.b in four pads and the antenna limit at one memory input, run checks-1) | release 2.1 with the acknowledge judged after the core reset, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-6 |
 | 2.1 | 9804d22 (not signed off, fill-coupling bound) | release 2.0 with four RTL repairs, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-5 |
 | 2.0 | dc5024f (not signed off, fill-coupling bound) | respin with spare cells, the clipped-gate flag in the RTL | `make signoff SIGNOFF_ARGS=--release` | release-4 |
 | 1.2 | e1f0a3e | release 1.1 with the clipped-gate flag as an ECO | `make signoff SIGNOFF_ARGS=--release` | release-3 |
@@ -33,7 +39,7 @@ GDS (run `decks-5`). Release 2.2 is signed off.
 | 1.0 | 46fee6b | the first signed-off layout | `make signoff SIGNOFF_ARGS=--release` | release-1 |
 
 Each release is built from a clean clone of its commit with that command, which builds every stage from the
-committed files and signs the layout off. HEAD builds and signs off release 2.2. The targets that release 1.2
+committed files and signs the layout off. HEAD builds release 2.3, which is not signed off yet. The targets that release 1.2
 kept for release 1.1 (`make signoff-1.1`, `make release-check` against release 1.1's checksums, the ECO's
 targets) are dropped at HEAD, since release 2.0 is a new base; check out release 1.2's commit to use them.
 `eco/release-1.2/` keeps release 1.2's ECO as it stood: the RTL and bench patches, `eco.mk`, the ECO script
@@ -44,7 +50,10 @@ release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 ## Targets and results
 
 Each figure is from release 2.2's final layout, built and signed off in the working folder at commit a538a1c in
-run `signoff-19`, whose record is commit dff4149, unless the row names another run.
+run `signoff-19`, whose record is commit dff4149, unless the row names another run. Release 2.3's layout has not
+had a whole sign-off run yet (see the lead above); its runs so far are `checks-1` and `signoff-20` to
+`signoff-24` in [runs/](runs/index.rst). The two layout rows at the end of the table are the own checks that stand
+in where sign-off does not look.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -72,6 +81,8 @@ run `signoff-19`, whose record is commit dff4149, unless the row names another r
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 93) | signoff-19 |
 | BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | signoff-19 |
 | DRC, the kit's extra rules | 0 | 0 (863 rules, on the same shapes as signoff-19's GDS) | decks-5 |
+| DRC inside the I/O row, the kit's main and extra rules (`make pad-drc`) | 0 | release 2.2's flow: TV2.a 364, TV2.b 336 markers in four VDD pads; the repaired flow: 0 (runs checks-1, signoff-20 to signoff-23) | checks-1, signoff-23 |
+| antenna ratio with the memories, a diode counted from the metal that joins it (`make strict-antenna`) | 200 (metal) | release 2.2's flow: 232.7 at u_window_ram_0 A_ADDR[4]; the repaired flow: no marker (run signoff-20's layout) | checks-1, signoff-20 |
 | IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 344 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-19 |
 
 The clock figures are late arrivals at every register and memory clock pin that `adc_clk` reaches in the mode,
@@ -98,17 +109,21 @@ spots lie within 0.13 mV of release 2.1's, all far under the 19.2 mV limit. The 
 
 ## How the layout is built
 
-The die (2,750 x 2,650 um) is set by the pad ring and the core (1,914 x 1,850 um) by the cells, the memories and
-the spares, with the spare width in the west gap (`flow/outline.mk`). The flow builds the pad ring, memories and
-power grid from the hooks in `flow/`, adds the spare groups after global placement (`flow/spares.tcl`) and
+The die (2,750 x 2,650 um) is set by the pad ring and the core (1,925 x 1,850 um) by the cells, the memories, the
+spares and the memories' antenna diodes, with the spare width in the west gap (`flow/outline.mk`). The flow builds
+the pad ring, memories and power grid from the hooks in `flow/`, where the supply stub of a north or south core
+supply pad ends on the pad's own TopMetal2 without a cut of its own (`flow/pdn_pads.tcl`), adds the spare groups after global placement (`flow/spares.tcl`) and
 stitches the scan chains through them, builds the clock trunk and delay chains, balances the clock gates and the
 ring clock mux's scan input against the `adc_clk` tree, parts the clock buffers, and routes with keep-outs beside
-the wide TopMetal2 supply shapes. A timing round on the routed database (`flow/eco.tcl`, flow variant `eco`) reads
+the wide TopMetal2 supply shapes. After the repairs at global route it gives every memory input, and every gate
+input on a memory output, an antenna diode within 40 um (`flow/macro_diodes.tcl`). A timing round on the routed database (`flow/eco.tcl`, flow variant `eco`) reads
 the sign-off command's own parasitics for each corner, balances the clock gates' branches, ends every scan chain
 on a register with a reset, gives the ring side's core reset synchronizer its own copy of the reset mux, sizes
 near-critical setup paths, gives every driver of a net over 150 fF its next size, sizes drivers over their limits
-until none is left, repairs slew and capacitance, then repairs hold in each
-of the four modes, reroutes the changed nets, repairs antennas until none is left, connects every supply pin and locks the spare cells. `flow/finish.sh` adds the kit's seal ring and the project's density fill
+until none is left, repairs slew and capacitance, then repairs hold in each of the four modes, gives a diode to
+each memory pin that a hold buffer now drives, reroutes the changed nets, repairs antennas until no net is within 30% of the limit, extracts its own routes and resizes the drivers of
+pins near a slew limit (rerouting and repairing antennas again), connects every supply pin and locks the spare
+cells. `flow/finish.sh` adds the kit's seal ring and the project's density fill
 (`flow/fill.py`) to the GDS, with a time-out on the fill.
 
 ## Spare cells
@@ -123,6 +138,30 @@ review of the plan is S1 to S9 in [doc/design_review.rst](doc/design_review.rst)
 final database to the plan.
 
 ## Closed and open
+
+Open for release 2.3:
+
+- One net of the layout of HEAD's flow misses its slew limit at slow: `_28236_` (`sg13g2_nand4_1`, no stronger
+  size) drives `_28237_/A` at 2.534 ns against 2.507 ns (run `signoff-24`, `signoff/pending`). The timing
+  round's limit rounds on its own routes only resize.
+- Sign-off's drc, lvs, ir, gatesim and the other checks, the own checks but the pad ring DRC, a clean-clone
+  release run and the kit's extra rules on the whole GDS have not run on the layout of HEAD's flow.
+
+Closed for release 2.3:
+
+- The VDD stubs of the four north and south core supply pads no longer put TopVia2 cuts over the pads' own cuts,
+  which broke TV2.a and TV2.b inside the pads in release 2.2, where sign-off reads no cut. `make pad-drc` runs the
+  kit's main and extra DRC rules on the I/O row cut out of the final GDS, and `make pad-drc-fails` plants a cut
+  beside a pad's own.
+- Every memory input, and every gate input on a memory output, has an antenna diode within 40 um. In release
+  2.2, `u_window_ram_0`'s `A_ADDR[4]` reached a ratio of 232.7 against 200 from Metal4 up, counting the memory's
+  own wire and gates, which sign-off's antenna check does not see. The timing round's antenna repair now ends only
+  when a round within 30% of the limit adds no diode, since a route left just under the limit by OpenROAD's
+  measure read 200.7 in the GDS. `make strict-antenna` holds the final GDS to the limit with a diode counted only
+  from the metal that joins it, and `make strict-antenna-fails` draws a gate that must fail.
+- Found on the way (run signoff-20): a register's clock pin on a long upper net of the tree at 0.157 ns of slew at
+  typical, over sign-off's 0.15 ns, and hold in scan mode 0.011 ns short at fast, where the timing round had read
+  +0.102 ns. The round now moves such registers one buffer down the tree and repairs hold to 0.15 ns.
 
 Closed for release 2.2:
 
@@ -183,8 +222,8 @@ Closed for release 2.0:
 
 ## Known weaknesses
 
-- The worst hold path, a servo threshold register into `u_history_ram_2`'s `A_DIN[39]` at fast, reads +0.047 ns
-  at sign-off in every mode, 0.053 ns below the timing round's 0.1 ns margin, since the round estimates the wires
+- On release 2.2 the worst hold path, a servo threshold register into `u_history_ram_2`'s `A_DIN[39]` at fast,
+  read +0.047 ns at sign-off in every mode (+0.023 ns on the layout of run `signoff-24`), 0.053 ns below the timing round's 0.1 ns margin, since the round estimates the wires
   of the nets it changes. It was left as it is: the margin is the round's own target above sign-off's limit of 0,
   and closing the gap needs a second extraction and hold pass in the round.
 - 31 pairs of clock buffers still share a Metal1 rail, mostly 16-drive buffers with no logic cell of their width
@@ -227,10 +266,18 @@ Closed for release 2.0:
   time the typical corner.
 - The density fill now runs in its own process group under `timeout`, so Ctrl-C at a terminal does not reach it;
   it ends at its time-out or when done.
-- The kit's extra DRC rules are left out of every sign-off run, as a release leaves them out above 10,000 cells,
-  and run apart for about 2 h 20 min (run `decks-5`, no marker on release 2.2's GDS). They need the machine's
-  memory: beside two extra-rule runs, two sign-off runs and two builds, the 47 GB ran out in release 2.1's
-  session.
+- The kit's extra DRC rules are left out of every sign-off run, as a release leaves them out above 10,000 cells.
+  Run apart on the whole GDS they take about 2 h 20 min, and they last ran so on release 2.2 (run `decks-5`, no
+  marker, but they could not read the cuts inside the pads). On release 2.3 they ran only on the I/O row, in
+  `make pad-drc`; the whole GDS of release 2.3 has not had them. They need the machine's memory: beside two
+  extra-rule runs, two sign-off runs and two builds, the 47 GB ran out in release 2.1's session.
+- `make pad-drc` leaves out the outer 15 um of the I/O row, where the kit's bond pad meets its I/O cell, and does
+  not count the markers on the cut's own edges or those that a kit cell gives alone (12 off-grid Metal1 pin
+  markers of the kit's clamp cells). A fault of the flow's shapes within 0.5 um of the cut's edge, 10 um outside
+  the area it judges, would be taken for an edge marker.
+- `make strict-antenna` takes about 25 minutes, and the timing round's antenna repair judges with OpenROAD's
+  measure, which read 199.77 where the deck read 200.7 on one net (run checks-1). The round's margin of 30% keeps
+  the deck's figures under the limit in practice; it does not bound them.
 
 ## Layout of the repository
 
@@ -251,8 +298,23 @@ Closed for release 2.0:
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs the design off. It also
 needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout and the
-IHP SG13G2 kit (`$PDK_ROOT`), with KLayout's Python module (`$PYTHON_EXE`) for pictures and fill and NumPy for
-the IR maps.
+IHP SG13G2 kit (`$PDK_ROOT`), with KLayout's Python module (`$PYTHON_EXE`) for pictures, fill and the layout
+checks below, and NumPy for the IR maps.
+
+Two parts of the layout are out of the sign-off command's sight, and an own check of the project stands in for
+each; `make signoff` runs both after the command, and neither is a sign-off:
+
+- The command reads no cut inside the kit's I/O cells, which it takes as black boxes, so a via that the flow
+  puts over a pad is checked by none of its rules. `make pad-drc` runs the kit's main and extra DRC rules on the
+  I/O row cut out of the final GDS.
+- The command judges antennas on the routed database, where a memory is its abstract, so the wire and the gates
+  inside a memory are not counted, and the kit's antenna deck counts a diode on any layer of a net. `make
+  strict-antenna` runs a copy of the kit's deck on the final GDS in which a diode counts only from the metal that
+  joins it.
+
+Release 2.2's GDS fails both: TV2.a and TV2.b inside its four north and south VDD pads, and a memory input at a
+ratio over 200 (run `checks-1`). The verification page, sections Pad ring
+DRC and Antennas at the memories, gives what each judges and leaves out.
 
 ## Test command
 
