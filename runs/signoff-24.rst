@@ -31,4 +31,6 @@ buffer that the round had renamed (``DRT-0297``, commit 83fb433). The net ``_072
 split buffer that keeps the name that ``insert_buffer`` gives it, or a split in the limit loop before the first
 detailed route with a margin for the reroute, would answer it; neither was tried.
 
-The other checks of sign-off, drc and lvs among them, did not run on this layout.
+The other checks of sign-off, drc and lvs among them, did not run on this layout. ``make pad-drc`` and ``make
+strict-antenna`` were started on its GDS and had not finished when the session's work stopped, so no own check
+but ``make check-floorplan-final`` has a result on it.

@@ -144,8 +144,9 @@ Open for release 2.3:
 - One net of the layout of HEAD's flow misses its slew limit at slow: `_28236_` (`sg13g2_nand4_1`, no stronger
   size) drives `_28237_/A` at 2.534 ns against 2.507 ns (run `signoff-24`, `signoff/pending`). The timing
   round's limit rounds on its own routes only resize.
-- Sign-off's drc, lvs, ir, gatesim and the other checks, the own checks but the pad ring DRC, a clean-clone
-  release run and the kit's extra rules on the whole GDS have not run on the layout of HEAD's flow.
+- Sign-off's drc, lvs, ir, gatesim and the other checks, the own checks but the floorplan check (`make pad-drc`
+  and `make strict-antenna` were started and did not finish), a clean-clone release run and the kit's extra
+  rules on the whole GDS have no result on the layout of HEAD's flow.
 
 Closed for release 2.3:
 
