@@ -412,7 +412,7 @@ proc upsize_driver {pin_name} {
       incr sum_y $y
     }
   }
-  if {[llength $loads] == 0 || [dict exists $::split_nets [$net getName]] || !$::allow_split} {
+  if {[llength $loads] == 0 || [dict exists $::split_nets [$net getName]] } {
     return 0
   }
   dict set ::split_nets [$net getName] 1
@@ -420,7 +420,11 @@ proc upsize_driver {pin_name} {
   set name eco_split_[dict size $::split_nets]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_out \
     -net [get_nets -of_objects [get_pins $pin_name]] -load_pins $loads]]
-  $buffer rename $name
+  if {$::rename_splits} {
+    $buffer rename $name
+  } else {
+    set name [$buffer getName]
+  }
   $buffer setLocation [expr {($driver_x + $sum_x / [llength $loads]) / 2}] [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
   $buffer setPlacementStatus PLACED
   puts "eco: $name sg13g2_buf_4 splits [$net getName] for $pin_name"
@@ -442,7 +446,7 @@ proc memory_slew_violators {} {
   return $pins
 }
 set ::split_nets [dict create]
-set ::allow_split 1
+set ::rename_splits 1
 # The capacitance check uses 285 fF in place of the cells' 300 fF, to leave room for the fill's coupling.
 set upsized 0
 set_max_transition 2.38 [current_design]
@@ -631,9 +635,9 @@ repair_routed_antennas
 # estimates for the nets that it changes. The nets that it routes again can come out longer: a memory input read
 # 0.5961 ns against 0.5952 ns (run signoff-22) and a logic pin 2.534 ns against 2.507 ns (run signoff-23) at
 # sign-off. The round now extracts the routed design with the platform's rules, nominal, where that logic pin
-# read 2.273 ns against sign-off's 2.534 ns at slow, and upsizes the driver of every pin over 85% of its slew limit
-# at slow (2.13 ns for the cells, 0.506 ns for the memories' inputs). The changed nets are routed again and their
-# antennas repaired, up to three times.
+# read 2.273 ns against sign-off's 2.534 ns at slow. It upsizes the driver of every pin over 85% of its slew limit
+# at slow (2.13 ns for the cells, 0.506 ns for the memories' inputs), or splits the net with a buffer where the
+# driver has no stronger size. The changed nets are routed again and their antennas repaired, up to three times.
 proc record_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -641,9 +645,10 @@ proc record_places {} {
   }
   return $places
 }
-# Once the detailed router has run in this session, it cannot route a buffer that insert_buffer made and the
-# round renamed (DRT-0297), so these rounds only resize.
-set ::allow_split 0
+# Where a driver has no stronger size, these rounds split its net too. Once the detailed router has run in this
+# session it knows each new instance by the name that insert_buffer gave it (DRT-0297 on a renamed one), so a
+# split buffer here keeps that name.
+set ::rename_splits 0
 set spef_file $::env(RESULTS_DIR)/7_eco_extracted.spef
 define_process_corner -ext_model_index 0 X
 for {set limit_round 1} {$limit_round <= 3} {incr limit_round} {
