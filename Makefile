@@ -37,7 +37,7 @@ ci: bench bench-filters4 place early check-floorplan check-floorplan-fails check
 # command, whose verdict is not read here. Each step reruns when the content of its inputs changes.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(PD_WORK)/results/ihp-sg13g2/anafi_lar/$(ECO_VARIANT)
-ECO_INPUTS = flow/eco.tcl flow/macro_diodes.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
+ECO_INPUTS = flow/eco.tcl flow/extract_routes.tcl flow/macro_diodes.tcl constraints/anafi_lar.sdc $(PD_RESULTS)/6_final.odb
 ECO_PARASITICS = build/signoff/eco_parasitics
 # Hold margin of the round's repair, above sign-off's 0, since the round estimates the wires of the nets that it
 # changes

@@ -2,6 +2,23 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
+set ::eco_dir [file dirname [file normalize [info script]]]
+
+# Repair antennas to 90% of the cumulative limit
+# The technology LEF allows a cumulative metal-to-gate ratio of 200 on each metal layer. The kit's deck measures the
+# GDS's own polygons and reads a net up to about 0.5% over check_antennas (200.3 where check_antennas read 199.86,
+# make strict-antenna on the layout of commit 09323f2), and repair_antennas only repairs nets that check_antennas
+# finds over the limit, whatever its -ratio_margin. This session therefore holds the metal layers to 180, 90% of
+# the limit, from before the checker's first use, since the checker keeps the rules that it first read. The limit
+# of 200 is set back before the database is written.
+set ::antenna_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] && [[$layer getDefaultAntennaRule] getCAR] == 200} {
+    [$layer getDefaultAntennaRule] setCAR 180
+    lappend ::antenna_layers $layer
+  }
+}
+puts "eco: cumulative antenna limit held to 180 on [llength $::antenna_layers] layers in this session"
 
 # Read sign-off's parasitics, one file a corner
 # Sign-off extracts the slow corner with maximum RC and the fast one with minimum RC, about 11% from the flow's
@@ -594,12 +611,8 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
 
-# Repair antennas on the detailed routes until no net is within 30% of the limit
-# Each new route can break the rule again. A round that finds a violation repairs every net within 30% of the
-# limit, with diodes or jumpers; a round that finds none gives diodes to the nets within 30% of the limit, and the
-# repair ends when such a round adds none. A route that only comes close to the limit is thus not left as it is:
-# the kit's deck measures the GDS's own polygons, and make strict-antenna read a net at 200.7 where check_antennas
-# read 199.77 against 200.
+# Repair antennas on the detailed routes until no net is over the session's limit
+# Each new route can break the rule again, so each repair is routed and checked again, up to eight times.
 proc diode_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -611,22 +624,16 @@ proc diode_count {} {
 }
 proc repair_routed_antennas {} {
   set antenna_rounds 0
-  while 1 {
-    set violations [check_antennas]
-    set diodes [diode_count]
-    if {$violations > 0} {
-      repair_antennas -iterations 5 -ratio_margin 30
-    } else {
-      repair_antennas -iterations 5 -ratio_margin 30 -diode_only
-      if {[diode_count] == $diodes} break
-    }
+  while {[set violations [check_antennas]] > 0} {
     if {[incr antenna_rounds] > 8} {
       utl::error ECO 8 "antenna repair has not settled after eight rounds"
     }
+    set diodes [diode_count]
+    repair_antennas -iterations 5 -ratio_margin 30
     puts "eco: antenna round $antenna_rounds: $violations violations, [expr {[diode_count] - $diodes}] diodes added"
     detailed_route -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt
   }
-  puts "eco: antenna repair settled after $antenna_rounds rounds: no violation, and a round within the margin added no diode"
+  puts "eco: antenna repair settled after $antenna_rounds rounds: no net over the session's limit"
 }
 repair_routed_antennas
 
@@ -649,11 +656,16 @@ proc record_places {} {
 # session it knows each new instance by the name that insert_buffer gave it (DRT-0297 on a renamed one), so a
 # split buffer here keeps that name.
 set ::rename_splits 0
+# The extraction runs in a session of its own on a copy of the database, since extract_parasitics rewrites the
+# wires that it reads and drops the router's minimum-area patches (9,478 minimum-area and spacing markers in
+# sign-off's routing check of commit 09323f2's layout).
 set spef_file $::env(RESULTS_DIR)/7_eco_extracted.spef
-define_process_corner -ext_model_index 0 X
+set extract_db $::env(RESULTS_DIR)/7_eco_extract.odb
 for {set limit_round 1} {$limit_round <= 3} {incr limit_round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
+  write_db $extract_db
+  exec env EXTRACT_DB=$extract_db EXTRACT_SPEF=$spef_file $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+    -threads $::env(NUM_CORES) [file join $::eco_dir extract_routes.tcl] >@ stdout 2>@ stderr
+  file delete $extract_db
   read_spef -corner slow $spef_file
   read_spef -corner fast $spef_file
   set_mode func
@@ -747,6 +759,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $relocked spare cells locked again"
+
+# Set the technology's cumulative antenna limit back before the database is written
+foreach layer $::antenna_layers {
+  [$layer getDefaultAntennaRule] setCAR 200
+}
 
 # Write the database for the final report and the layout
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
