@@ -619,3 +619,13 @@ macros.
      - not run; pad ring clean
      - 607,000 (floorplan check)
      - :doc:`signoff-24`
+   * - signoff-25
+     - 09323f2
+     - timing round splitting the net of run signoff-24; whole sign-off, SIGNOFF FAIL (routing and drc: minimum-area patches lost to the round's extraction; the stale pending row), strict antenna 200.3 at one gate
+     - +0.798 (sign-off)
+     - 0.00
+     - +0.023 (fast)
+     - 0
+     - 9,478 routing markers, M2.a 2, M2.b 3; LVS clean
+     - 607,000 (floorplan check)
+     - :doc:`signoff-25`
