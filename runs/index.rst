@@ -629,3 +629,33 @@ macros.
      - 9,478 routing markers, M2.a 2, M2.b 3; LVS clean
      - 607,000 (floorplan check)
      - :doc:`signoff-25`
+   * - signoff-26
+     - bebc5ec
+     - release 2.3's final layout, timing round repairing antennas to 180 with its extraction in a session of its own; whole sign-off, SIGNOFF PASS
+     - +0.924 (sign-off, out_data[6])
+     - 0.00
+     - +0.023 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 607,231
+     - :doc:`signoff-26`
+   * - signoff-27
+     - 9aa8331
+     - the same command on signoff-26's layout, rebuilt from the committed files (same DEF and netlist), for its reports; SIGNOFF PASS, every own check passes
+     - +0.924 (sign-off, out_data[6])
+     - 0.00
+     - +0.023 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 607,231
+     - :doc:`signoff-26`
+   * - release-7
+     - 9aa8331
+     - release 2.3 from a clean clone, whole sign-off at the release bars, SIGNOFF PASS, record 21 of 21, every own check passes
+     - +0.924 (sign-off, out_data[6])
+     - 0.00
+     - +0.023 (fast)
+     - 0
+     - 0 (deck), LVS clean
+     - 607,231
+     - :doc:`release-7`
