@@ -12,8 +12,8 @@ stream format are given in the interface (:doc:`interface`), and the figures of 
 notes (:doc:`release_notes`).
 
 Release 2.3 changes the layout only: the pins, the pad ring, the registers and the stream are release 2.2's. The
-figures below that name run signoff-19 were measured on release 2.2's layout and were not measured again for
-this guide; release 2.3's sign-off figures are in its run records, named in the release notes.
+figures below that name run signoff-26 were measured on release 2.3's final layout; a figure that names an
+earlier run was not measured again on it.
 
 Supplies and pads
 -----------------
@@ -195,8 +195,8 @@ Every clock has 300 ps of setup uncertainty and 50 ps of hold uncertainty.
 The limits on ``adc_clk`` are 3.5 ns of insertion from the pad and 0.6 ns of skew at the registers, at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). ``make clock-report`` holds the final layout to them in
 every mode at both corners, with one corner loaded in each session and sign-off's parasitics of that corner. The
-figures below come from the clock report on release 2.2's layout with the parasitics of its sign-off (run
-signoff-19), and the ``adc_clk`` figures hold in every mode. The delay to ``out_clk`` was measured on release
+figures below come from the clock report on release 2.3's layout with the parasitics of its sign-off (run
+signoff-26), and the ``adc_clk`` figures hold in every mode. The delay to ``out_clk`` was measured on release
 1.1's layout (run signoff-5) and not again.
 
 .. list-table::
@@ -207,16 +207,16 @@ signoff-19), and the ``adc_clk`` figures hold in every mode. The delay to ``out_
      - fast
      - limit
    * - ``adc_clk`` insertion from the pad, earliest to latest register
-     - 2.291 to 2.714 ns
-     - 0.972 to 1.190 ns
+     - 2.388 to 2.753 ns
+     - 1.010 to 1.242 ns
      - 3.5 ns
    * - ``adc_clk`` skew at the registers
-     - 0.423 ns
-     - 0.218 ns
+     - 0.364 ns
+     - 0.232 ns
      - 0.6 ns
    * - ``ring_clk`` insertion from the pad, earliest to latest register
-     - 1.663 to 1.704 ns
-     - 0.687 to 0.714 ns
+     - 1.597 to 1.667 ns
+     - 0.657 to 0.706 ns
      -
    * - delay from the ``adc_clk`` pin to the ``out_clk`` pin
      - 7.157 ns into 10 pF
@@ -285,8 +285,8 @@ within one ``adc_clk`` cycle with no margin left for a board register, so treat 
 
 The budgets assume a board driver like sg13g2_buf_4 on every input, clocks included, and 10 pF on every output.
 The margins below were measured on release 1.1 (``adc_data``, run signoff-6) and release 1.2 (the stream,
-run signoff-7) and not apart on release 2.2, whose worst stream hold at fast is +0.656 ns (``out_data[10]``, run
-signoff-19) and whose worst output setup at slow, on a status output, is +0.751 ns.
+run signoff-7) and not apart on release 2.3, whose worst stream hold at fast is +0.636 ns (``out_data[10]``, run
+signoff-26) and whose worst output setup at slow is +0.924 ns (``out_data[6]``).
 
 .. list-table::
    :header-rows: 1
@@ -468,15 +468,15 @@ typical corner with extracted parasitics, and solve the static drop of each core
    * - power virus
      - 90.0 mW
      - 16.0 mW
-     - 3.69 mV (0.308%)
-     - 2.50 mV (0.208%)
+     - 3.61 mV (0.301%)
+     - 2.94 mV (0.245%)
    * - sustained workload
-     - 95.4 mW
+     - 95.5 mW
      - 42.6 mW
-     - 2.83 mV (0.236%)
-     - 2.09 mV (0.174%)
+     - 2.89 mV (0.241%)
+     - 2.53 mV (0.211%)
 
-The figures are from run signoff-19 (both workloads), on release 2.2's final layout. The limit on the drop is 1.6% of 1.2 V at the power-virus
+The figures are from run signoff-26 (both workloads), on release 2.3's final layout. The limit on the drop is 1.6% of 1.2 V at the power-virus
 power, which is 2% at 1.25 times that power. The sustained workload (``+test=workload``, shots 1 to 11) can draw
 more power in all than the power virus, because it streams records into the 10 pF board loads. That power is in the
 pads, which the drop analysis leaves out, so the power virus still sets the drop on the core rails. The sign-off
@@ -501,7 +501,7 @@ the ir check's voltage and current files. The files of a run are named after the
    * - ``RUN_WORKLOAD_summary.txt``
      - worst and mean drop, largest segment current, and the drop at each feeding pad, per rail
 
-WORKLOAD is ``power_virus`` or ``workload``, and for release 2.2 RUN is signoff-19 (signoff-17 for release 2.1,
+WORKLOAD is ``power_virus`` or ``workload``, and for release 2.3 RUN is signoff-26 (signoff-19 for release 2.2, signoff-17 for release 2.1,
 signoff-12 for release 2.0, signoff-7 for release 1.2,
 signoff-6 for release 1.1 and signoff-5 for release 1.0). To draw them again after a sign-off run:
 
@@ -641,11 +641,13 @@ What was not analysed
 - The order in which VDD and IOVDD come up, and the pads' state while only one of them is present, were not
   analysed.
 - The kit's extra DRC rules (latch-up and the like) are left out of every sign-off run, as a release leaves them
-  out above 10,000 cells. They ran apart on release 2.2's final GDS and found no marker (run decks-5).
+  out above 10,000 cells. They ran apart on release 2.2's final GDS and found no marker (run decks-5). On
+  release 2.3 they ran on the I/O row only (``make pad-drc``), not on the whole GDS.
 - The fill is added after extraction, so its coupling capacitance is not in sign-off's timing or in the SPEF view
   (the verification page, section Fill coupling, gives its bound).
 - The timing round repairs with margins against wires that it only estimates for the cells it changes. The last
-  hold slack at the fast corner is +0.047 ns in every mode, against the round's 0.1 ns margin (run signoff-19).
+  hold slack at the fast corner is +0.023 ns in the bist and scan modes and +0.090 ns in the others, against the
+  round's 0.1 ns margin (run signoff-26).
 - The stream output routes on the die are not length-matched. Their margins are given in section Timing at the
   pins.
 - The four-state simulation of the final netlist runs without shots or ring traffic, and the kit's SRAM models

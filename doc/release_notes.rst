@@ -11,13 +11,10 @@ inside the four VDD pads of the north and south edges) and a memory input whose 
 checks-1) and is not fit to make. The pinout, the die, the pad ring, the spare plan and the interface are those of
 release 2.2.
 
-Release 2.3 is not signed off. Its flow's last layout that had a whole sign-off run, in run signoff-23, passed
-every check but electrical (two logic pins at 2.534 ns of slew against 2.507 ns), with drc, lvs, slack, clocks and
-ir among those that passed, and the own pad ring DRC passed on it. The timing round that answers that miss
-(commit 83fb433) gives a layout that passes slack and clocks, but the same net still misses its slew limit,
-since its driver has no stronger size and the round's last rounds only resize (run signoff-24, where drc, lvs and
-the rest did not run); the miss stands in ``signoff/pending``. No clean-clone release run was made, and the kit's extra rules have run
-on the I/O row only.
+Release 2.3 is signed off by the command. Its final layout gives SIGNOFF PASS in the working folder (run
+signoff-26) and at the release bars in a clean clone of commit 9aa8331 (run release-7), and every own check passes
+on it, ``make pad-drc`` and ``make strict-antenna`` among them. The kit's extra DRC rules ran on its I/O row
+only, not on the whole GDS. It is commit 9aa8331; later commits change documents and run records only.
 
 Changes from release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -27,8 +24,12 @@ Changes from release 2.2
 - Every memory input, and every gate input on a memory output net, has an ``sg13g2_antennanp`` within 40 um:
   1,558 at memory inputs and 384 at gates on memory outputs from the global route stage, and more from the timing
   round for the nets that its hold buffers start at a memory pin.
-- The timing round's antenna repair gives diodes to every net within 30% of the limit, and ends only when such a
-  round adds none, so no route is left just under the limit as OpenROAD measures it.
+- The timing round repairs antennas until no net is over a cumulative limit of 180, 90% of the technology's 200,
+  since the kit's deck can read a net slightly over OpenROAD's measure. The limit is set in the round's own session
+  and set back to 200 before it writes the database.
+- The timing round extracts its own routes in a separate session, on a copy of its database, and upsizes the
+  driver of each pin over 85% of its slew limit, or splits the net with a buffer where the driver has no stronger
+  size.
 - The core is 1,925 um wide (1,914 um before), so that routed utilization stays within 53% with the diodes, and
   the spare pattern counts its points to the nearest, so it stays at eight by eight with 49 groups.
 - The timing round times ``scan_en`` in its scan mode, which it had left untimed; moves a register whose clock pin
@@ -43,8 +44,8 @@ The figures are in the README's table of targets.
 Contents
 ~~~~~~~~
 
-No views were written for release 2.3. Its run records are ``runs/checks-1.rst`` and ``runs/signoff-20.rst`` to
-``runs/signoff-24.rst``.
+No views were written for release 2.3. Its run records are ``runs/checks-1.rst``, ``runs/signoff-20.rst`` to
+``runs/signoff-26.rst`` and ``runs/release-7.rst``, and its IR maps are ``runs/ir/signoff-26_*``.
 
 Release 2.2
 -----------

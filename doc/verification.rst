@@ -333,7 +333,10 @@ memory or cell that holds it. The deck took 20 to 26 minutes on four threads (ru
 
 The flow gives every memory input, and every gate input on a memory output, an ``sg13g2_antennanp`` within 40 um
 (``flow/macro_diodes.tcl``): at global route after the repairs, and in the timing round for the nets that its
-hold buffers start at a memory pin.
+hold buffers start at a memory pin. On logic nets the deck and OpenROAD's check_antennas differ slightly: the deck
+read 200.7 and 200.3 where check_antennas read 199.77 and 199.86 (runs checks-1 and signoff-25), so the timing
+round repairs antennas against a cumulative limit of 180, set in its own session only. On release 2.3's final GDS
+the deck found no marker (runs signoff-26 and release-7).
 
 Clock report
 ~~~~~~~~~~~~
@@ -634,7 +637,8 @@ unchanged, and ``--fresh`` redoes them.
 Results
 ^^^^^^^
 
-On release 2.2's final layout (run signoff-19) every bound is positive, the least +0.042 ns:
+On release 2.3's final layout (run signoff-26, reports of run signoff-27) every bound is positive, the least
++0.017 ns:
 
 .. list-table::
    :header-rows: 1
@@ -645,25 +649,32 @@ On release 2.2's final layout (run signoff-19) every bound is positive, the leas
      - sign-off slack
      - bound
    * - func, link, bist, slow, setup
-     - +0.838 / +0.648 ns
-     - 0.325 ns (``st_link_fault``, +0.938 to +0.648 ns)
-     - +0.751 ns
-     - +0.425 ns
+     - +0.993 / +0.935 ns
+     - 0.238 ns (``st_busy``, +1.210 to +0.998 ns)
+     - +0.924 ns
+     - +0.686 ns
    * - scan, slow, setup
-     - +4.576 / +4.345 ns
-     - 0.277 ns
-     - +4.282 ns
-     - +4.005 ns
+     - +3.481 / +3.226 ns
+     - 0.426 ns
+     - +3.113 ns
+     - +2.687 ns
    * - every mode, slow, hold
-     - +0.210 / +0.260 ns
-     - 0.014 ns
-     - +0.285 ns
-     - +0.271 ns
-   * - every mode, fast, hold
-     - +0.078 / +0.103 ns
-     - 0.005 ns
-     - +0.047 ns
-     - +0.042 ns
+     - +0.225 / +0.298 ns
+     - 0.017 ns
+     - +0.265 ns
+     - +0.248 ns
+   * - func, link, fast, hold
+     - +0.102 / +0.111 ns
+     - 0.006 ns
+     - +0.090 ns
+     - +0.084 ns
+   * - bist, scan, fast, hold
+     - +0.061 / +0.094 ns
+     - 0.006 ns
+     - +0.023 ns
+     - +0.017 ns
+
+On release 2.2's final layout (run signoff-19) the least bound was +0.042 ns, on hold at fast.
 
 Releases 2.0 and 2.1 failed the bound (-0.113 ns in run signoff-12 and -0.204 ns in run signoff-17). Their largest
 losses lay on the configuration read multiplexer, whose long nets gathered registers from the whole core on

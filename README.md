@@ -10,18 +10,17 @@ of spare cells for fixes in metal alone.
 
 ![Routed design](runs/pictures/route.png)
 
-The picture is the final layout of release 2.2 (run `signoff-19`). [runs/pictures/spares.png](runs/pictures/spares.png)
+The picture is the final layout of release 2.3 (run `signoff-26`). [runs/pictures/spares.png](runs/pictures/spares.png)
 marks its spare groups.
 
 **Release 2.3** is release 2.2 laid out again from synthesis with the same RTL, without two kinds of layout fault
 that the sign-off command does not see: TopVia2 cuts of the VDD stubs that overlapped the cuts of four core
 supply pads (TV2.a, TV2.b), and a memory input over the antenna limit. Its flow gives every memory pin an antenna
-diode and its timing round judges its own routes again. **Release 2.3 is not signed off.** The last whole
-sign-off, on the layout of commit 6f65a0c (run `signoff-23`), passed every check but electrical, drc and lvs
-among them; the layout of HEAD's flow (commit 83fb433, run `signoff-24`) passes slack and clocks, but two pins
-of one net still miss their slew limit (2.534 ns against 2.507 ns at slow), which stands in `signoff/pending`,
-and drc, lvs and the rest of sign-off did not run on it. `make pad-drc` passed on the layouts of runs
-`signoff-20` to `signoff-23`, and `make strict-antenna` on run `signoff-20`'s layout.
+diode, and its timing round repairs antennas to 180 of the limit of 200 and judges its own routes again.
+**Release 2.3 is signed off by the command**: its final layout gives SIGNOFF PASS in the working folder (run
+`signoff-26`, figures in `runs/signoff.csv`) and at the release bars in a clean clone of commit 9aa8331 (run
+`release-7`), and every own check passes on it, `make pad-drc` and `make strict-antenna` among them. The kit's
+extra DRC rules ran on its I/O row only, not on the whole GDS (see Known weaknesses).
 
 **Release 2.2** is signed off by the command, but its GDS has the faults above (run `checks-1`), so it is not
 fit to make: release 2.3 replaces it.
@@ -30,7 +29,7 @@ fit to make: release 2.3 replaces it.
 
 | release | commit | what it is | command | run |
 |---|---|---|---|---|
-| 2.3 | not released (HEAD, not signed off: one net's slew, `signoff/pending`) | release 2.2 laid out again without the pad ring's TopVia2 faults and the memory antenna fault | `make signoff SIGNOFF_ARGS=--release` | signoff-24 (partial) |
+| 2.3 | 9aa8331 | release 2.2 laid out again without the pad ring's TopVia2 faults and the memory antenna fault | `make signoff SIGNOFF_ARGS=--release` | release-7 |
 | 2.2 | dff4149 (its GDS breaks TV2.a and TV2.b in four pads and the antenna limit at one memory input, run checks-1) | release 2.1 with the acknowledge judged after the core reset, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-6 |
 | 2.1 | 9804d22 (not signed off, fill-coupling bound) | release 2.0 with four RTL repairs, laid out again | `make signoff SIGNOFF_ARGS=--release` | release-5 |
 | 2.0 | dc5024f (not signed off, fill-coupling bound) | respin with spare cells, the clipped-gate flag in the RTL | `make signoff SIGNOFF_ARGS=--release` | release-4 |
@@ -39,7 +38,8 @@ fit to make: release 2.3 replaces it.
 | 1.0 | 46fee6b | the first signed-off layout | `make signoff SIGNOFF_ARGS=--release` | release-1 |
 
 Each release is built from a clean clone of its commit with that command, which builds every stage from the
-committed files and signs the layout off. HEAD builds release 2.3, which is not signed off yet. The targets that release 1.2
+committed files and signs the layout off. HEAD builds release 2.3: the commits after 9aa8331 change documents and
+run records only. The targets that release 1.2
 kept for release 1.1 (`make signoff-1.1`, `make release-check` against release 1.1's checksums, the ECO's
 targets) are dropped at HEAD, since release 2.0 is a new base; check out release 1.2's commit to use them.
 `eco/release-1.2/` keeps release 1.2's ECO as it stood: the RTL and bench patches, `eco.mk`, the ECO script
@@ -49,41 +49,41 @@ release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Each figure is from release 2.2's final layout, built and signed off in the working folder at commit a538a1c in
-run `signoff-19`, whose record is commit dff4149, unless the row names another run. Release 2.3's layout has not
-had a whole sign-off run yet (see the lead above); its runs so far are `checks-1` and `signoff-20` to
-`signoff-24` in [runs/](runs/index.rst). The two layout rows at the end of the table are the own checks that stand
-in where sign-off does not look.
+Each figure is from release 2.3's final layout, signed off in the working folder in run `signoff-26` (commit
+bebc5ec's flow; record commit 9aa8331), unless the row names another run. The report lines come from run
+`signoff-27`, the same command on the same layout rebuilt from the committed files, and the clean clone's run
+`release-7` gave the same figures at the release bars ([runs/](runs/index.rst)). The two layout rows near the end
+of the table are the own checks that stand in where sign-off does not look.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (33,040 placed cells with 1,176 spares, 23,983 logic cells) | signoff-19 |
-| spare cells | 2 to 4% of the logic cells | 882 logic cells (3.7%) and 294 ties in 49 groups, every register within 250 um (worst 243.4 um) | signoff-19 |
-| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-19 |
-| shortest shot period with readout | | 9,311 cycles | signoff-19 |
-| setup, every mode, slow and fast | 0 ns | +0.751 ns (st_link_fault output, slow), +1.131 ns register to register | signoff-19 |
-| hold, every mode, slow and fast | 0 ns | +0.047 ns (fast, every mode, a servo threshold into u_history_ram_2), +0.285 ns (slow) | signoff-19 |
-| stream outputs, hold fast / slow | 0 ns | +0.656 / +2.444 ns (out_data[10]) | signoff-19 |
-| timing with the metal fill as grounded wires (bound) | 0 ns | +0.425 ns setup (func, link, bist at slow), +0.042 ns hold (fast, every mode); worst setup with the fill +0.648 ns | signoff-19 |
-| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.291 to 2.714 ns slow, 0.972 to 1.190 ns fast | signoff-19 |
-| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.423 ns slow, 0.218 ns fast | signoff-19 |
-| core reset release band at the ring side | under 4 ns | 1.554 to 2.255 ns slow, 0.672 to 0.954 ns fast | signoff-19 |
-| static IR drop at the power-virus power | at most 1.6% | VDD 0.308% (3.69 mV), VSS 0.208% (2.50 mV) | signoff-19 |
-| static IR drop, sustained workload | at most 1.6% | VDD 0.236% (2.83 mV), VSS 0.174% (2.09 mV) | signoff-19 |
-| power, power virus / sustained workload | | 90.0 / 95.4 mW | signoff-19 |
-| global route overflow | 0 | 0 | signoff-19 |
-| router violations, antennas | 0 | 0, 0 | signoff-19 |
-| DRC (kit deck and density) | 0 | 0 | signoff-19 |
-| LVS | clean | clean | signoff-19 |
-| core utilization after routing | 53% | 53.35% with the spares (core 1,913.3 x 1,848.4 um) | signoff-19 |
-| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-19 |
-| line and branch coverage | at least 90% | 99.7%, 99.1% | signoff-19 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 93) | signoff-19 |
-| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | signoff-19 |
-| DRC, the kit's extra rules | 0 | 0 (863 rules, on the same shapes as signoff-19's GDS) | decks-5 |
-| DRC inside the I/O row, the kit's main and extra rules (`make pad-drc`) | 0 | release 2.2's flow: TV2.a 364, TV2.b 336 markers in four VDD pads; the repaired flow: 0 (runs checks-1, signoff-20 to signoff-23) | checks-1, signoff-23 |
-| antenna ratio with the memories, a diode counted from the metal that joins it (`make strict-antenna`) | 200 (metal) | release 2.2's flow: 232.7 at u_window_ram_0 A_ADDR[4]; the repaired flow: no marker (run signoff-20's layout) | checks-1, signoff-20 |
-| IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 344 mA peak (east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-19 |
+| filters (N_FILTERS) | 4 to 6, nearest 32,000 cells | 6 (23,983 logic cells from synthesis; 35,131 placed standard cells with 1,176 spares and 2,297 antenna diodes) | signoff-26 |
+| spare cells | 2 to 4% of the logic cells | 882 logic cells (3.7%) and 294 ties in 49 groups, every register within 250 um (worst 241.3 um) | signoff-26 |
+| sample rate, sustained workload | at least 400 MS/s | 400.0 MS/s | signoff-26 |
+| shortest shot period with readout | | 9,311 cycles | signoff-26 |
+| setup, every mode, slow and fast | 0 ns | +0.924 ns (out_data[6] output, slow), +1.533 ns register to register | signoff-26 |
+| hold, every mode, slow and fast | 0 ns | +0.023 ns (fast, bist and scan modes, the BIST address into u_history_ram_0), +0.090 ns (fast, func and link), +0.265 ns (slow) | signoff-26 |
+| stream outputs, hold fast / slow | 0 ns | +0.636 / +2.420 ns (out_data[10]) | signoff-26 |
+| timing with the metal fill as grounded wires (bound) | 0 ns | +0.686 ns setup (func, link, bist at slow), +0.017 ns hold (fast, bist and scan); worst setup with the fill +0.935 ns | signoff-26 |
+| adc_clk insertion from the pad, every mode | at most 3.5 ns | 2.388 to 2.753 ns slow, 1.010 to 1.242 ns fast | signoff-26 |
+| adc_clk skew, every mode (func, link, bist, scan) | at most 0.6 ns | 0.364 ns slow, 0.232 ns fast | signoff-26 |
+| core reset release band at the ring side | under 4 ns | 1.716 to 2.425 ns slow, 0.750 to 1.039 ns fast | signoff-26 |
+| static IR drop at the power-virus power | at most 1.6% | VDD 0.301% (3.61 mV), VSS 0.245% (2.94 mV) | signoff-26 |
+| static IR drop, sustained workload | at most 1.6% | VDD 0.241% (2.89 mV), VSS 0.211% (2.53 mV) | signoff-26 |
+| power, power virus / sustained workload | | 90.0 / 95.5 mW | signoff-26 |
+| global route overflow | 0 | 0 | signoff-26 |
+| router violations, antennas | 0 | 0, 0 | signoff-26 |
+| DRC (kit deck and density) | 0 | 0 | signoff-26 |
+| LVS | clean | clean | signoff-26 |
+| core utilization after routing | 53% | 53.38% with the spares (core 1,924 x 1,848 um) | signoff-26 |
+| die area | at most 7,287,500 um2 | 2,750 x 2,650 um = 7,287,500 um2, aspect 1.04 | signoff-26 |
+| line and branch coverage | at least 90% | 99.7%, 99.1% | signoff-26 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 16 and 93) | signoff-26 |
+| BIST and link check on the final netlist | pass | pass (gate simulation of every run, test=bist and test=link among them) | signoff-26 |
+| DRC inside the I/O row, the kit's main and extra rules (`make pad-drc`) | 0 | 0 | signoff-26, release-7 |
+| antenna ratio with the memories, a diode counted from the metal that joins it (`make strict-antenna`) | 200 (metal) | no marker | signoff-26, release-7 |
+| DRC, the kit's extra rules on the whole GDS | 0 | not run on release 2.3 (release 2.2: 0, run decks-5) | |
+| IOVDD and IOVSS pad current | the kit's rating | at most 42.6 mA average, 344 / 383 mA peak (IOVDD / IOVSS, east pair, fast) against the rails' 1.07 A and 1.24 A; no pad rating in the kit | signoff-26 |
 
 The clock figures are late arrivals at every register and memory clock pin that `adc_clk` reaches in the mode,
 with sign-off's parasitics of the corner (`make clock-report`). The command's own clock skew figure sets early
@@ -91,21 +91,21 @@ against late arrivals under the derates and adds the uncertainty; the verificati
 explains it.
 
 The IR hot spots of run signoff-3 and their drops in mV under the power virus, then the sustained workload
-(`runs/ir/signoff-19_hot_spots.csv`):
+(`runs/ir/signoff-26_hot_spots.csv`):
 
-| hot spot | rail, place | signoff-3 | signoff-12 (release 2.0) | signoff-17 (release 2.1) | signoff-19 (release 2.2) |
-|---|---|---|---|---|---|
-| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.311, 2.619 | 3.368, 2.680 | 3.382, 2.704 |
-| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.421, 2.702 | 3.406, 2.679 | 3.451, 2.743 |
-| V3, clock buffers west of the filter field | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.386, 2.714 | 3.379, 2.703 | 3.332, 2.664 |
-| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.382, 1.852 | 2.379, 1.851 | 2.353, 1.830 |
-| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.329, 1.963 | 2.487, 2.131 | 2.367, 2.005 |
-| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.470, 2.048 | 2.478, 2.060 | 2.401, 2.001 |
+| hot spot | rail, place | signoff-3 | signoff-12 (release 2.0) | signoff-17 (release 2.1) | signoff-19 (release 2.2) | signoff-26 (release 2.3) |
+|---|---|---|---|---|---|---|
+| V1, clock leaves among the filter 3 running sums | VDD (998, 1,108) um | 3.588, 2.981 | 3.311, 2.619 | 3.368, 2.680 | 3.382, 2.704 | 3.419, 2.727 |
+| V2, filter 1 running sums | VDD (1,010, 1,221) um | 3.455, 2.833 | 3.421, 2.702 | 3.406, 2.679 | 3.451, 2.743 | 3.384, 2.676 |
+| V3, clock buffers west of the filter field | VDD (906, 1,123) um | not in the 20 worst, 2.839 | 3.386, 2.714 | 3.379, 2.703 | 3.332, 2.664 | 3.345, 2.672 |
+| G1, peak detector filter 3 | VSS (1,243, 1,270) um | 2.823, not in the 20 worst | 2.382, 1.852 | 2.379, 1.851 | 2.353, 1.830 | 2.420, 1.896 |
+| G2, filter 5 differences | VSS (831, 945) um | 2.816, 2.468 | 2.329, 1.963 | 2.487, 2.131 | 2.367, 2.005 | 2.364, 2.006 |
+| G3, filter 2 prefix registers | VSS (959, 968) um | 2.808, 2.405 | 2.470, 2.048 | 2.478, 2.060 | 2.401, 2.001 | 2.501, 2.128 |
 
-Release 2.2 draws 0.6 mW less under the power virus than release 2.1 (90.0 against 90.6 mW). Its worst VDD node,
-3.69 mV, is again a clock leaf buffer in the filter field (`clkbuf_leaf_593`, at 1,399, 1,221 um), and the hot
-spots lie within 0.13 mV of release 2.1's, all far under the 19.2 mV limit. The maps of both workloads are in
-[runs/ir/](runs/ir).
+Release 2.3 draws the same power under the power virus as release 2.2 (90.0 mW). Its worst VDD node, 3.61 mV, is
+the rail pin of an antenna diode (`ANTENNA_180`, at 1,403, 1,304 um), and its worst VSS node,
+2.94 mV, a clock buffer (`clkbuf_7_112__f_adc_clk_tap_out`, at 1,035, 952 um). The hot spots lie within 0.15 mV
+of release 2.2's, all far under the 19.2 mV limit. The maps of both workloads are in [runs/ir/](runs/ir).
 
 ## How the layout is built
 
@@ -121,14 +121,16 @@ the sign-off command's own parasitics for each corner, balances the clock gates'
 on a register with a reset, gives the ring side's core reset synchronizer its own copy of the reset mux, sizes
 near-critical setup paths, gives every driver of a net over 150 fF its next size, sizes drivers over their limits
 until none is left, repairs slew and capacitance, then repairs hold in each of the four modes, gives a diode to
-each memory pin that a hold buffer now drives, reroutes the changed nets, repairs antennas until no net is within 30% of the limit, extracts its own routes and resizes the drivers of
-pins near a slew limit (rerouting and repairing antennas again), connects every supply pin and locks the spare
-cells. `flow/finish.sh` adds the kit's seal ring and the project's density fill
+each memory pin that a hold buffer now drives, reroutes the changed nets, repairs antennas until no net is over a cumulative limit of 180 (90% of the limit of
+200, set in its own session and set back to 200 before it writes the database), extracts a copy of its own routes
+in a session of its own and resizes the drivers of pins near a slew limit, or splits the net where
+the driver has no stronger size (rerouting and repairing antennas again), connects every supply pin and locks the
+spare cells. `flow/finish.sh` adds the kit's seal ring and the project's density fill
 (`flow/fill.py`) to the GDS, with a time-out on the fill.
 
 ## Spare cells
 
-Releases 2.0 to 2.2 carry 49 groups of spare cells, 48 on a 240 um pattern over the cell field and one beside the ring
+Releases 2.0 to 2.3 carry 49 groups of spare cells, 48 on a 240 um pattern over the cell field and one beside the ring
 registers, so that the next fix can be made in metal alone. Each group holds two scan flops with reset, four NAND,
 four NOR, two inverters, an AOI, an OAI, two muxes, an XOR and a buffer, 882 logic cells in all (3.7% of the
 logic cells), with five low and one high tie cell of its own (294 in all). Every register has a full group within
@@ -141,12 +143,8 @@ final database to the plan.
 
 Open for release 2.3:
 
-- One net of the layout of HEAD's flow misses its slew limit at slow: `_28236_` (`sg13g2_nand4_1`, no stronger
-  size) drives `_28237_/A` at 2.534 ns against 2.507 ns (run `signoff-24`, `signoff/pending`). The timing
-  round's limit rounds on its own routes only resize.
-- Sign-off's drc, lvs, ir, gatesim and the other checks, the own checks but the floorplan check (`make pad-drc`
-  and `make strict-antenna` were started and did not finish), a clean-clone release run and the kit's extra
-  rules on the whole GDS have no result on the layout of HEAD's flow.
+- The kit's extra DRC rules have run on the I/O row of the final GDS only (`make pad-drc`), not on the whole GDS.
+- No hand-off timing views were written for release 2.3; the integration guide's views are release 2.0's.
 
 Closed for release 2.3:
 
@@ -156,13 +154,21 @@ Closed for release 2.3:
   beside a pad's own.
 - Every memory input, and every gate input on a memory output, has an antenna diode within 40 um. In release
   2.2, `u_window_ram_0`'s `A_ADDR[4]` reached a ratio of 232.7 against 200 from Metal4 up, counting the memory's
-  own wire and gates, which sign-off's antenna check does not see. The timing round's antenna repair now ends only
-  when a round within 30% of the limit adds no diode, since a route left just under the limit by OpenROAD's
-  measure read 200.7 in the GDS. `make strict-antenna` holds the final GDS to the limit with a diode counted only
-  from the metal that joins it, and `make strict-antenna-fails` draws a gate that must fail.
+  own wire and gates, which sign-off's antenna check does not see. The timing round repairs antennas against 180,
+  90% of the limit, since the kit's deck can read a net slightly over OpenROAD's measure. `make strict-antenna`
+  holds the final GDS to the limit with a diode counted only from the metal that joins it, and
+  `make strict-antenna-fails` draws a gate that must fail.
+- A net whose driver has no stronger size no longer misses its slew limit: `_28236_` (`sg13g2_nand4_1`) drove
+  `_28237_/A` at 2.534 ns against 2.507 ns at slow (runs signoff-23 and signoff-24). The timing round's limit
+  rounds on its own extracted routes split such a net with a buffer, and every slew item passes (run `signoff-26`).
+- Found on the way (run signoff-25): the timing round's extraction of its own routes, in the session that writes
+  the database, dropped the router's minimum-area patches (9,476 routing markers, M2.a and M2.b in the deck), and
+  one gate read 200.3 against the antenna limit of 200 in the kit's deck where OpenROAD read 199.86. The round
+  now extracts a copy of its database in a session of its own and repairs antennas against 180.
 - Found on the way (run signoff-20): a register's clock pin on a long upper net of the tree at 0.157 ns of slew at
   typical, over sign-off's 0.15 ns, and hold in scan mode 0.011 ns short at fast, where the timing round had read
-  +0.102 ns. The round now moves such registers one buffer down the tree and repairs hold to 0.15 ns.
+  +0.102 ns, since the round left `scan_en` untimed in its scan mode. The round now moves such registers one
+  buffer down the tree, to a buffer with fewer than 8 loads, and times `scan_en` in its scan mode.
 
 Closed for release 2.2:
 
@@ -223,12 +229,14 @@ Closed for release 2.0:
 
 ## Known weaknesses
 
-- On release 2.2 the worst hold path, a servo threshold register into `u_history_ram_2`'s `A_DIN[39]` at fast,
-  read +0.047 ns at sign-off in every mode (+0.023 ns on the layout of run `signoff-24`), 0.053 ns below the timing round's 0.1 ns margin, since the round estimates the wires
-  of the nets it changes. It was left as it is: the margin is the round's own target above sign-off's limit of 0,
-  and closing the gap needs a second extraction and hold pass in the round.
-- 31 pairs of clock buffers still share a Metal1 rail, mostly 16-drive buffers with no logic cell of their width
-  near enough to swap with. The worst VDD node under the power virus is again a clock leaf buffer in the filter field.
+- On release 2.3 the worst hold path, the memory BIST's address register `u_mbist.address[7]` into
+  `u_history_ram_0`'s `A_BIST_ADDR[7]` at fast in the bist and scan modes, reads +0.023 ns at sign-off, 0.077 ns
+  below the timing round's 0.1 ns margin, since the round estimates the wires of the nets it changes. It was left
+  as it is: the margin is the round's own target above sign-off's limit of 0, and closing the gap needs a second
+  extraction and hold pass in the round.
+- 36 pairs of clock buffers still share a Metal1 rail after the flow parts them (its log at clock tree
+  synthesis), mostly 16-drive buffers with no logic cell of their width near enough to swap with. The node of
+  each of the six hot spots is a clock buffer's, and so is the worst VSS node under the power virus.
 - The timing round, not the scan stitching, keeps the chain ends on registers with a reset, since the stitching
   at placement would have rebuilt the layout from placement. The stitching should take it over in a later respin.
 - The spare flops cannot be dont_touch (review finding S1). They are locked in place, and the spare-cell check
@@ -236,7 +244,7 @@ Closed for release 2.0:
   groups within 250 um and reaches further groups over longer hops (S7). The ring domain has two spare flops and
   `out_clk` none.
 - The density fill's coupling is bounded, not measured: the bound treats the fill as grounded wires and sets the
-  largest loss anywhere against the worst slack anywhere. On release 2.2 it passes with +0.042 ns at its least, on
+  largest loss anywhere against the worst slack anywhere. On release 2.3 it passes with +0.017 ns at its least, on
   hold at fast. Front-end fill, crosstalk and the typical corner are not measured.
 - The timer reads a clock gate with GATE held low as shut even when its SCE opens it. The scan-mode constraints,
   the clock report and the timing round therefore hold GATE at 1 on the link check and memory BIST gates.
@@ -276,9 +284,10 @@ Closed for release 2.0:
   not count the markers on the cut's own edges or those that a kit cell gives alone (12 off-grid Metal1 pin
   markers of the kit's clamp cells). A fault of the flow's shapes within 0.5 um of the cut's edge, 10 um outside
   the area it judges, would be taken for an edge marker.
-- `make strict-antenna` takes about 25 minutes, and the timing round's antenna repair judges with OpenROAD's
-  measure, which read 199.77 where the deck read 200.7 on one net (run checks-1). The round's margin of 30% keeps
-  the deck's figures under the limit in practice; it does not bound them.
+- `make strict-antenna` takes 15 to 25 minutes, and the timing round's antenna repair judges with OpenROAD's
+  measure, which read 199.77 and 199.86 where the deck read 200.7 and 200.3 (runs `checks-1`, `signoff-25`). The
+  round holds nets to 180 by that measure; that keeps the deck's figures under 200 where the two measures differ
+  by under 10%, which was so on every net seen, but it does not bound them.
 
 ## Layout of the repository
 
@@ -314,7 +323,7 @@ each; `make signoff` runs both after the command, and neither is a sign-off:
   joins it.
 
 Release 2.2's GDS fails both: TV2.a and TV2.b inside its four north and south VDD pads, and a memory input at a
-ratio over 200 (run `checks-1`). The verification page, sections Pad ring
+ratio over 200 (run `checks-1`). Release 2.3's GDS passes both (runs `signoff-26` and `release-7`). The verification page, sections Pad ring
 DRC and Antennas at the memories, gives what each judges and leaves out.
 
 ## Test command
@@ -328,7 +337,8 @@ the pinout check against the specification with its negative run (two pads swapp
 reset sweep with its three negative runs (`make handshake-sim`, an acknowledge cleared by the ring reset pin, reply
 registers cleared by the core reset, the acknowledge judged straight from its synchronizer). It took 22 minutes
 (`.ci/run` in a clean clone of commit 12c94cc with an empty HOME, 1,315 s), and 17 minutes at commit a538a1c
-(995 s, beside a sign-off run and the kit's extra DRC rules). The goals wait for `make signoff`, since the die-area goal needs the layout.
+(995 s, beside a sign-off run and the kit's extra DRC rules); the project's CI passed it in 855 s at the landing of
+commit 9aa8331. The goals wait for `make signoff`, since the die-area goal needs the layout.
 
 `make signoff` builds every stage to the GDS, including the timing round (`make eco`, which first runs the
 sign-off command's parasitics and slack checks on the routed database) and the sealed and filled layout (`make
